@@ -1,0 +1,199 @@
+// Reorder buffer: joins shade and verdict of each pixel and sends pixel words in raster order.
+module puffin_reorder_buffer
+  import puffin_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  logic frame_begin,
+  input  logic [PIXEL_W-1:0] frame_pixels,
+  input  logic [MARCH_LANES-1:0] verdict_valid,
+  input  verdict_t [MARCH_LANES-1:0] verdict,
+  input  logic shade_valid,
+  input  shade_t shade,
+  output logic [PIXEL_W-1:0] head,     // oldest pixel not yet read
+  output logic read,
+  output logic pixel_valid,
+  output logic [31:0] pixel_data,
+  output logic frame_drained           // last pixel of the frame goes to the port register
+);
+
+  localparam int INDEX_W = ROB_INDEX_W;
+
+  // ENTRY WRITES
+  logic [ROB_DEPTH-1:0] verdict_write [MARCH_LANES];
+  logic [ROB_DEPTH-1:0] shade_write;
+  logic [ROB_DEPTH-1:0] read_clear;
+  logic [INDEX_W-1:0] head_index;
+
+  assign head_index = head[INDEX_W-1:0];
+
+  always_comb begin
+    for (int lane = 0; lane < MARCH_LANES; lane++) begin
+      verdict_write[lane] = '0;
+      verdict_write[lane][verdict[lane].pixel[INDEX_W-1:0]] = verdict_valid[lane];
+    end
+    shade_write = '0;
+    shade_write[shade.pixel[INDEX_W-1:0]] = shade_valid;
+    read_clear = '0;
+    read_clear[head_index] = read;
+  end
+
+  // GATED ENTRIES
+  logic gate_enable;
+  logic gated_clk;
+  logic [ROB_DEPTH-1:0] has_verdict;
+  logic [ROB_DEPTH-1:0] has_shade;
+  logic [ROB_DEPTH-1:0] miss;
+  logic [ROB_DEPTH-1:0] shadow;
+  logic [ROB_DEPTH-1:0] left;
+  logic [ROB_DEPTH-1:0] limit;
+  logic [ROB_DEPTH-1:0] notile;
+  logic [INTENSITY_W-1:0] intensity [ROB_DEPTH];
+  logic [RANGE_W-1:0] range [ROB_DEPTH];
+
+  assign gate_enable = (|verdict_valid) || shade_valid || read;
+
+  puffin_clock_gate u_cg (
+    .clk(clk),
+    .enable(gate_enable),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      has_verdict <= '0;
+      has_shade <= '0;
+    end else begin
+      for (int entry = 0; entry < ROB_DEPTH; entry++) begin
+        if (read_clear[entry]) begin
+          has_verdict[entry] <= 1'b0;
+          has_shade[entry] <= 1'b0;
+        end
+        for (int lane = 0; lane < MARCH_LANES; lane++) begin
+          if (verdict_write[lane][entry]) begin
+            has_verdict[entry] <= 1'b1;
+          end
+        end
+        if (shade_write[entry]) begin
+          has_shade[entry] <= 1'b1;
+        end
+      end
+    end
+  end
+
+  // A miss verdict carries the range. A hit takes its range from the shade.
+  always_ff @(posedge gated_clk) begin
+    for (int entry = 0; entry < ROB_DEPTH; entry++) begin
+      for (int lane = 0; lane < MARCH_LANES; lane++) begin
+        if (verdict_write[lane][entry]) begin
+          miss[entry] <= verdict[lane].miss;
+          shadow[entry] <= verdict[lane].shadow;
+          left[entry] <= verdict[lane].left;
+          limit[entry] <= verdict[lane].limit;
+          notile[entry] <= verdict[lane].notile;
+          if (verdict[lane].miss) begin
+            range[entry] <= verdict[lane].range;
+          end
+        end
+      end
+      if (shade_write[entry]) begin
+        intensity[entry] <= shade.intensity;
+        range[entry] <= shade.range;
+      end
+    end
+  end
+
+  // READ REGISTER
+  logic [31:0] word;
+  logic lit;
+  logic read_valid;
+  logic [31:0] read_word;
+  logic read_last;
+
+  assign read = has_verdict[head_index] && (miss[head_index] || has_shade[head_index]);
+  assign lit = !miss[head_index] && !shadow[head_index];
+
+  always_comb begin
+    word = '0;
+    word[PIX_SOF] = head == '0;
+    word[PIX_HIT] = !miss[head_index];
+    word[PIX_SHADOW] = shadow[head_index];
+    word[PIX_LEFT] = left[head_index];
+    word[PIX_LIMIT] = limit[head_index];
+    word[PIX_NOTILE] = notile[head_index];
+    word[16 +: INTENSITY_W] = lit ? intensity[head_index] : '0;
+    word[RANGE_W-1:0] = range[head_index];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      read_valid <= 1'b0;
+    end else begin
+      if (frame_begin) begin
+        head <= '0;
+      end else if (read) begin
+        head <= head + 1'b1;
+      end
+      read_valid <= read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read) begin
+      read_word <= word;
+      read_last <= head == frame_pixels - 1'b1;
+    end
+  end
+
+  // TRANSPORT REGISTER
+  logic transport_last;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid <= 1'b0;
+    end else begin
+      pixel_valid <= read_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (read_valid) begin
+      pixel_data <= read_word;
+      transport_last <= read_last;
+    end
+  end
+
+  assign frame_drained = pixel_valid && transport_last;
+
+  // CHECKS
+  logic [PIXEL_W-1:0] verdict_offset [MARCH_LANES];
+  logic [PIXEL_W-1:0] shade_offset;
+
+  always_comb begin
+    for (int lane = 0; lane < MARCH_LANES; lane++) begin
+      verdict_offset[lane] = verdict[lane].pixel - head;
+    end
+  end
+
+  assign shade_offset = shade.pixel - head;
+
+  for (genvar lane = 0; lane < MARCH_LANES; lane++) begin : check_lane
+    a_verdict_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+      !verdict_valid[lane] || verdict_offset[lane] < PIXEL_W'(ROB_DEPTH));
+    a_verdict_once: assert property (@(posedge clk) disable iff (!rst_n)
+      !verdict_valid[lane] || !has_verdict[verdict[lane].pixel[INDEX_W-1:0]]);
+  end
+
+  a_shade_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+    !shade_valid || shade_offset < PIXEL_W'(ROB_DEPTH));
+  a_shade_once: assert property (@(posedge clk) disable iff (!rst_n)
+    !shade_valid || !has_shade[shade.pixel[INDEX_W-1:0]]);
+  a_one_outcome: assert property (@(posedge clk) disable iff (!rst_n)
+    !read || $onehot({word[PIX_HIT], word[PIX_LEFT], word[PIX_LIMIT], word[PIX_NOTILE]}));
+  a_empty_at_frame_begin: assert property (@(posedge clk) disable iff (!rst_n)
+    !frame_begin || (has_verdict == '0 && has_shade == '0 && !read_valid && !pixel_valid));
+
+endmodule
