@@ -36,7 +36,7 @@ module puffin_ingress_fifo (
 
   logic [64:0] storage [DEPTH];
 
-  // WRITE SIDE
+  // POINTERS AND FLAGS
   logic [PTR_W-1:0] write_bin;
   logic [PTR_W-1:0] write_gray;
   logic [PTR_W-1:0] write_next;
@@ -48,7 +48,14 @@ module puffin_ingress_fifo (
   logic full_next;
   logic packet_open;
   logic drop;
+  logic [PTR_W-1:0] read_bin;
+  logic [PTR_W-1:0] read_gray;
+  logic [PTR_W-1:0] write_gray_synced;
+  logic [PTR_W-1:0] write_gray_seen;
+  logic empty;
+  logic fill;
 
+  // WRITE SIDE
   assign accept = in_valid && in_ready;
   assign push = accept && !drop;
   assign write_next = write_bin + PTR_W'(push);
@@ -108,13 +115,6 @@ module puffin_ingress_fifo (
   );
 
   // READ SIDE
-  logic [PTR_W-1:0] read_bin;
-  logic [PTR_W-1:0] read_gray;
-  logic [PTR_W-1:0] write_gray_synced;
-  logic [PTR_W-1:0] write_gray_seen;
-  logic empty;
-  logic fill;
-
   puffin_sync #(
     .WIDTH(PTR_W)
   ) u_write_sync (

@@ -151,7 +151,7 @@ module puffin_ray_setup
 
   // CHECKS
   a_one_ray_per_cycle: assert property (@(posedge clk) disable iff (!rst_n)
-    $onehot0(ray_valid));
+    (ray_valid & (ray_valid - 1'b1)) == '0);
   a_ray_to_ready_lane: assert property (@(posedge clk) disable iff (!rst_n)
     (ray_valid & ~ray_ready) == '0);
 

@@ -191,8 +191,12 @@ module puffin_reorder_buffer
     !shade_valid || shade_offset < PIXEL_W'(ROB_DEPTH));
   a_shade_once: assert property (@(posedge clk) disable iff (!rst_n)
     !shade_valid || !has_shade[shade.pixel[INDEX_W-1:0]]);
+  logic [3:0] outcome;
+
+  assign outcome = {word[PIX_HIT], word[PIX_LEFT], word[PIX_LIMIT], word[PIX_NOTILE]};
+
   a_one_outcome: assert property (@(posedge clk) disable iff (!rst_n)
-    !read || $onehot({word[PIX_HIT], word[PIX_LEFT], word[PIX_LIMIT], word[PIX_NOTILE]}));
+    !read || (outcome != '0 && (outcome & (outcome - 1'b1)) == '0));
   a_empty_at_frame_begin: assert property (@(posedge clk) disable iff (!rst_n)
     !frame_begin || (has_verdict == '0 && has_shade == '0 && !read_valid && !pixel_valid));
 

@@ -28,7 +28,7 @@ module puffin_tile_writer
 
   always_comb begin
     mapped.data = word_data;
-    if (!word_index[10]) begin
+    if (word_index < 11'(TILE_ELEV_WORDS)) begin
       mapped.albedo = 1'b0;
       mapped.banks = 4'b0001 << {word_index[4], word_index[0]};
       mapped.addr = {load_slot, word_index[9:5], word_index[3:1]};
