@@ -134,7 +134,7 @@ axis toward +x and looking 45 degrees down, with a square field of view of 30 de
 the ground per step. Across the image this runs from 0.41 to 0.66 post. The start points are
 ``S = camera + 17 D``. Seventeen steps is the largest whole number for which the steepest ray
 is still above ``max_height``, so the skipped part of every ray is surely above the tile. The
-image covers cells 26 to 42 in x and 21 to 38 in y, so the terrain fills it.
+image covers cells 26 to 41 in x and 20 to 41 in y, so the terrain fills it.
 
 The sun stands 12 degrees high at an azimuth of -80 degrees (from +y toward +x), which is
 typical of a landing and lights the ground across the view from the left. The shadow ray steps
