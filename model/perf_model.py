@@ -50,12 +50,6 @@ class Context:
         self.turn = None                 # granted, bubble or idle, decided in L1
 
 
-class Frame:
-    def __init__(self, traces):
-        self.traces = traces
-        self.pixels = len(traces)
-
-
 # SIMULATOR
 class Simulator:
     def __init__(self, traces, lanes, rob_depth, shader_time, tile_load=False):
