@@ -281,7 +281,9 @@ to 1,535 are albedo: word ``1024 + j`` holds row ``y = j >> 3``, posts ``x = 8*(
 The first data word of a tile packet clears the load slot's valid bit, so a second tile sent
 before a frame start replaces the first. The tile writer writes every word into the load slot
 and tracks the highest elevation post. A complete tile sets the load slot's valid bit and its
-``max_height``. An incomplete tile leaves the load slot invalid.
+``max_height``. An incomplete tile leaves the load slot invalid once a data word has arrived. A
+tile packet that ends on its header, or is cut by a reset before its first data word, changes
+nothing.
 
 Frames
 ------
@@ -518,7 +520,8 @@ Where requests meet
      - One read serves both.
    * - Two lanes want different words of one bank
      - A lane that lost its last request wins over one that did not. Between equals the
-       priority alternates, changing after each such conflict. The loser reads nothing and
+       priority rotates among the lanes (with two lanes it alternates), moving on after each
+       such conflict. The loser reads nothing and
        repeats the evaluation on its next turn, eight cycles later.
    * - A lane wants a bank that a tile write wants
      - The lane wins, unless the write has waited three cycles: in its fourth cycle the write
