@@ -74,116 +74,8 @@ The testbench inherits these, so a change to the specification must be made here
 Reference scene
 ---------------
 
-The scene is a 64 x 64 tile at a post spacing of 2 m and an elevation unit of 62.5 mm, so
-``kz`` is exactly 1/32. Heights lie around a datum of 16,000 units. The terrain has a gentle
-regional slope, a wrinkle ridge 5 m high crossing the view diagonally, six simple craters with
-raised rims, and a small roughness term. In integers, with ``//`` rounding toward minus infinity
-and ``mod`` giving a result from 0 up:
-
-.. code-block:: text
-
-   h(x, y) = 16000 + x + 2y + ridge + sum of craters + ((73856093 x) xor (19349663 y)) mod 7 - 3
-
-   ridge  = 80 * (2548 - o^2)^2 // 2548^2  where o = 3x - 2y - 54 and o^2 < 2548, else 0
-   crater = (-d r^2 + (d + m) rho^2) // r^2  for rho^2 <= r^2
-          = m r^4 // rho^4                   otherwise
-            with rho^2 = (x - cx)^2 + (y - cy)^2
-
-.. list-table::
-   :header-rows: 1
-
-   * - Centre (cx, cy)
-     - Radius r (posts)
-     - Depth d (units)
-     - Rim m (units)
-   * - (36, 33)
-     - 8
-     - 96
-     - 16
-   * - (26, 26)
-     - 5
-     - 56
-     - 10
-   * - (43, 25)
-     - 3
-     - 30
-     - 6
-   * - (30, 39)
-     - 4
-     - 40
-     - 8
-   * - (12, 50)
-     - 7
-     - 80
-     - 14
-   * - (54, 12)
-     - 6
-     - 64
-     - 12
-
-The depth of each crater is about a fifth of its diameter, as for fresh simple craters, and its
-inner wall is steeper than the sun. Heights run from 15,997 to 16,269, which is the tile's
-``max_height``. The albedo is
-``clamp(118 + (x - 32) // 4 + ejecta + ((83492791 x) xor (2654435761 y)) mod 13 - 6, 0, 255)``,
-where each crater adds ``30 (4r^2 - rho^2) // (4r^2)`` out to twice its radius. It runs from 104
-to 173.
-
-The lander camera sits at post (30, 12), 40 m above the datum, heading 10 degrees from the +y
-axis toward +x and looking 45 degrees down, with a square field of view of 30 degrees on
-32 x 32 pixels. The directions are scaled so that the central ray advances half a post across
-the ground per step. Across the image this runs from 0.41 to 0.66 post. The start points are
-``S = camera + 17 D``. Seventeen steps is the largest whole number for which the steepest ray
-is still above ``max_height``, so the skipped part of every ray is surely above the tile. The
-image covers cells 26 to 41 in x and 20 to 41 in y, so the terrain fills it.
-
-The sun stands 12 degrees high at an azimuth of -80 degrees (from +y toward +x), which is
-typical of a landing and lights the ground across the view from the left. The shadow ray steps
-one post across the ground, and ``bias`` is 2 units. The reflectance is lunar-Lambert with
-``L`` = 160 (0.625) and a gain of 1.25, and ``E`` is the reverse of the central view
-direction. The step limits are 48 and 32.
-
-The fields are derived in floating point and rounded once to their fixed-point formats:
-
-.. list-table::
-   :header-rows: 1
-
-   * - Group
-     - Field values
-   * - Camera
-     - width 32, height 32, S0 (120738233, 96827926, 269330098), D0 (-299464, 2735075,
-       -194098), SU (831530, -146621, 0), DU (48914, -8625, 0), SV (-103677, -587980, -74631),
-       DV (-6099, -34587, -4390)
-   * - Sun
-     - SS (-16135, 2845, 6965), U (-15782, 2783, 3406), bias 2048
-   * - Reflectance
-     - lunar 1, L 160, gain 5120, kz 2048, E (-2012, -11409, 11585)
-   * - Limits
-     - primary_limit 48, shadow_limit 32
-
-.. list-table:: Scene statistics
-   :header-rows: 1
-
-   * - Quantity
-     - Value
-   * - Lit hits
-     - 885 (86.4 %)
-   * - Shadowed hits
-     - 139 (13.6 %)
-   * - Left the tile, reached the limit, no tile
-     - 0, 0, 0
-   * - Primary evaluations per pixel
-     - 17.53 (9 to 30)
-   * - Bisection evaluations per pixel
-     - 4.00
-   * - Shadow evaluations per pixel
-     - 17.93
-   * - Footprint reads per evaluation without reuse
-     - 0.796
-   * - Intensity of lit hits
-     - 0 to 914
-
-No shadow ray reaches its limit. It ends when it climbs above ``max_height`` or meets the
-ground, and the low sun makes it the larger part of the work.
+The reference scene (terrain formula, camera pose, sun, image size and step limits) is fixed in
+the plan, section "Reference scene", and ``reference_scene()`` builds it.
 
 Performance model
 -----------------

@@ -1,0 +1,131 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work before design work started, by working
+concrete cases through it. A second review of the plan added DR-12 to DR-14. Each finding below
+has its failing case, the fix now in the plan and the interface note, and the test or run that
+covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - The tile writer swapped slots as soon as a tile was complete. A 1,536-word tile loads in
+       2,300 to 8,000 core cycles, so the swap fell inside a 1,024-pixel frame, and a third tile
+       then loaded into the slot being read.
+     - serious
+     - Slots swap only at frame start, in the cycle of the configuration copy, after the previous
+       frame has drained. A tile that follows a frame start packet waits until that frame starts.
+     - bench run ``test=tiles``: tile load during a frame and a third tile back-to-back, every
+       pixel of the running frame against the model for the old tile
+   * - DR-2
+     - A core reset at word 700 of a tile packet cleared the FIFO, and the host's word 701 was
+       then parsed as a header.
+     - serious
+     - A fabric-side packet-open bit, which a core reset does not clear, drops words up to and
+       including the next ``in_last``.
+     - bench run ``test=resets``: core reset in mid-packet, the rest of the cut packet sent, the
+       next packets parsed correctly
+   * - DR-3
+     - A cut camera packet left new position and old attitude in the shadow set, and the next
+       frame used the mix.
+     - serious
+     - A group is collected in a staging buffer and committed only from a packet that ended on
+       ``in_last`` at its stated length.
+     - bench run ``test=packets``: truncated and over-long configuration packets, the next frame
+       uses the previous complete group
+   * - DR-4
+     - Each reset was released only through its own domain's synchronizer, so its release reached
+       the other domain's flops (``in_ready`` among them) at a random phase.
+     - serious
+     - Four synchronizers, one for each reset in each domain that it clears. ``in_ready`` rises
+       only after the core side's ready flag is seen in the fabric domain.
+     - signoff ``crossings`` in both modes; bench run ``test=resets`` with a transfer offered in the
+       first cycle after each release
+   * - DR-5
+     - A ray at x = 63 requested word column 16, which wrapped to column 0, and at y = 63 the row
+       carried into the slot bit.
+     - moderate
+     - Cells run from 0 to 62. A position outside that range never forms an address. Tiles
+       overlap by one post.
+     - bench run ``test=edges``: rays leaving each of the four tile edges, flags and range against
+       the model
+   * - DR-6
+     - Conflicts were understated. With a quarter of footprints needing four banks, two lanes
+       retire 1.28 steps per cycle and 96 slots buy 61 steps, while a lit pixel hit at step 30
+       costs about 68.
+     - serious
+     - Footprint reuse, shared words and the above-tile skip are part of the lane, and the shadow
+       ray ends lit above the tile's highest post.
+     - performance model report (``runs/perf_model.rst``); ``FIGURE cycles_per_pixel`` of bench
+       run ``test=workload`` against the locked goal
+   * - DR-7
+     - Three lanes cannot be served in proportion by four banks, yet the lane count was to be set
+       by cell count alone.
+     - serious
+     - The lane count is chosen nearest 31,000 cells among the counts whose modelled
+       ``cycles_per_pixel x MARCH_LANES`` is at most 96.
+     - sizing record ``runs/sizing.rst``
+   * - DR-8
+     - After the hit, the shadow ray overwrote the context's footprint, so the shader received the
+       shadow ray's last cell.
+     - serious
+     - The hit is handed to the shader when bisection ends. The shadow verdict joins the pixel in
+       the reorder buffer, and the entry drains only when both have arrived.
+     - bench runs ``test=workload`` and ``test=shading``: lit and shadowed pixels bit for bit
+   * - DR-9
+     - A fixed 32-entry reorder buffer filled when the oldest pixel was the slowest, idling 15
+       contexts for about 850 cycles, and did not grow with the lane count.
+     - moderate
+     - At least 16 x ``MARCH_LANES`` entries, sized from the model so that a full buffer costs
+       under 2% of the cycles.
+     - performance model report (``runs/perf_model.rst``)
+   * - DR-10
+     - The floorplan needs a core at least 2,066 um wide, which at 53% and 1.6:1 holds only for
+       about 0.49 mm2 of cells or more.
+     - moderate
+     - The plan states the floor, and the floorplan script stops below it. The utilization stays.
+     - floorplan record in ``runs/``, with the netlist's cell area and the derived core size
+   * - DR-11
+     - Revision B moved the 33 pixel port registers 710 um while their clock leaves stayed
+       frozen, breaking the 150 ps clock-pin slew.
+     - moderate
+     - The port registers sit at mid-height west of the A1/A2 pair, on leaves of their own, in
+       reach of both pin positions. Revision B moves pins and rebuffers output nets.
+     - placement record in ``runs/`` (register positions); revision B sign-off and its changed
+       instance count (not run yet)
+   * - DR-12
+     - No port or packet started a frame. Read as free-running, a frame could start between a new
+       camera group and its sun group and tile, rendering a mixed set. Read as "a configuration
+       packet starts the frame", a second tile held behind a waiting tile blocked that packet and
+       ``in_ready`` stayed low for ever.
+     - serious
+     - A frame start packet commits the groups and the tile sent before it as one set. Later
+       packets wait until that frame starts, and a tile sent before any frame start packet
+       replaces a waiting one.
+     - bench run ``test=frames``: a second tile replacing the first, a full new set committed by
+       one frame start, a frame start packet waiting for a drain without deadlock
+   * - DR-13
+     - A core reset falling just before a fabric edge dropped ``in_ready`` asynchronously while
+       the host, 5 ns away, still saw it high, and the packet-open bit sampled a changing value.
+       A fabric reset moved the core-side read pointer between core edges.
+     - serious
+     - ``in_ready`` comes from a fabric register. A reset reaches the other domain only through a
+       two-flop synchronizer, so each clear lands on that domain's edge, and the minimum reset
+       length covers the synchronizers.
+     - bench run ``test=reset_sweep``: resets at their minimum length, alone and together,
+       asserted in each cycle around a transfer; signoff ``crossings``
+   * - DR-14
+     - The range check covered only the next position. A primary ray starting outside the tile
+       (camera beside it at x = 70.2, looking west) addressed posts on the far side, giving a false
+       hit or an early "left the tile".
+     - serious
+     - Every evaluated position is range-checked, start points included. A ray outside the tile
+       steps without requests while it can still enter, and ends as ``left`` only once it cannot.
+     - bench run ``test=edges``: camera beside the tile looking into it

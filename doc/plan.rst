@@ -1,0 +1,485 @@
+Puffin-PTR plan
+===============
+
+Puffin-PTR renders the image that the lander's camera should see from the predicted pose, so
+that the correlator downstream can match it against the live frame. The host streams
+configuration groups and 64 x 64-post terrain tiles into the block over a 64-bit ingress port on
+the 80 MHz fabric clock. The block marches one ray per pixel through the tile, shades the hit
+point and returns one 32-bit pixel word per pixel, in raster order, on the 120 MHz core clock.
+
+The block is implemented flat in IHP SG13G2 as one level, ``puffin_ptr``. Ports, packet formats,
+the pixel word and the exact arithmetic are specified in the interface note (``interface.rst``).
+This note covers the structure, the timing budgets, the clocks and resets, the floorplan and the
+reference scene.
+
+Units and data flow
+-------------------
+
+Data flows from west to east. Packets enter at the west edge, rays are issued in the west half,
+the march lanes and the bank crossbar sit in the central band between the two rows of elevation
+banks, and the shader, the albedo banks and the reorder buffer sit in the east next to the pixel
+pins.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Function
+   * - Ingress FIFO
+     - ``puffin_ingress_fifo``
+     - fabric to core
+     - 8-deep asynchronous FIFO of 65-bit words, Gray pointers, packet-open bit
+   * - Reset control
+     - ``puffin_reset_control``
+     - both
+     - four reset synchronizers, ``in_ready`` release handshake
+   * - Packet parser
+     - ``puffin_packet_parser``
+     - core
+     - header decode, length check, abort on reset, frame start hold
+   * - Configuration
+     - ``puffin_config``
+     - core
+     - staging, shadow and active registers per group, slot state
+   * - Tile writer
+     - ``puffin_tile_writer``
+     - core, gated
+     - bank writes of the load slot, highest post, slot valid
+   * - Ray setup
+     - ``puffin_ray_setup``
+     - core
+     - pixel scheduler, start point and step by fixed-point increments
+   * - March lanes
+     - ``puffin_march_lane`` (x ``MARCH_LANES``)
+     - core, gated
+     - eight ray contexts in a barrel: march, bisection, shadow ray
+   * - Bank arbiter
+     - ``puffin_bank_arbiter``
+     - core
+     - grants the eight banks each cycle, crossbar to the macro pins
+   * - Bank wrappers
+     - ``puffin_elev_bank``, ``puffin_albedo_bank``
+     - core
+     - SRAM macro and its output register
+   * - Shader
+     - ``puffin_shader``
+     - core, gated
+     - normal, Lambert or lunar-Lambert, bilinear albedo
+   * - Reorder buffer
+     - ``puffin_reorder_buffer``
+     - core, gated
+     - joins shade and shadow verdict, drains in raster order
+   * - Pixel port
+     - ``puffin_pixel_port``
+     - core
+     - the 33 port registers
+
+Tile store and bank mapping
+---------------------------
+
+Each tile slot holds 64 x 64 posts: 16-bit elevation in four 512 x 64 macros and 8-bit albedo in
+four 512 x 32 macros, four posts per word. The word column is ``wc = x[5:2]``, the bank is
+``{y[0], wc[0]}`` and the word address is ``{slot, y[5:1], wc[3:1]}``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bank
+     - Rows
+     - Word columns
+     - Elevation macro
+     - Albedo macro
+   * - 0
+     - even
+     - even
+     - E0 (RM_IHPSG13_1P_512x64_c2_bm_bist)
+     - A0 (RM_IHPSG13_1P_512x32_c2_bm_bist)
+   * - 1
+     - even
+     - odd
+     - E1
+     - A1
+   * - 2
+     - odd
+     - even
+     - E2
+     - A2
+   * - 3
+     - odd
+     - odd
+     - E3
+     - A3
+
+A footprint (``x..x+1``, ``y..y+1``) needs one even-row and one odd-row bank of the same word
+column parity, and all four banks when ``x[1:0] = 3``. Footprint cells run from 0 to 62, and a
+position outside that range never forms an address, so no address wraps into the next word
+column or the other slot. Neighbouring tiles therefore overlap by one post. Writes are whole
+words, so the bit masks are tied high. BIST inputs are tied off and ``A_DLY`` is tied to 1.
+
+The lanes read only the elevation banks. When bisection ends, the lane hands the hit (its four
+heights, fractions, cell and range) to the shader, which reads only the albedo banks. The context
+then continues with the shadow ray from the hit point, and its verdict joins the shaded word in
+the reorder buffer.
+
+Lane loop
+---------
+
+Each lane runs eight contexts in a barrel. One context enters each stage per cycle, so a context
+returns to L0 exactly eight cycles after it left it, which is the latency bound of the
+statement of work.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Work
+   * - L0
+     - cell, range and above-tile checks, reuse check, footprint banks and addresses
+   * - L1
+     - arbitration and crossbar, address at the macro pins before the clock edge
+   * - L2
+     - SRAM access, ``A_DOUT`` captured by the bank output register beside the pins
+   * - L3
+     - return crossbar, post select by ``x[1:0]``, row differences
+   * - L4
+     - first interpolation level (along x, both rows)
+   * - L5
+     - second interpolation level (along y)
+   * - L6
+     - hit compare and context state (march, bisect, shadow, done)
+   * - L7
+     - next position: fixed step, bisection midpoint, shadow start or a new ray
+
+A request that loses arbitration makes its turn a bubble, and the context repeats the evaluation
+eight cycles later with priority over new requests. A context whose cell has not changed since its
+last read reuses the heights that it carries and makes no request. Positions outside the tile or
+above its highest post make no request either, because their verdict is known. Two requests for
+the same bank word share one read.
+
+The SRAM read stage sets the clock. At the slow corner ``A_DOUT`` arrives 6.4 to 6.6 ns after
+``A_CLK`` (the kit's Liberty at light load), 6.9 ns with the 5% derate. Of the 8.333 ns period,
+0.25 ns of uncertainty and about 0.3 ns of setup leave under 0.9 ns for wire and skew. The bank
+output registers therefore sit in a row along each macro's pin edge, and the clock plan below
+clocks the SRAMs early against them.
+
+Throughput and sizing
+---------------------
+
+Two lanes issue at most two evaluations per cycle. The target of one pixel per 48 cycles gives a
+pixel 96 lane slots, replays included. The performance model (``model.rst``) measures the
+evaluations per pixel, the bank requests per evaluation and the replay rate on the reference
+scene. ``MARCH_LANES`` is set in the package after the first synthesis, to the lane count whose
+cell count is nearest 31,000 among those whose modelled ``cycles_per_pixel x MARCH_LANES`` is at
+most 96. The sizing record is in ``runs/``.
+
+The reorder buffer holds ``ROB_DEPTH`` entries, at least 16 per lane, indexed by pixel number. Ray
+setup issues pixel ``n`` only while ``n`` is less than the oldest unsent pixel plus
+``ROB_DEPTH``. The depth is chosen from the model so that a full buffer costs under 2% of the
+cycles.
+
+From the reorder buffer read to the east pins the pixel path has three registers: the read
+register and a transport register in the reorder buffer, and the port register. This is the
+3-cycle bound of the statement of work.
+
+Frames and tile slots
+---------------------
+
+A frame starts only on a frame start packet, and only once the previous frame has drained. The
+frame start copies every configuration group from shadow to active and, if the load slot holds a
+complete tile, swaps the slots, all in one cycle. The parser takes nothing after a frame start
+packet until its frame has started, so each frame uses exactly the groups and the tile sent
+before its frame start packet, and a tile never changes under a running frame. A tile sent while
+the load slot already holds a complete tile replaces it, which avoids the deadlock of holding a
+tile ahead of the packet that would release it.
+
+Tile writes go only to the load slot, so a write never meets a render read on one address. A
+tile write takes a bank that no read wants in that cycle, and after waiting three cycles it wins
+the bank in the fourth. A 1,536-word tile therefore loads in about 2,300 core cycles while the
+ingress runs at full rate.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns
+     - 250 ps
+     - 50 ps
+   * - ``fabric_clk``
+     - 12.5 ns (80 MHz)
+     - 40 ns
+     - 375 ps
+     - 50 ps
+
+The two clocks are asynchronous. The only crossings are the ingress FIFO (Gray pointers through
+two-flop synchronizers, data words qualified by the synchronized write pointer) and the resets.
+
+Each reset is asserted asynchronously in its own domain and released through a two-flop
+synchronizer. Where a reset clears flip-flops of the other domain, it crosses through a two-flop
+data synchronizer, so that both its assertion and its release land on an edge of that domain's
+clock. A core reset therefore closes ``in_ready`` and clears the FIFO's write side on a fabric
+edge, and a fabric reset clears the FIFO's read side and aborts the packet being parsed on a core
+edge. ``in_ready`` rises only after the core side's ready flag has been seen through a fabric
+synchronizer. The fabric side keeps a packet-open bit that only the fabric reset clears, so after
+a core reset the rest of a cut packet is dropped up to its ``in_last``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Reason
+   * - ``core_rst_n``
+     - 4 ``fabric_clk`` and 4 ``core_clk`` periods (50 ns in function mode)
+     - the fabric synchronizer needs three fabric edges to see the assertion and clear the write
+       side before the core side leaves reset
+   * - ``fabric_rst_n``
+     - 4 ``fabric_clk`` and 4 ``core_clk`` periods (50 ns in function mode)
+     - the core synchronizer needs three core edges to clear the read side and lower the core
+       ready flag
+
+What each reset clears and what survives it is listed in the interface note.
+
+Scan is full mux-D scan in eight chains. Chain 0 holds the fabric domain and chains 1 to 7 the
+core domain, so no chain crosses clocks, and no chain ends on a synchronizer's first stage. In
+``test_mode`` the reset synchronizers are bypassed from the pins, every clock gate's test enable
+follows ``scan_en``, and ``A_MEN`` is held low while ``scan_en`` is high. The modes are ``func``
+(``scan_en`` = 0, ``test_mode`` = 0) and ``shift`` (both 1), each with its own SDC.
+
+Clock gates (``sg13g2_slgcp_1`` in ``puffin_clock_gate``) sit one in each lane, in the shader, in
+the reorder buffer and in the tile writer.
+
+Clock plan
+----------
+
+Each clock has one tree. The core tree enters through the gap between E2 and E3 on the south
+edge. The SRAM clock pins hang on a shallower branch than the bank output registers, so that the
+SRAM read stage gains useful skew, paid for by the address path into the macros, which has
+several nanoseconds of slack. The pixel port registers sit on leaves of their own. The fabric
+tree is small and serves the west ingress region only. Leaf clusters have at most eight sinks,
+because the kit's Liberty limits every fanout to 8.
+
+Floorplan
+---------
+
+The die is a rectangle 1.6 times as wide as it is tall. The core is sized for 53% utilization,
+counting the macro area and the standard cells of the netlist that enters floorplanning, with its
+scan flops:
+
+.. code-block:: text
+
+   macro area   = 4 x 784.48 x 191.34 + 4 x 416.64 x 191.34 = 919,290 um2
+   core area    = (cell area + macro area) / 0.53
+   core height  = sqrt(core area / 1.6),  core width = 1.6 x core height
+
+The arrangement below needs a core at least 2,066 um wide: two elevation macros (1,568.96 um),
+20 um between them, a 60 um channel and the albedo column (416.64 um). At 53% and 1.6:1 this
+holds for about 0.49 mm2 of cells or more. If a netlist comes in under that, the floorplan is
+redesigned before placement and the utilization stays. The floorplan script derives the outline
+from the netlist and stops below that width.
+
+.. code-block:: text
+
+    N  +--------------------------------------------------------------+
+       | E0 R0, pins S           | E1 R0, pins S           |  | A0 R0  |
+       |                                                   |   chN   |
+    W  | ingress  config  ray     lanes, arbiter,   shader | A1 MX   | E
+       | FIFO     parser  setup   crossbar          ROB    | A2 R0   |
+       |                                                   |   chS   |
+       | E2 MX, pins N           | E3 MX, pins N           |  | A3 MX  |
+    S  +--------------------------------------------------------------+
+           clocks, resets and scan enter through the E2/E3 gap
+
+- The elevation macros form a north row (even rows) and a south row (odd rows), flush with the
+  core edge, their pins facing the central band. Every footprint reads one north and one south
+  bank, so the lanes sit on the vertical middle line.
+- The albedo macros form an east column. A0 and A1 face channel chN, A2 and A3 face channel chS.
+  The shader sits west of the A1/A2 pair and reads one bank in each channel.
+- The ingress pins are centred on the west edge. The pixel pins are on the east edge at chN
+  (revision A) and at chS (revision B). The reorder buffer and the pixel port registers sit at
+  mid-height west of the A1/A2 pair, so both pin positions are within one cycle and revision B
+  needs no new stage and no change to the clock tree.
+- A routing channel of at least 60 um separates the elevation rows from the albedo column.
+  Macros have keep-outs of 10 um, and soft blockages cover channel mouths where congestion shows.
+- The tile write bus leaves the ingress in the west and is registered again before it reaches
+  E1, E3 and the albedo column.
+- Macros stay in R0 or MX, because their pins are on Metal2 along one long edge.
+
+Power grid
+----------
+
+The grid uses Metal1 rails, horizontal Metal5 straps that also cross every SRAM's Metal4 supply
+pins (``VDD!``, ``VDDARRAY!``, ``VSS!``), and vertical TopMetal1 straps, which are the block's
+supply pins. ``VDDARRAY`` joins ``VDD``. TopMetal2 belongs to the chip and is not used. The
+static drop limit is 3% on each rail, and since the block is flat all of it belongs to this
+level. The drop is analysed with the feed points where the chip's straps cross the TopMetal1
+pins.
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the port registers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Edge
+     - Budget (revision A)
+     - Budget (revision B)
+     - Left for the block
+   * - Ingress inputs
+     - west, centred
+     - input 5.0 ns on ``fabric_clk``
+     - input 6.25 ns
+     - 7.1 ns (A), 5.9 ns (B) to the first register
+   * - ``in_ready``
+     - west
+     - output 5.0 ns
+     - output 5.0 ns
+     - 7.1 ns from the register
+   * - Pixel bus
+     - east, north half (A) or south half (B)
+     - output 3.3 ns on ``core_clk``
+     - output 4.1 ns
+     - 4.8 ns (A), 4.0 ns (B) from the port register
+   * - Scan ports
+     - south
+     - 40% of the period
+     - 40% of the period
+     -
+
+About 800 um of output route costs about 1.4 ns, well inside revision B's 4.0 ns.
+
+Reference scene
+---------------
+
+The scene is a 64 x 64 tile at a post spacing of 2 m and an elevation unit of 62.5 mm, so
+``kz`` is exactly 1/32. Heights lie around a datum of 16,000 units. The terrain has a gentle
+regional slope, a wrinkle ridge 5 m high crossing the view diagonally, six simple craters with
+raised rims, and a small roughness term. In integers, with ``//`` rounding toward minus infinity
+and ``mod`` giving a result from 0 up:
+
+.. code-block:: text
+
+   h(x, y) = 16000 + x + 2y + ridge + sum of craters + ((73856093 x) xor (19349663 y)) mod 7 - 3
+
+   ridge  = 80 * (2548 - o^2)^2 // 2548^2  where o = 3x - 2y - 54 and o^2 < 2548, else 0
+   crater = (-d r^2 + (d + m) rho^2) // r^2  for rho^2 <= r^2
+          = m r^4 // rho^4                   otherwise
+            with rho^2 = (x - cx)^2 + (y - cy)^2
+
+.. list-table::
+   :header-rows: 1
+
+   * - Centre (cx, cy)
+     - Radius r (posts)
+     - Depth d (units)
+     - Rim m (units)
+   * - (36, 33)
+     - 8
+     - 96
+     - 16
+   * - (26, 26)
+     - 5
+     - 56
+     - 10
+   * - (43, 25)
+     - 3
+     - 30
+     - 6
+   * - (30, 39)
+     - 4
+     - 40
+     - 8
+   * - (12, 50)
+     - 7
+     - 80
+     - 14
+   * - (54, 12)
+     - 6
+     - 64
+     - 12
+
+The depth of each crater is about a fifth of its diameter, as for fresh simple craters, and its
+inner wall is steeper than the sun. Heights run from 15,997 to 16,269, which is the tile's
+``max_height``. The albedo is
+``clamp(118 + (x - 32) // 4 + ejecta + ((83492791 x) xor (2654435761 y)) mod 13 - 6, 0, 255)``,
+where each crater adds ``30 (4r^2 - rho^2) // (4r^2)`` out to twice its radius. It runs from 104
+to 173.
+
+The lander camera sits at post (30, 12), 40 m above the datum, heading 10 degrees from the +y
+axis toward +x and looking 45 degrees down, with a square field of view of 30 degrees on
+32 x 32 pixels. The directions are scaled so that the central ray advances half a post across
+the ground per step. Across the image this runs from 0.41 to 0.66 post. The start points are
+``S = camera + 17 D``. Seventeen steps is the largest whole number for which the steepest ray
+is still above ``max_height``, so the skipped part of every ray is surely above the tile. The
+image covers cells 26 to 41 in x and 20 to 41 in y, so the terrain fills it.
+
+The sun stands 12 degrees high at an azimuth of -80 degrees (from +y toward +x), which is
+typical of a landing and lights the ground across the view from the left. The shadow ray steps
+one post across the ground, and ``bias`` is 2 units. The reflectance is lunar-Lambert with
+``L`` = 160 (0.625) and a gain of 1.25, and ``E`` is the reverse of the central view
+direction. The step limits are 48 and 32.
+
+The fields are derived in floating point and rounded once to their fixed-point formats:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Field values
+   * - Camera
+     - width 32, height 32, S0 (120738233, 96827926, 269330098), D0 (-299464, 2735075,
+       -194098), SU (831530, -146621, 0), DU (48914, -8625, 0), SV (-103677, -587980, -74631),
+       DV (-6099, -34587, -4390)
+   * - Sun
+     - SS (-16135, 2845, 6965), U (-15782, 2783, 3406), bias 2048
+   * - Reflectance
+     - lunar 1, L 160, gain 5120, kz 2048, E (-2012, -11409, 11585)
+   * - Limits
+     - primary_limit 48, shadow_limit 32
+
+.. list-table:: Scene statistics
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+   * - Lit hits
+     - 885 (86.4 %)
+   * - Shadowed hits
+     - 139 (13.6 %)
+   * - Left the tile, reached the limit, no tile
+     - 0, 0, 0
+   * - Primary evaluations per pixel
+     - 17.53 (9 to 30)
+   * - Bisection evaluations per pixel
+     - 4.00
+   * - Shadow evaluations per pixel
+     - 17.93
+   * - Footprint reads per evaluation without reuse
+     - 0.796
+   * - Intensity of lit hits
+     - 0 to 914
+
+No shadow ray reaches its limit. It ends when it climbs above ``max_height`` or meets the
+ground, and the low sun makes it the larger part of the work.
+
+Verification
+------------
+
+The reference model (``model/puffin_model.py``) computes every pixel word from the packets, bit
+for bit, and the testbench compares the RTL against it. The performance model
+(``model/perf_model.py``) gives the step statistics and the throughput of the lane counts. The
+testbench, the runs and the reset tests are described in ``tb/README.rst``. The review findings
+and the runs that cover them are in ``design_review.rst``.
