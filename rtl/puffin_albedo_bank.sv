@@ -1,0 +1,40 @@
+// Albedo bank: one 512x32 SRAM macro and its output register.
+module puffin_albedo_bank (
+  input  logic clk,
+  input  logic scan_en,
+  input  logic enable,
+  input  logic write,
+  input  logic [8:0] addr,
+  input  logic [31:0] wdata,
+  output logic [31:0] rdata
+);
+
+  logic [31:0] sram_dout;
+
+  // The macro is disabled during shift so that scan patterns never access it.
+  RM_IHPSG13_1P_512x32_c2_bm_bist u_sram (
+    .A_CLK(clk),
+    .A_MEN(enable && !scan_en),
+    .A_WEN(write),
+    .A_REN(!write),
+    .A_ADDR(addr),
+    .A_DIN(wdata),
+    .A_DLY(1'b1),
+    .A_DOUT(sram_dout),
+    .A_BM({32{1'b1}}),
+    .A_BIST_CLK(1'b0),
+    .A_BIST_EN(1'b0),
+    .A_BIST_MEN(1'b0),
+    .A_BIST_WEN(1'b0),
+    .A_BIST_REN(1'b0),
+    .A_BIST_ADDR(9'd0),
+    .A_BIST_DIN(32'd0),
+    .A_BIST_BM(32'd0)
+  );
+
+  // OUTPUT REGISTER
+  always_ff @(posedge clk) begin
+    rdata <= sram_dout;
+  end
+
+endmodule

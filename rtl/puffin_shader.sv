@@ -1,0 +1,598 @@
+// Hit shader: albedo read, surface normal and Lambert or lunar-Lambert reflectance.
+module puffin_shader
+  import puffin_pkg::*;
+(
+  input  logic clk,
+  input  logic rst_n,
+  input  logic scan_en,
+  input  reflect_t reflect,
+  input  sun_t sun,
+  input  render_t render,
+  input  logic [MARCH_LANES-1:0] hit_valid,
+  input  hit_t [MARCH_LANES-1:0] hit,
+  output logic [MARCH_LANES-1:0] hit_ready,
+  output logic albedo_valid,
+  output bank_read_t albedo_read,
+  input  logic albedo_grant,
+  input  logic [BANKS-1:0][31:0] albedo_data,
+  output logic shade_valid,
+  output shade_t shade,
+  output logic busy
+);
+
+  localparam int LANE_W = (MARCH_LANES > 1) ? $clog2(MARCH_LANES) : 1;
+
+  // Front steps: slope, dot products, norm, albedo and cosines.
+  localparam logic [3:0] F_IDLE = 4'd0;
+  localparam logic [3:0] F_GRADIENT = 4'd1;
+  localparam logic [3:0] F_SLOPE_MUL = 4'd2;
+  localparam logic [3:0] F_SLOPE_WAIT = 4'd3;
+  localparam logic [3:0] F_SLOPE = 4'd4;
+  localparam logic [3:0] F_SUN_MUL = 4'd5;
+  localparam logic [3:0] F_VIEW_MUL = 4'd6;
+  localparam logic [3:0] F_SUN_DOT = 4'd7;
+  localparam logic [3:0] F_VIEW_DOT = 4'd8;
+  localparam logic [3:0] F_NORM = 4'd9;
+  localparam logic [3:0] F_RSQRT = 4'd10;
+  localparam logic [3:0] F_COS_MUL = 4'd11;
+  localparam logic [3:0] F_ALBEDO_Y = 4'd12;
+  localparam logic [3:0] F_COS = 4'd13;
+  localparam logic [3:0] F_ALBEDO = 4'd14;
+  localparam logic [3:0] F_DONE = 4'd15;
+
+  // Back states: reflectance and intensity.
+  typedef enum logic [2:0] {
+    B_IDLE,
+    B_DIVIDE,
+    B_WEIGHT_WAIT,
+    B_REFLECT,
+    B_ALBEDO_WAIT,
+    B_GAIN,
+    B_GAIN_WAIT,
+    B_OUTPUT
+  } back_state_t;
+
+  logic gated_clk;
+
+  // HIT QUEUES
+  logic [MARCH_LANES-1:0][1:0][$bits(hit_t)-1:0] queue_entry;
+  logic [MARCH_LANES-1:0][1:0] queue_count;
+  logic [MARCH_LANES-1:0] queue_write_slot;
+  logic [MARCH_LANES-1:0] queue_read_slot;
+  logic [MARCH_LANES-1:0] queue_pop;
+  logic [LANE_W-1:0] next_lane;                // first lane looked at for the next pop
+  logic [3:0] front_step;
+  logic front_take;
+  logic [LANE_W-1:0] take_lane;
+  hit_t taken;
+
+  always_comb begin
+    for (int lane = 0; lane < MARCH_LANES; lane++) begin
+      hit_ready[lane] = (queue_count[lane] != 2'd2);
+    end
+  end
+
+  // Pop in round-robin order from the first lane at or after next_lane.
+  always_comb begin
+    logic found;
+    int lane;
+    found = 1'b0;
+    take_lane = '0;
+    for (int offset = 0; offset < MARCH_LANES; offset++) begin
+      lane = (int'(next_lane) + offset) % MARCH_LANES;
+      if (!found && queue_count[lane] != 2'd0) begin
+        found = 1'b1;
+        take_lane = LANE_W'(lane);
+      end
+    end
+    front_take = found && (front_step == F_IDLE);
+    queue_pop = '0;
+    queue_pop[take_lane] = front_take;
+    taken = hit_t'(queue_entry[take_lane][queue_read_slot[take_lane]]);
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      queue_count <= '0;
+      queue_write_slot <= '0;
+      queue_read_slot <= '0;
+      next_lane <= '0;
+    end else begin
+      for (int lane = 0; lane < MARCH_LANES; lane++) begin
+        logic push;
+        push = hit_valid[lane] && hit_ready[lane];
+        if (push) begin
+          queue_write_slot[lane] <= !queue_write_slot[lane];
+        end
+        if (queue_pop[lane]) begin
+          queue_read_slot[lane] <= !queue_read_slot[lane];
+        end
+        if (push && !queue_pop[lane]) begin
+          queue_count[lane] <= queue_count[lane] + 2'd1;
+        end else if (!push && queue_pop[lane]) begin
+          queue_count[lane] <= queue_count[lane] - 2'd1;
+        end
+      end
+      if (front_take) begin
+        if (take_lane == LANE_W'(MARCH_LANES - 1)) begin
+          next_lane <= '0;
+        end else begin
+          next_lane <= take_lane + LANE_W'(1);
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    for (int lane = 0; lane < MARCH_LANES; lane++) begin
+      if (hit_valid[lane] && hit_ready[lane]) begin
+        queue_entry[lane][queue_write_slot[lane]] <= hit[lane];
+      end
+    end
+  end
+
+  // FRONT REGISTERS
+  logic front_advance;
+  logic back_idle;
+  logic [PIXEL_W-1:0] front_pixel;
+  logic [RANGE_W-1:0] front_range;
+  logic [HEIGHT_W-1:0] h00;
+  logic [HEIGHT_W-1:0] h10;
+  logic [HEIGHT_W-1:0] h01;
+  logic [HEIGHT_W-1:0] h11;
+  logic [7:0] frac_x;
+  logic [7:0] frac_y;
+  logic signed [17:0] grad_x;
+  logic signed [17:0] grad_y;
+  logic signed [15:0] slope_x;                 // Q4.12
+  logic signed [15:0] slope_y;
+  logic signed [20:0] dot_sun;                 // Q.14
+  logic signed [20:0] dot_view;
+  logic [31:0] norm;                           // Q.24
+  logic [15:0] rsqrt;                          // Q0.16
+  logic [15:0] albedo_row0;                    // Q8.8
+  logic [15:0] albedo_row1;
+  logic [15:0] front_albedo;
+  logic [14:0] front_cos_sun;                  // Q1.14
+  logic [14:0] front_cos_view;
+
+  // Shared multipliers with registered operands and product, two cycles a product
+  logic signed [20:0] mul0_a;
+  logic signed [16:0] mul0_b;
+  logic signed [20:0] mul1_a;
+  logic signed [16:0] mul1_b;
+  logic signed [37:0] product0;
+  logic signed [37:0] product1;
+
+  // ALBEDO READ
+  logic albedo_request;
+  logic [1:0] albedo_wait;                     // grant seen one and two cycles ago
+  logic albedo_present;
+  logic [7:0] a00;
+  logic [7:0] a10;
+  logic [7:0] a01;
+  logic [7:0] a11;
+  bank_read_t front_read;
+
+  always_comb begin
+    logic [5:0] row0;
+    logic [5:0] row1;
+    logic [3:0] column0;
+    logic [3:0] column1;
+    row0 = taken.cy;
+    row1 = taken.cy + 6'd1;
+    column0 = taken.cx[5:2];
+    column1 = column0 + 4'd1;
+    for (int bank = 0; bank < BANKS; bank++) begin
+      logic [5:0] row;
+      logic [3:0] column;
+      row = (bank[1] == row0[0]) ? row0 : row1;
+      column = (bank[0] == column0[0]) ? column0 : column1;
+      front_read.addr[bank] = {render.slot, row[5:1], column[3:1]};
+      front_read.banks[bank] = (bank[0] == column0[0]) || (taken.cx[1:0] == 2'd3);
+    end
+  end
+
+  assign albedo_valid = albedo_request;
+
+  always_ff @(posedge gated_clk) begin
+    if (front_take) begin
+      albedo_read <= front_read;
+    end
+  end
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      albedo_request <= 1'b0;
+      albedo_wait <= '0;
+      albedo_present <= 1'b0;
+    end else begin
+      if (front_take) begin
+        albedo_request <= 1'b1;
+      end else if (albedo_grant) begin
+        albedo_request <= 1'b0;
+      end
+      albedo_wait <= {albedo_wait[0], albedo_request && albedo_grant};
+      if (front_take) begin
+        albedo_present <= 1'b0;
+      end else if (albedo_wait[1]) begin
+        albedo_present <= 1'b1;
+      end
+    end
+  end
+
+  // Posts are taken from the bank output registers two cycles after the grant.
+  logic [1:0][1:0][31:0] albedo_word;          // [row][column]
+  logic [5:0] albedo_cell_x;
+  logic [5:0] albedo_cell_y;
+  logic [1:0] albedo_post;
+  logic [1:0] albedo_next_post;
+
+  always_comb begin
+    albedo_post = albedo_cell_x[1:0];
+    albedo_next_post = albedo_post + 2'd1;
+    for (int row = 0; row < 2; row++) begin
+      for (int column = 0; column < 2; column++) begin
+        albedo_word[row][column] = albedo_data[{albedo_cell_y[0] ^ row[0], albedo_cell_x[2] ^ column[0]}];
+      end
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (albedo_wait[1]) begin
+      a00 <= albedo_word[0][0][8*albedo_post +: 8];
+      a01 <= albedo_word[1][0][8*albedo_post +: 8];
+      if (albedo_post == 2'd3) begin
+        a10 <= albedo_word[0][1][7:0];
+        a11 <= albedo_word[1][1][7:0];
+      end else begin
+        a10 <= albedo_word[0][0][8*albedo_next_post +: 8];
+        a11 <= albedo_word[1][0][8*albedo_next_post +: 8];
+      end
+    end
+  end
+
+  // FRONT SEQUENCE
+  // Every front register, product included, holds while the sequence waits,
+  // so a wait for the albedo posts or for the back end changes no result.
+  assign front_advance = !((front_step == F_VIEW_DOT) && !albedo_present)
+                      && !((front_step == F_DONE) && !back_idle);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      front_step <= F_IDLE;
+    end else if (front_take) begin
+      front_step <= F_GRADIENT;
+    end else if (front_step != F_IDLE && front_advance) begin
+      front_step <= front_step + 4'd1;
+    end
+  end
+
+  logic [8:0] weight_x0;
+  logic [8:0] weight_y0;
+  logic signed [33:0] sun_sum;
+  logic signed [33:0] view_sum;
+  logic [31:0] norm_sum;
+  logic [21:0] cos_sun_raw;
+  logic [21:0] cos_view_raw;
+  logic [16:0] albedo_sum;
+  logic [24:0] albedo_total;
+
+  assign weight_x0 = 9'd256 - {1'b0, frac_x};
+  assign weight_y0 = 9'd256 - {1'b0, frac_y};
+  assign sun_sum = 34'(sun.unit_z) * 34'sd4096 - 34'(product0) - 34'(product1);
+  assign view_sum = 34'(reflect.view_z) * 34'sd4096 - 34'(product0) - 34'(product1);
+  assign norm_sum = 32'(product0) + 32'(product1) + 32'h0100_0000;
+  assign cos_sun_raw = 22'(product0 >>> 16);
+  assign cos_view_raw = 22'(product1 >>> 16);
+  assign albedo_sum = 17'(product0) + 17'(product1);
+  assign albedo_total = 25'(product0) + 25'(product1);
+
+  always_ff @(posedge gated_clk) begin
+    if (front_take) begin
+      front_pixel <= taken.pixel;
+      front_range <= taken.range;
+      h00 <= taken.h00;
+      h10 <= taken.h10;
+      h01 <= taken.h01;
+      h11 <= taken.h11;
+      frac_x <= taken.fx;
+      frac_y <= taken.fy;
+      albedo_cell_x <= taken.cx;
+      albedo_cell_y <= taken.cy;
+    end else if (front_advance) begin
+      product0 <= mul0_a * mul0_b;
+      product1 <= mul1_a * mul1_b;
+      case (front_step)
+        F_GRADIENT: begin
+          grad_x <= 18'(h10) - 18'(h00) + 18'(h11) - 18'(h01);
+          grad_y <= 18'(h01) - 18'(h00) + 18'(h11) - 18'(h10);
+        end
+        F_SLOPE_MUL: begin
+          mul0_a <= 21'(grad_x);
+          mul0_b <= $signed({1'b0, reflect.kz});
+          mul1_a <= 21'(grad_y);
+          mul1_b <= $signed({1'b0, reflect.kz});
+        end
+        F_SLOPE: begin
+          slope_x <= saturate(product0 >>> 5);
+          slope_y <= saturate(product1 >>> 5);
+        end
+        F_SUN_MUL: begin
+          mul0_a <= 21'(slope_x);
+          mul0_b <= 17'(sun.unit_x);
+          mul1_a <= 21'(slope_y);
+          mul1_b <= 17'(sun.unit_y);
+        end
+        F_VIEW_MUL: begin
+          mul0_a <= 21'(slope_x);
+          mul0_b <= 17'(reflect.view_x);
+          mul1_a <= 21'(slope_y);
+          mul1_b <= 17'(reflect.view_y);
+        end
+        F_SUN_DOT: begin
+          dot_sun <= 21'(sun_sum >>> 12);
+          mul0_a <= 21'(slope_x);
+          mul0_b <= 17'(slope_x);
+          mul1_a <= 21'(slope_y);
+          mul1_b <= 17'(slope_y);
+        end
+        F_VIEW_DOT: begin
+          dot_view <= 21'(view_sum >>> 12);
+          mul0_a <= $signed({13'd0, a00});
+          mul0_b <= $signed({8'd0, weight_x0});
+          mul1_a <= $signed({13'd0, a10});
+          mul1_b <= $signed({9'd0, frac_x});
+        end
+        F_NORM: begin
+          norm <= norm_sum;
+          mul0_a <= $signed({13'd0, a01});
+          mul0_b <= $signed({8'd0, weight_x0});
+          mul1_a <= $signed({13'd0, a11});
+          mul1_b <= $signed({9'd0, frac_x});
+        end
+        F_RSQRT: begin
+          rsqrt <= norm_rsqrt(norm);
+          albedo_row0 <= albedo_sum[15:0];
+        end
+        F_COS_MUL: begin
+          albedo_row1 <= albedo_sum[15:0];
+          mul0_a <= dot_sun;
+          mul0_b <= $signed({1'b0, rsqrt});
+          mul1_a <= dot_view;
+          mul1_b <= $signed({1'b0, rsqrt});
+        end
+        F_ALBEDO_Y: begin
+          mul0_a <= $signed({5'd0, albedo_row0});
+          mul0_b <= $signed({8'd0, weight_y0});
+          mul1_a <= $signed({5'd0, albedo_row1});
+          mul1_b <= $signed({9'd0, frac_y});
+        end
+        F_COS: begin
+          front_cos_sun <= clamp_cos(cos_sun_raw);
+          front_cos_view <= clamp_cos(cos_view_raw);
+        end
+        F_ALBEDO: begin
+          front_albedo <= albedo_total[23:8];
+        end
+        default: begin
+        end
+      endcase
+    end
+  end
+
+  function automatic logic signed [15:0] saturate(input logic signed [37:0] value);
+    if (value > 38'sd32767) begin
+      saturate = 16'sh7fff;
+    end else if (value < -38'sd32768) begin
+      saturate = -16'sh8000;
+    end else begin
+      saturate = value[15:0];
+    end
+  endfunction
+
+  function automatic logic [14:0] clamp_cos(input logic signed [21:0] value);
+    if (value[21]) begin
+      clamp_cos = 15'd0;
+    end else if (value > 22'sd16384) begin
+      clamp_cos = 15'd16384;
+    end else begin
+      clamp_cos = value[14:0];
+    end
+  endfunction
+
+  // Table index from the top six bits at an even position, shifted back by the same k.
+  function automatic logic [15:0] norm_rsqrt(input logic [31:0] value);
+    if (value[31:26] == '0) begin
+      norm_rsqrt = rsqrt_table(value[25:20]);
+    end else if (value[31:28] == '0) begin
+      norm_rsqrt = rsqrt_table(value[27:22]) >> 1;
+    end else if (value[31:30] == '0) begin
+      norm_rsqrt = rsqrt_table(value[29:24]) >> 2;
+    end else begin
+      norm_rsqrt = rsqrt_table(value[31:26]) >> 3;
+    end
+  endfunction
+
+  // BACK END
+  back_state_t back_state;
+  logic [PIXEL_W-1:0] back_pixel;
+  logic [RANGE_W-1:0] back_range;
+  logic [15:0] back_albedo;
+  logic [16:0] back_sum;                       // s = cos_i + cos_e
+  logic [16:0] back_sum_triple;
+  logic [15:0] remainder;
+  logic [15:0] quotient;
+  logic [2:0] digit_count;
+  logic [15:0] dividend_low;
+  logic [15:0] lambert_part;
+  logic [17:0] back_mul_a;
+  logic [15:0] back_mul_b;
+  logic [33:0] back_product;
+
+  assign back_idle = (back_state == B_IDLE);
+
+  // Radix-4 restoring division of cos_i * 16384 by s, two quotient bits a cycle
+  logic [17:0] division_step;
+  logic [17:0] division_less1;
+  logic [17:0] division_less2;
+  logic [17:0] division_less3;
+  logic [1:0] division_digit;
+  logic [15:0] division_remainder;
+
+  always_comb begin
+    division_step = {remainder, dividend_low[15:14]};
+    division_less1 = division_step - {1'b0, back_sum};
+    division_less2 = division_step - {back_sum, 1'b0};
+    division_less3 = division_step - {1'b0, back_sum_triple};
+    if (division_step >= {1'b0, back_sum_triple}) begin
+      division_digit = 2'd3;
+      division_remainder = division_less3[15:0];
+    end else if (division_step >= {back_sum, 1'b0}) begin
+      division_digit = 2'd2;
+      division_remainder = division_less2[15:0];
+    end else if (division_step >= {1'b0, back_sum}) begin
+      division_digit = 2'd1;
+      division_remainder = division_less1[15:0];
+    end else begin
+      division_digit = 2'd0;
+      division_remainder = division_step[15:0];
+    end
+  end
+
+  logic [16:0] reflect_sum;
+  logic [15:0] lunar_quotient;
+
+  assign reflect_sum = {1'b0, lambert_part} + {1'b0, back_product[22:7]};
+  assign lunar_quotient = (back_sum == '0) ? 16'd0 : {quotient[13:0], division_digit};
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      back_state <= B_IDLE;
+      shade_valid <= 1'b0;
+    end else begin
+      shade_valid <= 1'b0;
+      case (back_state)
+        B_IDLE: begin
+          if (front_step == F_DONE) begin
+            back_state <= reflect.lunar ? B_DIVIDE : B_ALBEDO_WAIT;
+          end
+        end
+        B_DIVIDE: begin
+          if (digit_count == 3'd7) begin
+            back_state <= B_WEIGHT_WAIT;
+          end
+        end
+        B_WEIGHT_WAIT: begin
+          back_state <= B_REFLECT;
+        end
+        B_REFLECT: begin
+          back_state <= B_ALBEDO_WAIT;
+        end
+        B_ALBEDO_WAIT: begin
+          back_state <= B_GAIN;
+        end
+        B_GAIN: begin
+          back_state <= B_GAIN_WAIT;
+        end
+        B_GAIN_WAIT: begin
+          back_state <= B_OUTPUT;
+        end
+        default: begin
+          back_state <= B_IDLE;
+          shade_valid <= 1'b1;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    back_product <= back_mul_a * back_mul_b;
+    case (back_state)
+      B_IDLE: begin
+        back_pixel <= front_pixel;
+        back_range <= front_range;
+        back_albedo <= front_albedo;
+        back_sum <= {2'b00, front_cos_sun} + {2'b00, front_cos_view};
+        back_sum_triple <= {2'b00, front_cos_sun} + {2'b00, front_cos_view}
+                         + {1'b0, front_cos_sun, 1'b0} + {1'b0, front_cos_view, 1'b0};
+        remainder <= {3'd0, front_cos_sun[14:2]};
+        dividend_low <= {front_cos_sun[1:0], 14'd0};
+        digit_count <= '0;
+        if (reflect.lunar) begin
+          back_mul_a <= 18'(9'd256 - {1'b0, reflect.weight});
+          back_mul_b <= {1'b0, front_cos_sun};
+        end else begin
+          back_mul_a <= {2'b00, front_albedo};
+          back_mul_b <= {1'b0, front_cos_sun};
+        end
+      end
+      B_DIVIDE: begin
+        remainder <= division_remainder;
+        quotient <= {quotient[13:0], division_digit};
+        dividend_low <= {dividend_low[13:0], 2'b00};
+        digit_count <= digit_count + 3'd1;
+        if (digit_count == 3'd1) begin
+          lambert_part <= back_product[23:8];
+        end
+        back_mul_a <= {10'd0, reflect.weight};
+        back_mul_b <= lunar_quotient;
+      end
+      B_REFLECT: begin
+        back_mul_a <= {2'b00, back_albedo};
+        back_mul_b <= reflect_sum[15:0];
+      end
+      B_GAIN: begin
+        back_mul_a <= back_product[31:14];
+        back_mul_b <= reflect.gain;
+      end
+      B_OUTPUT: begin
+        shade.pixel <= back_pixel;
+        shade.range <= back_range;
+        shade.intensity <= 10'(intensity_of(back_product));
+      end
+      default: begin
+      end
+    endcase
+  end
+
+  function automatic logic [9:0] intensity_of(input logic [33:0] value);
+    if (value[33:18] > 16'd1023) begin
+      intensity_of = 10'd1023;
+    end else begin
+      intensity_of = value[27:18];
+    end
+  endfunction
+
+  // CLOCK GATE
+  logic queues_busy;
+
+  always_comb begin
+    queues_busy = 1'b0;
+    for (int lane = 0; lane < MARCH_LANES; lane++) begin
+      queues_busy = queues_busy || (queue_count[lane] != 2'd0);
+    end
+  end
+
+  assign busy = queues_busy || (front_step != F_IDLE) || !back_idle || shade_valid;
+
+  puffin_clock_gate u_cg (
+    .clk(clk),
+    .enable(busy || (|hit_valid)),
+    .test_enable(scan_en),
+    .gated_clk(gated_clk)
+  );
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!albedo_grant || albedo_valid)
+        else $error("shader: albedo grant without request");
+      for (int lane = 0; lane < MARCH_LANES; lane++) begin
+        assert (!(hit_valid[lane] && hit_ready[lane]) || (queue_count[lane] != 2'd2))
+          else $error("shader: hit pushed into a full queue of lane %0d", lane);
+      end
+    end
+  end
+
+endmodule
