@@ -12,7 +12,7 @@ module puffin_config
   input  logic commit_reflect,
   input  logic commit_limits,
   input  logic frame_start,
-  input  logic tile_start,
+  input  logic tile_clear,             // first data word of a tile
   input  logic tile_done,
   input  logic [HEIGHT_W-1:0] tile_max_height,
   output camera_t camera,
@@ -148,7 +148,7 @@ module puffin_config
         render.max_height <= load_max_height;
         load_valid <= 1'b0;
       end
-    end else if (tile_start) begin
+    end else if (tile_clear) begin
       load_valid <= 1'b0;
     end else if (tile_done) begin
       load_valid <= 1'b1;

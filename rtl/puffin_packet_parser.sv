@@ -16,11 +16,11 @@ module puffin_packet_parser
   output logic commit_sun,
   output logic commit_reflect,
   output logic commit_limits,
-  output logic tile_start,             // tile header taken
   output logic tile_valid,
   output logic [10:0] tile_index,
   output logic [63:0] tile_data,
   output logic tile_complete,          // with the last word of a complete tile
+  output logic tile_clear,             // first data word, the load slot turns invalid
   input  logic tile_ready,
   input  logic tile_busy,
   output logic start_pending,          // complete frame start held
@@ -89,7 +89,6 @@ module puffin_packet_parser
     group_next = group;
     count_clear = 1'b0;
     commit_next = 1'b0;
-    tile_start = 1'b0;
     tile_complete = 1'b0;
 
     case (state)
@@ -102,7 +101,6 @@ module puffin_packet_parser
               state_next = word_last ? IDLE : CONFIG;
             end
             PKT_TILE: begin
-              tile_start = 1'b1;
               state_next = word_last ? IDLE : TILE;
             end
             PKT_START: begin
@@ -187,13 +185,14 @@ module puffin_packet_parser
   assign tile_valid = take && state == TILE;
   assign tile_index = count;
   assign tile_data = word_data;
+  assign tile_clear = tile_valid && count == '0;
 
   assign start_pending = state == HOLD;
 
   // CHECKS
   a_hold_takes_nothing: assert property (@(posedge clk) disable iff (!rst_n)
     !(state == HOLD && take));
-  a_tile_header_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    !(tile_start && tile_busy));
+  a_tile_after_last_tile: assert property (@(posedge clk) disable iff (!rst_n)
+    !(tile_clear && tile_busy));
 
 endmodule

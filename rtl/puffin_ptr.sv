@@ -72,7 +72,7 @@ module puffin_ptr
   logic commit_sun;
   logic commit_reflect;
   logic commit_limits;
-  logic tile_start;
+  logic tile_clear;
   logic tile_valid;
   logic [10:0] tile_index;
   logic [63:0] tile_data;
@@ -97,11 +97,11 @@ module puffin_ptr
     .commit_sun(commit_sun),
     .commit_reflect(commit_reflect),
     .commit_limits(commit_limits),
-    .tile_start(tile_start),
     .tile_valid(tile_valid),
     .tile_index(tile_index),
     .tile_data(tile_data),
     .tile_complete(tile_complete),
+    .tile_clear(tile_clear),
     .tile_ready(tile_ready),
     .tile_busy(tile_busy),
     .start_pending(start_pending),
@@ -134,7 +134,7 @@ module puffin_ptr
     .commit_reflect(commit_reflect),
     .commit_limits(commit_limits),
     .frame_start(frame_start),
-    .tile_start(tile_start),
+    .tile_clear(tile_clear),
     .tile_done(tile_done),
     .tile_max_height(tile_max_height),
     .camera(camera),
@@ -170,7 +170,6 @@ module puffin_ptr
     .rst_n(core_reset_n),
     .scan_en(scan_en),
     .load_slot(load_slot),
-    .tile_start(tile_start),
     .word_valid(tile_valid),
     .word_index(tile_index),
     .word_data(tile_data),

@@ -6,7 +6,6 @@ module puffin_tile_writer
   input  logic rst_n,
   input  logic scan_en,
   input  logic load_slot,
-  input  logic tile_start,
   input  logic word_valid,
   input  logic [10:0] word_index,
   input  logic [63:0] word_data,
@@ -76,7 +75,7 @@ module puffin_tile_writer
   logic [HEIGHT_W-1:0] word_max;
   logic [HEIGHT_W-1:0] pair_max [2];
 
-  assign gate_enable = push || pop || tile_start;
+  assign gate_enable = push || pop;
 
   puffin_clock_gate u_cg (
     .clk(clk),
@@ -101,7 +100,7 @@ module puffin_tile_writer
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       max_height <= '0;
-    end else if (tile_start) begin
+    end else if (push && word_index == '0) begin
       max_height <= '0;
     end else if (pop && !write.albedo && word_max > max_height) begin
       max_height <= word_max;
@@ -120,7 +119,7 @@ module puffin_tile_writer
   // CHECKS
   a_count_in_range: assert property (@(posedge clk) disable iff (!rst_n)
     count != 2'd3);
-  a_start_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
-    !(tile_start && busy));
+  a_first_word_when_idle: assert property (@(posedge clk) disable iff (!rst_n)
+    !(push && word_index == '0 && busy));
 
 endmodule
