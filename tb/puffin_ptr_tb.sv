@@ -1,0 +1,594 @@
+`timescale 1ns/1ps
+
+module puffin_ptr_tb;
+
+  localparam int COMMAND_DEPTH = 32768;
+  localparam int PIXEL_DEPTH = 16384;
+  localparam int FRAME_DEPTH = 256;
+  localparam longint FABRIC_HALF_PS = 6250;
+  localparam longint FABRIC_PHASE_PS = 1700;    // fabric edges trail core edges, never aligned
+  localparam longint STALL_LIMIT_PS = 200_000_000;
+
+  // COMMAND CODES
+  localparam logic [7:0] OP_END = 8'h00;
+  localparam logic [7:0] OP_WORD = 8'h01;
+  localparam logic [7:0] OP_GAP = 8'h02;
+  localparam logic [7:0] OP_WAIT = 8'h03;
+  localparam logic [7:0] OP_RESET = 8'h04;
+  localparam logic [7:0] OP_HOLD = 8'h05;
+  localparam logic [7:0] OP_GAPS = 8'h06;
+  localparam logic [7:0] OP_SETUP = 8'h07;
+  localparam logic [7:0] OP_TIMEOUT = 8'h08;
+  localparam logic [7:0] OP_STALL = 8'h09;
+
+  localparam int WORD_LAST = 0;
+  localparam int WORD_MARK = 1;
+  localparam int WORD_MEASURE = 2;
+  localparam int FRAME_ALT = 0;
+  localparam int FRAME_MEASURE = 1;
+  localparam int FRAME_END = 7;
+
+  // DEVICE
+  logic core_clk = 1'b0;
+  logic fabric_clk = 1'b0;
+  logic core_rst_n = 1'b1;
+  logic fabric_rst_n = 1'b1;
+  logic in_valid = 1'b0;
+  logic in_ready;
+  logic [63:0] in_data = '0;
+  logic in_last = 1'b0;
+  logic pix_valid;
+  logic [31:0] pix_data;
+  logic scan_en = 1'b0;
+  logic test_mode = 1'b0;
+  logic [7:0] scan_in = '0;
+  logic [7:0] scan_out;
+
+  puffin_ptr dut (
+    .core_clk(core_clk),
+    .fabric_clk(fabric_clk),
+    .core_rst_n(core_rst_n),
+    .fabric_rst_n(fabric_rst_n),
+    .in_valid(in_valid),
+    .in_ready(in_ready),
+    .in_data(in_data),
+    .in_last(in_last),
+    .pix_valid(pix_valid),
+    .pix_data(pix_data),
+    .scan_en(scan_en),
+    .test_mode(test_mode),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // CASE DATA
+  string test_name = "workload";
+  logic [79:0] commands [COMMAND_DEPTH];
+  logic [127:0] frame_table [FRAME_DEPTH];
+  logic [31:0] pixels [PIXEL_DEPTH];
+  int frame_count = 0;
+
+  // SHARED STATE
+  bit clocks_on = 1'b0;
+  bit armed = 1'b0;                    // protocol checks start once the first reset has acted
+  bit finished = 1'b0;
+  longint core_period_ps = 8333;
+  longint core_high_ps = 4166;
+  longint core_rise_ps = -1;
+  longint core_next_ps = -1;
+  longint core_fall_ps = -1;
+  longint fabric_rise_ps = -1;
+  longint fabric_next_ps = -1;
+  longint fabric_fall_ps = -1;
+  longint core_cycle = 0;
+  longint fabric_cycle = 0;
+  longint last_progress_ps = 0;
+  longint timeout_ps = 64'd5_000_000_000;
+
+  // samples taken just ahead of each rising edge, so they are the values that edge registers
+  logic core_sample_valid = 1'b0;
+  logic [31:0] core_sample_data = '0;
+  logic fabric_transfer = 1'b0;
+  logic fabric_sample_ready = 1'b0;
+
+  // resets
+  int resets_active = 0;
+  int core_edges_in_reset = 0;          // core edges since core_rst_n fell
+  int fabric_edges_in_core_reset = 0;
+  int fabric_edges_in_fabric_reset = 0;
+  int fabric_edges_since_release = 100;
+  longint core_reset_fall_ps = -1;
+  bit host_abort = 1'b0;
+  bit mark_taken = 1'b0;
+  bit mark_offered = 1'b0;
+  bit mark_complete = 1'b1;
+  longint last_accept_ps = 0;
+  longint words_taken = 0;
+  longint measure_accept_cycle = -1;
+
+  // pixel monitor
+  int epoch = 0;
+  int frame_index = 0;
+  int pixel_index = 0;
+  bit match_a = 1'b0;
+  bit match_b = 1'b0;
+  longint frame_first_cycle [FRAME_DEPTH];
+  longint frame_last_cycle [FRAME_DEPTH];
+  longint frame_last_ps [FRAME_DEPTH];
+  longint pixels_checked = 0;
+  int frames_done = 0;
+  int frames_cut = 0;
+  int alternative_a = 0;
+  int alternative_b = 0;
+  longint last_pixel_cycle = -1;
+
+  // stream hold check
+  bit stall_open = 1'b0;
+  int stall_frame = 0;
+  longint stall_words = 0;
+  longint stall_start_words = 0;
+
+  // Inside an expression $realtime is taken in whole time units by this simulator, so it is copied first.
+  function automatic longint now_ps();
+    real now;
+    now = $realtime;
+    return longint'(now * 1000.0);
+  endfunction
+
+  task automatic fail(input string text);
+    $display("BENCH FAIL test=%s at %0.3f us, core cycle %0d: %s", test_name, real'(now_ps()) / 1e6, core_cycle, text);
+    $finish;
+  endtask
+
+  // CLOCKS
+  initial begin
+    real period_ns;
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      core_period_ps = longint'(period_ns * 1000.0);
+    end
+    core_high_ps = core_period_ps / 2;
+    wait (clocks_on);
+    forever begin
+      core_next_ps = now_ps() + core_period_ps - core_high_ps;
+      #((core_period_ps - core_high_ps) / 1000.0);
+      core_sample_valid = pix_valid;
+      core_sample_data = pix_data;
+      core_cycle++;
+      core_rise_ps = now_ps();
+      core_next_ps = core_rise_ps + core_high_ps;
+      core_clk = 1'b1;
+      #(core_high_ps / 1000.0);
+      core_fall_ps = now_ps();
+      core_clk = 1'b0;
+    end
+  end
+
+  initial begin
+    wait (clocks_on);
+    fabric_next_ps = now_ps() + FABRIC_PHASE_PS;
+    #(FABRIC_PHASE_PS / 1000.0);
+    forever begin
+      fabric_next_ps = now_ps() + FABRIC_HALF_PS;
+      #(FABRIC_HALF_PS / 1000.0);
+      fabric_transfer = in_valid && in_ready;
+      fabric_sample_ready = in_ready;
+      fabric_cycle++;
+      fabric_rise_ps = now_ps();
+      fabric_next_ps = fabric_rise_ps + FABRIC_HALF_PS;
+      fabric_clk = 1'b1;
+      #(FABRIC_HALF_PS / 1000.0);
+      fabric_fall_ps = now_ps();
+      fabric_clk = 1'b0;
+    end
+  end
+
+  // A bench change that lands on a clock edge would race the device, so it moves by 1 ps.
+  task automatic clear_of_edges();
+    longint now;
+    now = now_ps();
+    while (now == core_rise_ps || now == core_next_ps || now == core_fall_ps ||
+           now == fabric_rise_ps || now == fabric_next_ps || now == fabric_fall_ps) begin
+      #0.001;
+      now = now_ps();
+    end
+  endtask
+
+  // RESETS
+  task automatic core_reset_falls();
+    core_rst_n = 1'b0;
+    core_reset_fall_ps = now_ps();
+    core_edges_in_reset = 0;
+    fabric_edges_in_core_reset = 0;
+    epoch++;
+    if (pixel_index > 0) begin
+      $display("frame %0d cut by core reset after %0d pixels", frame_index, pixel_index);
+      frames_cut++;
+      frame_index++;
+      pixel_index = 0;
+    end
+  endtask
+
+  task automatic apply_reset(input longint reference_ps, input longint delay_ps, input longint core_ps,
+                             input longint fabric_ps);
+    longint target;
+    string swept;
+    target = reference_ps + delay_ps;
+    if (target > now_ps()) #((target - now_ps()) / 1000.0);
+    clear_of_edges();
+    mark_complete = mark_taken;
+    if (fabric_ps > 0) begin
+      fabric_rst_n = 1'b0;
+      fabric_edges_in_fabric_reset = 0;
+      in_valid = 1'b0;
+      host_abort = 1'b1;
+    end
+    if (core_ps > 0) core_reset_falls();
+    swept = "";
+    if (mark_offered) swept = mark_complete ? ", swept word taken" : ", swept word not taken";
+    $display("reset at %0.3f us: core %0d ps, fabric %0d ps, %0d ps after its reference%s",
+             real'(now_ps()) / 1e6, core_ps, fabric_ps, now_ps() - reference_ps, swept);
+    mark_offered = 1'b0;
+    fork
+      begin
+        if (core_ps > 0) begin
+          #(core_ps / 1000.0);
+          clear_of_edges();
+          core_rst_n = 1'b1;
+          fabric_edges_since_release = 0;
+        end
+      end
+      begin
+        if (fabric_ps > 0) begin
+          #(fabric_ps / 1000.0);
+          clear_of_edges();
+          fabric_rst_n = 1'b1;
+          fabric_edges_since_release = 0;
+        end
+      end
+    join
+    last_progress_ps = now_ps();
+    resets_active--;
+  endtask
+
+  // INGRESS DRIVER
+  int gap_percent = 0;
+  bit in_packet = 1'b0;
+  bit skipping = 1'b0;
+
+  task automatic offer(input logic [63:0] data, input logic [7:0] flags, output bit taken);
+    taken = 1'b0;
+    while (!fabric_rst_n) @(posedge fabric_rst_n);
+    if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
+      clear_of_edges();
+      in_valid = 1'b0;
+      repeat ($urandom_range(3, 1)) @(posedge fabric_clk);
+      while (!fabric_rst_n) @(posedge fabric_rst_n);
+    end
+    if (host_abort) return;
+    clear_of_edges();
+    if (flags[WORD_MARK]) begin
+      mark_taken = 1'b0;
+      mark_offered = 1'b1;
+    end
+    in_data = data;
+    in_last = flags[WORD_LAST];
+    in_valid = 1'b1;
+    forever begin
+      @(posedge fabric_clk);
+      if (fabric_transfer) begin
+        taken = 1'b1;
+        words_taken++;
+        last_accept_ps = fabric_rise_ps;
+        last_progress_ps = fabric_rise_ps;
+        if (flags[WORD_MARK]) mark_taken = 1'b1;
+        if (flags[WORD_MEASURE]) measure_accept_cycle = core_cycle;
+        break;
+      end
+      if (host_abort) break;
+    end
+    #0.001;
+    in_valid = 1'b0;
+  endtask
+
+  task automatic word_command(input logic [63:0] data, input logic [7:0] flags);
+    bit taken;
+    if (host_abort) begin
+      host_abort = 1'b0;
+      skipping = in_packet;
+      in_packet = 1'b0;
+    end
+    if (skipping) begin
+      skipping = !flags[WORD_LAST];
+      return;
+    end
+    offer(data, flags, taken);
+    if (taken) begin
+      in_packet = !flags[WORD_LAST];
+    end else begin
+      // a fabric reset took the host down while it offered this word
+      host_abort = 1'b0;
+      skipping = !flags[WORD_LAST];
+      in_packet = 1'b0;
+    end
+  endtask
+
+  function automatic longint frame_position();
+    return longint'(frame_index) * 65536 + pixel_index;
+  endfunction
+
+  task automatic run_commands();
+    int index;
+    logic [7:0] op;
+    logic [7:0] arg;
+    logic [63:0] data;
+    bit previous_was_word;
+    longint reference_ps;
+
+    index = 1;
+    previous_was_word = 1'b0;
+    forever begin
+      {op, arg, data} = commands[index];
+      index++;
+      case (op)
+        OP_END: break;
+        OP_WORD: word_command(data, arg);
+        OP_GAP: begin
+          clear_of_edges();
+          in_valid = 1'b0;
+          repeat (data[31:0]) @(posedge fabric_clk);
+        end
+        OP_WAIT: begin
+          while (frame_position() < longint'(data[31:0]) * 65536 + data[63:32]) @(posedge core_clk);
+          last_progress_ps = now_ps();
+        end
+        OP_RESET: begin
+          // delays count from the last word taken when the reset follows a word, else from now
+          reference_ps = previous_was_word ? last_accept_ps : now_ps();
+          resets_active++;
+          fork
+            automatic longint from_ps = reference_ps;
+            automatic longint delay_ps = longint'(data[19:0]);
+            automatic longint core_ps = longint'(data[39:20]);
+            automatic longint fabric_ps = longint'(data[59:40]);
+            apply_reset(from_ps, delay_ps, core_ps, fabric_ps);
+          join_none
+        end
+        OP_HOLD: wait (resets_active == 0);
+        OP_GAPS: gap_percent = arg;
+        OP_TIMEOUT: timeout_ps = longint'(data) * 1000;
+        OP_STALL: begin
+          if (frame_index > int'(data[31:0])) fail($sformatf("stream hold check void: frame %0d already drained", data[31:0]));
+          stall_open = 1'b1;
+          stall_frame = data[31:0];
+          stall_words = data[63:32];
+          stall_start_words = words_taken;
+        end
+        default: fail($sformatf("unknown command %02h at entry %0d", op, index - 1));
+      endcase
+      previous_was_word = (op == OP_WORD);
+    end
+  endtask
+
+  // PIXEL MONITOR
+  function automatic string describe(input logic [31:0] word);
+    return $sformatf("%08h (sof %0d hit %0d shadow %0d left %0d limit %0d notile %0d intensity %0d range %0d)",
+                     word, word[31], word[30], word[29], word[28], word[27], word[26], word[25:16], word[15:0]);
+  endfunction
+
+  function automatic bit frame_ends_list(input int index);
+    return index >= FRAME_DEPTH || frame_table[index][120 + FRAME_END];
+  endfunction
+
+  task automatic skip_frames();
+    // empty frames and frames lost to a core reset give no pixels
+    while (!frame_ends_list(frame_index) &&
+           (frame_table[frame_index][95:64] == 0 || int'(frame_table[frame_index][119:112]) < epoch)) begin
+      frame_index++;
+    end
+  endtask
+
+  task automatic check_pixel(input logic [31:0] word);
+    logic [127:0] record;
+    logic [31:0] expected_a;
+    logic [31:0] expected_b;
+    int width;
+    int count;
+
+    skip_frames();
+    if (frame_ends_list(frame_index)) fail($sformatf("pixel %s after the last expected frame", describe(word)));
+    record = frame_table[frame_index];
+    width = record[111:104];
+    count = record[95:64];
+    if (pixel_index == 0) begin
+      match_a = !record[120 + FRAME_ALT] || mark_complete;
+      match_b = record[120 + FRAME_ALT];
+      frame_first_cycle[frame_index] = core_cycle;
+    end
+    expected_a = pixels[record[31:0] + pixel_index];
+    expected_b = pixels[record[63:32] + pixel_index];
+    if (word[31] != (pixel_index == 0)) begin
+      fail($sformatf("frame %0d pixel %0d: sof is %0d", frame_index, pixel_index, word[31]));
+    end
+    match_a = match_a && word == expected_a;
+    match_b = match_b && word == expected_b;
+    if (!match_a && !match_b) begin
+      if (record[120 + FRAME_ALT]) begin
+        fail($sformatf("frame %0d pixel %0d (x %0d, y %0d): got %s, expected %s with the swept packet%s, or %s without",
+                       frame_index, pixel_index, pixel_index % width, pixel_index / width, describe(word),
+                       describe(expected_a), mark_complete ? "" : " (not allowed, its last word was cut)",
+                       describe(expected_b)));
+      end
+      fail($sformatf("frame %0d pixel %0d (x %0d, y %0d): got %s, expected %s", frame_index, pixel_index,
+                     pixel_index % width, pixel_index / width, describe(word), describe(expected_a)));
+    end
+    pixels_checked++;
+    pixel_index++;
+    last_progress_ps = now_ps();
+    last_pixel_cycle = core_cycle;
+    if (pixel_index == count) frame_complete(record);
+  endtask
+
+  task automatic frame_complete(input logic [127:0] record);
+    longint cycles;
+    longint first;
+    int previous;
+    string outcome;
+
+    frame_last_cycle[frame_index] = core_cycle;
+    frame_last_ps[frame_index] = core_rise_ps;
+    if (record[120 + FRAME_ALT]) begin
+      if (match_a) alternative_a++;
+      else alternative_b++;
+    end
+    outcome = "";
+    if (record[120 + FRAME_ALT]) outcome = match_a ? ", swept packet landed" : ", swept packet lost";
+    $display("frame %0d done: %0d pixels, core cycles %0d to %0d%s", frame_index, record[95:64],
+             frame_first_cycle[frame_index], core_cycle, outcome);
+    if (stall_open && stall_frame == frame_index) begin
+      stall_open = 1'b0;
+      if (words_taken - stall_start_words > stall_words) begin
+        fail($sformatf("%0d words taken behind a waiting frame start while frame %0d drained, at most %0d allowed",
+                       words_taken - stall_start_words, frame_index, stall_words));
+      end
+      $display("stream held: %0d words taken behind the frame start while frame %0d drained",
+               words_taken - stall_start_words, frame_index);
+    end
+    if (record[120 + FRAME_MEASURE]) begin
+      previous = frame_index - 1;
+      while (previous > 0 && frame_table[previous][95:64] == 0) previous--;
+      first = frame_last_cycle[previous] + 1;
+      if (measure_accept_cycle < 0 || measure_accept_cycle > frame_last_cycle[previous]) begin
+        $display("note: the measured frame's start packet arrived at core cycle %0d, after the previous frame drained",
+                 measure_accept_cycle);
+        if (measure_accept_cycle > first) first = measure_accept_cycle;
+      end
+      cycles = core_cycle - first + 1;
+      $display("FIGURE cycles_per_pixel %0.3f", real'(cycles) / real'(record[95:64]));
+      $display("FIGURE march_lanes %0d", puffin_pkg::MARCH_LANES);
+      $display("FIGURE workload_start_ns %0.1f", real'(frame_last_ps[previous]) / 1000.0);
+      $display("FIGURE workload_end_ns %0.1f", real'(core_rise_ps) / 1000.0);
+    end
+    frames_done++;
+    frame_index++;
+    pixel_index = 0;
+  endtask
+
+  logic [31:0] held_data = '0;
+  bit held_known = 1'b0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n) core_edges_in_reset = 0;
+    else core_edges_in_reset++;
+    if (armed) begin
+      if (!core_rst_n && core_edges_in_reset > 0 && core_sample_valid) begin
+        fail("pix_valid high while core_rst_n is asserted");
+      end
+      if (core_sample_valid) begin
+        check_pixel(core_sample_data);
+      end else if (held_known && core_rst_n && core_sample_data != held_data) begin
+        fail($sformatf("pix_data changed from %08h to %08h with pix_valid low", held_data, core_sample_data));
+      end
+      held_data = core_sample_data;
+      held_known = core_rst_n;
+    end
+  end
+
+  // PROTOCOL CHECKS
+  always @(posedge fabric_clk) begin
+    if (core_rst_n) fabric_edges_in_core_reset = 0;
+    else fabric_edges_in_core_reset++;
+    if (fabric_rst_n) fabric_edges_in_fabric_reset = 0;
+    else fabric_edges_in_fabric_reset++;
+    if (fabric_edges_since_release < 100) fabric_edges_since_release++;
+    if (armed && fabric_sample_ready) begin
+      // the core reset reaches the fabric side through a two-flop synchronizer
+      if (fabric_edges_in_core_reset > 3) fail("in_ready high three fabric edges into a core reset");
+      if (fabric_edges_in_fabric_reset > 1) fail("in_ready high during a fabric reset");
+      if (fabric_edges_since_release <= 2) fail("in_ready high within two fabric edges of a reset release");
+    end
+  end
+
+  always @(in_ready) begin
+    if (armed && now_ps() != fabric_rise_ps) fail($sformatf("in_ready changed to %0d away from a fabric_clk edge", in_ready));
+  end
+
+  always @(pix_valid or pix_data) begin
+    if (armed && now_ps() != core_rise_ps && now_ps() != core_reset_fall_ps) begin
+      fail($sformatf("pixel port changed (valid %0d, data %08h) away from a core_clk edge", pix_valid, pix_data));
+    end
+  end
+
+  // WATCHDOG
+  initial begin
+    forever begin
+      #10000;
+      if (now_ps() > timeout_ps) fail($sformatf("time-out after %0d us", timeout_ps / 1_000_000));
+      if (now_ps() - last_progress_ps > STALL_LIMIT_PS) begin
+        fail($sformatf("no word taken and no pixel for %0d us (frame %0d pixel %0d, %0d words taken)",
+                       STALL_LIMIT_PS / 1_000_000, frame_index, pixel_index, words_taken));
+      end
+    end
+  end
+
+  // MAIN SEQUENCE
+  initial begin
+    string path;
+    logic [7:0] op;
+    logic [7:0] arg;
+    logic [63:0] data;
+    longint clock_delay_ps;
+    longint first_reset_ps;
+
+    void'($value$plusargs("test=%s", test_name));
+    path = {"tests/cases/", test_name, "_commands.hex"};
+    $readmemh(path, commands);
+    path = {"tests/cases/", test_name, "_frames.hex"};
+    $readmemh(path, frame_table);
+    path = {"tests/cases/", test_name, "_pixels.hex"};
+    $readmemh(path, pixels);
+    while (!frame_ends_list(frame_count)) frame_count++;
+
+    {op, arg, data} = commands[0];
+    if (op != OP_SETUP) fail($sformatf("no case data for test %s", test_name));
+    clock_delay_ps = longint'(data[31:0]);
+    first_reset_ps = longint'(data[63:32]);
+    $display("test %s: %0d frames, core period %0d ps, fabric period %0d ps", test_name, frame_count,
+             core_period_ps, 2 * FABRIC_HALF_PS);
+
+    // Both resets are asserted with the clocks stopped and held for first_reset_ps once they run.
+    #0.001;
+    core_rst_n = 1'b0;
+    fabric_rst_n = 1'b0;
+    core_reset_fall_ps = now_ps();
+    #(clock_delay_ps / 1000.0);
+    clocks_on = 1'b1;
+    #(first_reset_ps / 1000.0);
+    clear_of_edges();
+    if (core_edges_in_reset < 3) fail("first reset saw fewer than three core edges");
+    armed = 1'b1;
+    core_rst_n = 1'b1;
+    fabric_rst_n = 1'b1;
+    fabric_edges_since_release = 0;
+    last_progress_ps = now_ps();
+
+    run_commands();
+
+    forever begin
+      skip_frames();
+      if (frame_index >= frame_count) break;
+      @(posedge core_clk);
+    end
+    repeat (400) @(posedge core_clk);
+    if (stall_open) fail("stream hold check never closed");
+    $display("test %s: %0d frames checked, %0d cut by core resets, %0d pixels, %0d words taken",
+             test_name, frames_done, frames_cut, pixels_checked, words_taken);
+    if (alternative_a + alternative_b > 0) begin
+      $display("swept packets: %0d landed, %0d lost in the reset", alternative_a, alternative_b);
+    end
+    $display("FIGURE cycles %0d", core_cycle);
+    finished = 1'b1;
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
