@@ -275,7 +275,7 @@ module puffin_shader
   logic [31:0] norm_sum;
   logic [21:0] cos_sun_raw;
   logic [21:0] cos_view_raw;
-  logic [16:0] albedo_sum;
+  logic [15:0] albedo_sum;
   logic [24:0] albedo_total;
 
   assign weight_x0 = 9'd256 - {1'b0, frac_x};
@@ -285,7 +285,7 @@ module puffin_shader
   assign norm_sum = 32'(product0) + 32'(product1) + 32'h0100_0000;
   assign cos_sun_raw = 22'(product0 >>> 16);
   assign cos_view_raw = 22'(product1 >>> 16);
-  assign albedo_sum = 17'(product0) + 17'(product1);
+  assign albedo_sum = 16'(product0) + 16'(product1);
   assign albedo_total = 25'(product0) + 25'(product1);
 
   always_ff @(posedge gated_clk) begin
@@ -353,10 +353,10 @@ module puffin_shader
         end
         F_RSQRT: begin
           rsqrt <= norm_rsqrt(norm);
-          albedo_row0 <= albedo_sum[15:0];
+          albedo_row0 <= albedo_sum;
         end
         F_COS_MUL: begin
-          albedo_row1 <= albedo_sum[15:0];
+          albedo_row1 <= albedo_sum;
           mul0_a <= dot_sun;
           mul0_b <= $signed({1'b0, rsqrt});
           mul1_a <= dot_view;
@@ -422,7 +422,7 @@ module puffin_shader
   logic [16:0] back_sum;                       // s = cos_i + cos_e
   logic [16:0] back_sum_triple;
   logic [15:0] remainder;
-  logic [15:0] quotient;
+  logic [13:0] quotient;
   logic [2:0] digit_count;
   logic [15:0] dividend_low;
   logic [15:0] lambert_part;
@@ -434,36 +434,36 @@ module puffin_shader
 
   // Radix-4 restoring division of cos_i * 16384 by s, two quotient bits a cycle
   logic [17:0] division_step;
-  logic [17:0] division_less1;
-  logic [17:0] division_less2;
-  logic [17:0] division_less3;
+  logic [15:0] division_less1;
+  logic [15:0] division_less2;
+  logic [15:0] division_less3;
   logic [1:0] division_digit;
   logic [15:0] division_remainder;
 
   always_comb begin
     division_step = {remainder, dividend_low[15:14]};
-    division_less1 = division_step - {1'b0, back_sum};
-    division_less2 = division_step - {back_sum, 1'b0};
-    division_less3 = division_step - {1'b0, back_sum_triple};
+    division_less1 = 16'(division_step - {1'b0, back_sum});
+    division_less2 = 16'(division_step - {back_sum, 1'b0});
+    division_less3 = 16'(division_step - {1'b0, back_sum_triple});
     if (division_step >= {1'b0, back_sum_triple}) begin
       division_digit = 2'd3;
-      division_remainder = division_less3[15:0];
+      division_remainder = division_less3;
     end else if (division_step >= {back_sum, 1'b0}) begin
       division_digit = 2'd2;
-      division_remainder = division_less2[15:0];
+      division_remainder = division_less2;
     end else if (division_step >= {1'b0, back_sum}) begin
       division_digit = 2'd1;
-      division_remainder = division_less1[15:0];
+      division_remainder = division_less1;
     end else begin
       division_digit = 2'd0;
       division_remainder = division_step[15:0];
     end
   end
 
-  logic [16:0] reflect_sum;
+  logic [15:0] reflect_sum;
   logic [15:0] lunar_quotient;
 
-  assign reflect_sum = {1'b0, lambert_part} + {1'b0, back_product[22:7]};
+  assign reflect_sum = lambert_part + back_product[22:7];
   assign lunar_quotient = (back_sum == '0) ? 16'd0 : {quotient[13:0], division_digit};
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
@@ -529,7 +529,7 @@ module puffin_shader
       end
       B_DIVIDE: begin
         remainder <= division_remainder;
-        quotient <= {quotient[13:0], division_digit};
+        quotient <= {quotient[11:0], division_digit};
         dividend_low <= {dividend_low[13:0], 2'b00};
         digit_count <= digit_count + 3'd1;
         if (digit_count == 3'd1) begin
@@ -540,7 +540,7 @@ module puffin_shader
       end
       B_REFLECT: begin
         back_mul_a <= {2'b00, back_albedo};
-        back_mul_b <= reflect_sum[15:0];
+        back_mul_b <= reflect_sum;
       end
       B_GAIN: begin
         back_mul_a <= back_product[31:14];
@@ -584,15 +584,14 @@ module puffin_shader
   );
 
   // ASSERTIONS
-  always_ff @(posedge clk) begin
-    if (rst_n) begin
-      assert (!albedo_grant || albedo_valid)
-        else $error("shader: albedo grant without request");
-      for (int lane = 0; lane < MARCH_LANES; lane++) begin
-        assert (!(hit_valid[lane] && hit_ready[lane]) || (queue_count[lane] != 2'd2))
-          else $error("shader: hit pushed into a full queue of lane %0d", lane);
-      end
-    end
+  assert property (@(posedge clk) disable iff (!rst_n)
+    albedo_grant |-> albedo_valid)
+    else $error("shader: albedo grant without request");
+
+  for (genvar lane = 0; lane < MARCH_LANES; lane++) begin : g_queue_check
+    assert property (@(posedge clk) disable iff (!rst_n)
+      hit_valid[lane] |-> (hit_ready[lane] == (queue_count[lane] != 2'd2)))
+      else $error("shader: queue of lane %0d ready while full", lane);
   end
 
 endmodule
