@@ -198,11 +198,11 @@ module puffin_bank_arbiter
     else $error("bank arbiter: lane grant without request");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    albedo_grant |-> albedo_valid)
+    !albedo_grant || albedo_valid)
     else $error("bank arbiter: albedo grant without request");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    write_grant |-> write_valid)
+    !write_grant || write_valid)
     else $error("bank arbiter: write grant without request");
 
   assert property (@(posedge clk) disable iff (!rst_n)
@@ -214,13 +214,13 @@ module puffin_bank_arbiter
     else $error("bank arbiter: albedo bank read and written in one cycle");
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (write_valid && !write.albedo) |-> ($countones(write.banks) == 1))
+    !(write_valid && !write.albedo) || ($countones(write.banks) == 1))
     else $error("bank arbiter: elevation write to more than one bank");
 
   for (genvar lane = 0; lane < MARCH_LANES; lane++) begin : g_lane_check
     for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank_check
       assert property (@(posedge clk) disable iff (!rst_n)
-        (lane_grant[lane] && lane_read[lane].banks[bank]) |-> (elev_claim_addr[bank] == lane_read[lane].addr[bank]))
+        !(lane_grant[lane] && lane_read[lane].banks[bank]) || (elev_claim_addr[bank] == lane_read[lane].addr[bank]))
         else $error("bank arbiter: lane %0d granted bank %0d at another word", lane, bank);
     end
   end

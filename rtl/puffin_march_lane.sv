@@ -578,19 +578,19 @@ module puffin_march_lane
   // A context reaches L7 seven cycles after L0, and L0 again one cycle later,
   // so its footprint addresses are exactly eight cycles apart.
   assert property (@(posedge clk) disable iff (!rst_n)
-    $past(stage_active[0], 7) |-> (stage_active[7] && s7_context.pixel == $past(s0_context.pixel, 7)))
+    !$past(stage_active[0], 7) || (stage_active[7] && s7_context.pixel == $past(s0_context.pixel, 7)))
     else $error("lane %0d: context took other than seven cycles from L0 to L7", LANE);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    (stage_active[7] && !s7_release) |=> (stage_active[0] && s0_context.pixel == $past(s7_context.pixel)))
+    !$past(stage_active[7] && !s7_release) || (stage_active[0] && s0_context.pixel == $past(s7_context.pixel)))
     else $error("lane %0d: context did not return from L7 to L0", LANE);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    read_valid |-> ($countones(read.banks) == 2 || $countones(read.banks) == 4))
+    !read_valid || ($countones(read.banks) == 2 || $countones(read.banks) == 4))
     else $error("lane %0d: footprint request for other than two or four banks", LANE);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    read_grant |-> read_valid)
+    !read_grant || read_valid)
     else $error("lane %0d: grant without request", LANE);
 
 endmodule

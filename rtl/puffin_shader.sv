@@ -585,12 +585,12 @@ module puffin_shader
 
   // ASSERTIONS
   assert property (@(posedge clk) disable iff (!rst_n)
-    albedo_grant |-> albedo_valid)
+    !albedo_grant || albedo_valid)
     else $error("shader: albedo grant without request");
 
   for (genvar lane = 0; lane < MARCH_LANES; lane++) begin : g_queue_check
     assert property (@(posedge clk) disable iff (!rst_n)
-      hit_valid[lane] |-> (hit_ready[lane] == (queue_count[lane] != 2'd2)))
+      !hit_valid[lane] || (hit_ready[lane] == (queue_count[lane] != 2'd2)))
       else $error("shader: queue of lane %0d ready while full", lane);
   end
 
