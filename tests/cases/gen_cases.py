@@ -211,8 +211,11 @@ class Case:
         self.hold()
 
     def cut_by_fabric(self, packet, after, fabric_ps=MIN_RESET_PS, delay_ps=1000):
+        """The rest of the packet stays in the stream, and the bench drops it once the reset has
+        taken the host down."""
         self.send(packet[:after + 1])
         self.reset(fabric_ps=fabric_ps, delay_ps=delay_ps)
+        self.send(packet[after + 1:], feed=False)
         self.hold()
 
     def sweep_fabric(self, packet, delay_ps, fabric_ps=MIN_RESET_PS, core_ps=0):
@@ -455,18 +458,29 @@ def sweep_fabric(scene):
     return case
 
 
+def trap_packet():
+    """An ignored packet whose tail, read from a wrong start, forms complete groups: a camera from
+    the 11th last word, a sun group from the 4th last and a limits group from the 2nd last."""
+    data = [0x7E << 56 | index for index in range(24)]
+    camera = [word for word, _ in model.camera_packet({"width": 3, "height": 2, "S0z": 1 << 30})[1:]]
+    data[13] = 0x01 << 56
+    data[14:24] = camera
+    data[20] = data[20] & ((1 << 56) - 1) | 0x02 << 56
+    data[21] = data[21] & ((1 << 56) - 1) | 0x03 << 56 | 0x0012_3400_4000
+    data[22] = data[22] & ((1 << 56) - 1) | 0x04 << 56 | 0x2000_3000_1000
+    data[23] = data[23] & ~0xFFFF | 0x0103
+    return model.raw_packet(0x5A, data)
+
+
 def sweep_core(scene):
     case = Case("sweep_core", gaps=0)
     tiny = dict(scene["cam"], width=5, height=3)
     case.groups(tiny, scene["sun"], scene["refl"], scene["lim"])
     case.tile(scene["elev"], scene["albedo"])
     frame = case.start()
+    packet = trap_packet()
 
-    # A camera packet whose ignored header-type bits (word 9, bits 63:56) say frame start, so a
-    # misread rest shows.
-    packet = model.camera_packet(dict(tiny, width=9, height=9))
-    data, last = packet[-1]
-    packet[-1] = (data | 0x20 << 56, last)
+    # Core reset, then both, over successive core and fabric edges around the last word
     for point in range(20):
         both = point >= 14
         delay = 700 + (point % 14) * 3700 if not both else 700 + (point - 14) * 8300
@@ -478,6 +492,38 @@ def sweep_core(scene):
         case.groups(dict(tiny, width=1 + point % 4, height=1 + point % 3))
         frame = case.start()
         assert count(case.frames[frame]["a"], "notile") == len(case.frames[frame]["a"])
+
+    # Core reset at successive words of the tail. Whatever the fabric side takes before in_ready
+    # falls is lost, and the rest must be dropped: read as packets, it would set the trap's groups,
+    # which the frames below leave at their reset values and would show.
+    shown = set()
+    for after in range(9, 23):
+        case.wait(frame)
+        case.gap(24)
+        case.cut_by_core(packet, after=after, delay_ps=700 + (after % 3) * 2900)
+        after_reset = copy.deepcopy(case.block)
+        if after % 2:
+            groups = [model.camera_packet(dict(tiny, width=4, height=2)), model.sun_packet(scene["sun"]),
+                      model.reflect_packet(scene["refl"])]
+        else:
+            groups = [model.camera_packet(dict(tiny, width=4, height=2)),
+                      model.reflect_packet(scene["refl"]), model.limits_packet(scene["lim"])]
+        sequence = [model.start_packet()] + groups + [model.tile_packet(scene["elev"], scene["albedo"]),
+                                                      model.start_packet()]
+        for words in sequence:
+            case.send(words)
+        frame = len(case.frames) - 1
+        expected = case.block.frames[-2:]
+        for first in range(after + 2, len(packet)):
+            misread = copy.deepcopy(after_reset)
+            misread.dropping = False
+            misread.feed(packet[first:])
+            for words in sequence:
+                misread.feed(words)
+            if misread.frames[-2:] != expected:
+                shown.add(len(packet) - first)
+    assert {2, 4, 11} <= shown, shown
+    case.notes.append(f"a misread rest of the cut packet shows for rest lengths {sorted(shown)}")
 
     # After the sweep a full scene renders
     case.wait(frame)
