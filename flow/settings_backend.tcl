@@ -1,0 +1,57 @@
+# TIMING VIEWS
+set func_sdc constraints/puffin_ptr_func.sdc
+set shift_sdc constraints/puffin_ptr_shift.sdc
+set rc_script $platform_dir/setRC.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+
+# SCAN
+# Chains are stitched in x stripes, north along the west half of a stripe and back south along the east
+# half, so that both ends lie near the scan pins on the south edge.
+set scan_in_port scan_in
+set scan_out_port scan_out
+set scan_enable_port scan_en
+set scan_port_buffer sg13g2_buf_4
+# A synchronizer's first stage is always followed by its own second stage in the chain, because a
+# first stage that feeds any other flop breaks the synchronizer's structure.
+set sync_first_stage {meta}
+set sync_second_stage {q held}
+
+# CLOCK TREE
+set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+set cts_root_buffer sg13g2_buf_16
+# The port subtree root is left out of the tree buffers, which the tree builder would take for a built tree.
+set port_root_buffer sg13g2_buf_2
+# The kit's Liberty limits every fanout to 8, clock nets included.
+set cts_cluster_size 8
+set cts_cluster_diameter 60
+set cts_buffer_distance 100
+set sram_pattern {u_*_bank*.u_sram}
+set sram_clock_pin A_CLK
+# The SRAM clock pins are driven this many buffer levels above the leaves of their bank's output registers.
+set sram_clock_levels 1
+set port_register_instance u_pixel_port
+set port_leaf_size 7
+set setup_margin 0.05
+# A margin of 0.03 ns was seen to vanish between the flow's estimate and extracted parasitics.
+set hold_margin 0.08
+set hold_buffer sg13g2_dlygate4sd3_1
+
+# ROUTING
+set signal_layers_route Metal2-Metal5
+set min_route_layer Metal2
+set max_route_layer Metal5
+# Metal2 carries every pin access and the SRAM pins, so it keeps the most room in global routing.
+set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+set congestion_iterations 100
+set antenna_diode sg13g2_antennanp
+set antenna_iterations 5
+set antenna_ratio_margin 20
+set detail_route_iterations 64
+# Decap cells break M1.b beside some cells, so only plain fill cells are used.
+set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# FINISH
+set physical_only_cells {sg13g2_fill_* sg13g2_antennanp}
+set kit_gds [list $kit_root/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
+    {*}[lmap master $macro_masters { string cat $kit_root/sg13g2_sram/gds/$master.gds }]]
+set layer_map $platform_dir/sg13g2.map
