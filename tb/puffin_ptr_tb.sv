@@ -540,6 +540,8 @@ module puffin_ptr_tb;
     longint first_reset_ps;
 
     void'($value$plusargs("test=%s", test_name));
+    // In test mode each reset follows its pin, so the function runs without the synchronizers.
+    if ($test$plusargs("test_mode")) test_mode = 1'b1;
     path = {"tests/cases/", test_name, "_commands.hex"};
     $readmemh(path, commands);
     path = {"tests/cases/", test_name, "_frames.hex"};
@@ -552,8 +554,8 @@ module puffin_ptr_tb;
     if (op != OP_SETUP) fail($sformatf("no case data for test %s", test_name));
     clock_delay_ps = longint'(data[31:0]);
     first_reset_ps = longint'(data[63:32]);
-    $display("test %s: %0d frames, core period %0d ps, fabric period %0d ps", test_name, frame_count,
-             core_period_ps, 2 * FABRIC_HALF_PS);
+    $display("test %s: %0d frames, core period %0d ps, fabric period %0d ps, test_mode %0d", test_name,
+             frame_count, core_period_ps, 2 * FABRIC_HALF_PS, test_mode);
 
     // Both resets are asserted with the clocks stopped and held for first_reset_ps once they run.
     #0.001;

@@ -306,6 +306,36 @@ def traces_of(block):
     return traces
 
 
+def shading_events(block):
+    """Saturations and normal-length ranges that the shader meets in the block's last frame."""
+    events = {"slope saturated high": 0, "slope saturated low": 0, "cosine clamped": 0}
+    for k in range(4):
+        events[f"normal range {k}"] = 0
+    slopes = []
+    plain_sat16 = model.sat16
+    plain_clamp = model.clamp
+
+    def sat16(value):
+        events["slope saturated high"] += value > 32767
+        events["slope saturated low"] += value < -32768
+        slopes.append(plain_sat16(value))
+        return slopes[-1]
+
+    def clamp(value, low, high):
+        events["cosine clamped"] += high == 16384 and value > high
+        return plain_clamp(value, low, high)
+
+    model.sat16, model.clamp = sat16, clamp
+    try:
+        block.render_frame()
+    finally:
+        model.sat16, model.clamp = plain_sat16, plain_clamp
+    for sx, sy in zip(slopes[0::2], slopes[1::2]):
+        nn = sx * sx + sy * sy + (1 << 24)
+        events[f"normal range {next(k for k in range(4) if nn < 1 << (26 + 2 * k))}"] += 1
+    return events
+
+
 def differs(case, packets, frame_packets=None):
     """True when the packets, landing on a copy of the current state, change the next frame."""
     trial = copy.deepcopy(case.block)
@@ -608,6 +638,7 @@ def packets(scene):
     case.send(model.raw_packet(model.LIMITS, [model.limits_packet(bad_limits)[1][0], 0x0101]))
     case.send(model.raw_packet(model.CAMERA, []))
     case.send(model.raw_packet(0x7F, [0x20 << 56, 0x01 << 56, 0x20 << 56]))
+    case.send(model.raw_packet(0x7F, []))
     case.send(model.raw_packet(model.START, [0x20 << 56]))
     cut_tile = model.tile_packet(*third_tile)[:-1]
     cut_tile[-1] = (cut_tile[-1][0], True)
@@ -617,9 +648,11 @@ def packets(scene):
     frame = case.start()
     assert case.frames[frame]["a"] == [w for w in reference]
 
-    # Empty frames still copy the groups and swap the slots
+    # Empty frames still copy the groups and swap the slots. A tile header that ends the packet
+    # writes no data word, so the complete tile before it stays valid.
     case.groups(dict(view, width=0, height=5))
     case.tile(*third_tile)
+    case.send(model.raw_packet(model.TILE, []))
     case.start()
     case.groups(view)
     frame = case.start()
@@ -718,6 +751,23 @@ def shading(scene):
     assert limited, "no shadow ray reached the default limit"
     case.notes.append(f"shadow limit 32 reached by {len(limited)} pixels")
 
+    # Rough terrain, a sun vector longer than one and two slope scales, so the slopes saturate, the
+    # normal length takes every range and the cosines clamp
+    rough = [[model.terrain(x, y) + ((x * 37 + y * 91) % 17) * 20 for x in range(64)] for y in range(64)]
+    strong = dict(sun_group(50.0, 30.0), Ux=-32768, Uy=-32768, Uz=32767)
+    case.tile(rough, scene["albedo"])
+    totals = {}
+    for kz in (2000, 65535):
+        case.groups(dict(view, width=8, height=6), strong, dict(scene["refl"], kz=kz, lunar=0))
+        case.start()
+        for name, value in shading_events(case.block).items():
+            totals[name] = totals.get(name, 0) + value
+    case.notes.append("rough frames: " + ", ".join(f"{name} {value}" for name, value in sorted(totals.items())))
+    assert all(totals[name] for name in totals if name != "normal range 0"), totals
+    case.groups(view, scene["sun"], scene["refl"])
+    case.tile(scene["elev"], scene["albedo"])
+    case.start()
+
     # Other limits on a nearer part of the view, then 0 acting as 1
     near = window(scene["cam"], 10, 16, 12, 8)
     for limits in ({"primary_limit": 13, "shadow_limit": 10}, {"primary_limit": 11, "shadow_limit": 3},
@@ -739,7 +789,7 @@ RUNS = [workload, reset_mid, reset_min, sweep_fabric, sweep_core, conflict, tile
         shading]
 
 # Runs that need more than the default plusargs
-EXTRA_PLUSARGS = {"reset_min": "+verilator+rand+reset+2 +verilator+seed+5"}
+EXTRA_PLUSARGS = {"reset_min": "+verilator+rand+reset+2 +verilator+seed+5", "edges": "+test_mode"}
 
 
 def main():
