@@ -1,0 +1,81 @@
+# KIT
+set kit_root $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set platform_dir $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set tech_lef $kit_root/sg13g2_stdcell/lef/sg13g2_tech.lef
+set cell_lef $kit_root/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+set macro_masters {RM_IHPSG13_1P_512x64_c2_bm_bist RM_IHPSG13_1P_512x32_c2_bm_bist}
+set macro_lefs [lmap master $macro_masters { string cat $kit_root/sg13g2_sram/lef/$master.lef }]
+set cell_lib(slow) $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+set cell_lib(fast) $kit_root/sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+set macro_lib(slow) [lmap master $macro_masters { string cat $kit_root/sg13g2_sram/lib/${master}_slow_1p08V_125C.lib }]
+set macro_lib(fast) [lmap master $macro_masters { string cat $kit_root/sg13g2_sram/lib/${master}_fast_1p32V_m55C.lib }]
+set top puffin_ptr
+set thread_count 8
+
+# SYNTHESIS
+# ABC maps for delay against the core period at the slow corner. Buffering is left to repair_design,
+# so the script has no buffer pass.
+set abc_period_ps 8333
+set abc_driver sg13g2_buf_4
+set abc_load_ff 10
+set scan_flop sg13g2_sdfrbpq_1
+set tie_high {sg13g2_tiehi L_HI}
+set tie_low {sg13g2_tielo L_LO}
+set pass_buffer {sg13g2_buf_1 A X}
+# Clock gates, the hold cell and delay cells stay out of ABC's choice. The RTL instantiates the gates itself.
+set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1
+    sg13g2_dlygate4sd3_1 sg13g2_antennanp sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4
+    sg13g2_einvn_8}
+
+# SCAN
+# Chain 0 takes the fabric domain and chains 1 to 7 the core domain, so no chain crosses clocks.
+set scan_chains 8
+set scan_chain_clock {0 fabric_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5 core_clk 6 core_clk 7 core_clk}
+
+# FLOORPLAN
+set utilization 0.53
+set aspect_ratio 1.6
+# Two elevation macros, 20 um between them, the 60 um channel and the albedo column.
+set min_core_width 2066.0
+set site CoreSite
+set row_height 3.78
+set track_x 0.48
+set track_y 0.42
+# The ring needs 4.5 + 5 + 2 + 5 um outside the core. Margins are whole sites and rows.
+set margin_x [expr {36 * $track_x}]
+set margin_y [expr {5 * $row_height}]
+set macro_halo 10.0
+set elevation_gap 20.0
+set albedo_channel 60.0
+set albedo_pair_gap 20.0
+set pin_layer_horizontal Metal3
+set pin_layer_vertical Metal2
+set pin_pitch_edge [expr {4 * $track_y}]
+set pin_pitch_south [expr {4 * $track_x}]
+set signal_layers Metal2-Metal5
+set max_routing_layer Metal5
+
+# POWER GRID
+set ring_width 5.0
+set ring_spacing 2.0
+set ring_offset 4.5
+set rail_width 0.44
+# Metal5 straps 37.8 um apart, so every 38.8 um band of short VDD! pins at an SRAM's pin edge is crossed.
+set m5_strap_width 1.6
+set m5_strap_pitch 37.8
+set m5_strap_offset 9.45
+set tm1_strap_width 2.2
+set tm1_strap_pitch 75.6
+set tm1_strap_offset 13.6
+
+# PLACEMENT
+set place_density 0.62
+set high_fanout_limit 400
+set port_register_box 70.0
+set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+
+# CHECKS
+# The resets are asynchronous inputs, bounded by set_max_delay and without an input delay.
+set asynchronous_inputs {core_rst_n fabric_rst_n}
+set macro_orientation {u_elev_bank0 R0 u_elev_bank1 R0 u_elev_bank2 MX u_elev_bank3 MX
+    u_albedo_bank0 R0 u_albedo_bank1 MX u_albedo_bank2 R0 u_albedo_bank3 MX}
