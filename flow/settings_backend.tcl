@@ -19,7 +19,7 @@ set sync_second_stage {q held}
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 set cts_root_buffer sg13g2_buf_16
-# The port subtree root is left out of the tree buffers, which the tree builder would take for a built tree.
+# Subtree roots are left out of the tree buffers, which the tree builder would take for a built tree.
 set port_root_buffer sg13g2_buf_2
 # The kit's Liberty limits every fanout to 8, clock nets included.
 set cts_cluster_size 8
@@ -27,8 +27,8 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set sram_pattern {u_*_bank*.u_sram}
 set sram_clock_pin A_CLK
-# The SRAM clock pins are driven this many buffer levels above the leaves of their bank's output registers.
-set sram_clock_levels 1
+# The SRAM clock subtree starts this many buffers above the place the tree builder gave it.
+set sram_clock_levels 2
 set port_register_instance u_pixel_port
 set port_leaf_size 7
 set setup_margin 0.05
