@@ -72,6 +72,7 @@ module puffin_tile_writer
   logic gated_clk;
   tile_write_t entry [2];
   logic [1:0] entry_complete;
+  logic [HEIGHT_W-1:0] entry_max [2];  // highest post of an elevation word
   logic [HEIGHT_W-1:0] word_max;
   logic [HEIGHT_W-1:0] pair_max [2];
 
@@ -84,26 +85,28 @@ module puffin_tile_writer
     .gated_clk(gated_clk)
   );
 
+  // The word maximum is taken on entry, so that a granted write needs only one compare.
+  assign pair_max[0] = word_data[15:0] > word_data[31:16] ? word_data[15:0] : word_data[31:16];
+  assign pair_max[1] = word_data[47:32] > word_data[63:48] ? word_data[47:32] : word_data[63:48];
+  assign word_max = pair_max[0] > pair_max[1] ? pair_max[0] : pair_max[1];
+
   always_ff @(posedge gated_clk) begin
     if (push) begin
       entry[tail] <= mapped;
       entry_complete[tail] <= word_complete;
+      entry_max[tail] <= mapped.albedo ? '0 : word_max;
     end
   end
 
   assign write = entry[head];
-
-  assign pair_max[0] = write.data[15:0] > write.data[31:16] ? write.data[15:0] : write.data[31:16];
-  assign pair_max[1] = write.data[47:32] > write.data[63:48] ? write.data[47:32] : write.data[63:48];
-  assign word_max = pair_max[0] > pair_max[1] ? pair_max[0] : pair_max[1];
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
       max_height <= '0;
     end else if (push && word_index == '0) begin
       max_height <= '0;
-    end else if (pop && !write.albedo && word_max > max_height) begin
-      max_height <= word_max;
+    end else if (pop && entry_max[head] > max_height) begin
+      max_height <= entry_max[head];
     end
   end
 
