@@ -96,7 +96,9 @@ module puffin_ptr_tb;
   int core_edges_in_reset = 0;          // core edges since core_rst_n fell
   int fabric_edges_in_core_reset = 0;
   int fabric_edges_in_fabric_reset = 0;
-  int fabric_edges_since_release = 100;
+  int core_edges_since_release = 100;
+  int fabric_edges_since_core_out = 100;  // fabric edges since the core side left its last reset
+  longint core_out_ps = 0;
   longint core_reset_fall_ps = -1;
   bit host_abort = 1'b0;
   bit mark_taken = 1'b0;
@@ -208,6 +210,16 @@ module puffin_ptr_tb;
     end
   endtask
 
+  // The core side leaves a reset two core edges after the pin rises, or at once in test mode.
+  task automatic reset_released();
+    core_edges_since_release = 0;
+    fabric_edges_since_core_out = -1;
+    if (test_mode) begin
+      core_out_ps = now_ps();
+      fabric_edges_since_core_out = 0;
+    end
+  endtask
+
   task automatic apply_reset(input longint reference_ps, input longint delay_ps, input longint core_ps,
                              input longint fabric_ps);
     longint target;
@@ -234,7 +246,7 @@ module puffin_ptr_tb;
           #(core_ps / 1000.0);
           clear_of_edges();
           core_rst_n = 1'b1;
-          fabric_edges_since_release = 0;
+          reset_released();
         end
       end
       begin
@@ -242,7 +254,7 @@ module puffin_ptr_tb;
           #(fabric_ps / 1000.0);
           clear_of_edges();
           fabric_rst_n = 1'b1;
-          fabric_edges_since_release = 0;
+          reset_released();
         end
       end
     join
@@ -479,6 +491,13 @@ module puffin_ptr_tb;
   always @(posedge core_clk) begin
     if (core_rst_n) core_edges_in_reset = 0;
     else core_edges_in_reset++;
+    if (core_edges_since_release < 100) begin
+      core_edges_since_release++;
+      if (core_edges_since_release == 2 && !test_mode) begin
+        core_out_ps = core_rise_ps;
+        fabric_edges_since_core_out = 0;
+      end
+    end
     if (armed) begin
       if (!core_rst_n && core_edges_in_reset > 0 && core_sample_valid) begin
         fail("pix_valid high while core_rst_n is asserted");
@@ -499,12 +518,17 @@ module puffin_ptr_tb;
     else fabric_edges_in_core_reset++;
     if (fabric_rst_n) fabric_edges_in_fabric_reset = 0;
     else fabric_edges_in_fabric_reset++;
-    if (fabric_edges_since_release < 100) fabric_edges_since_release++;
     if (armed && fabric_sample_ready) begin
       // the core reset reaches the fabric side through a two-flop synchronizer
       if (fabric_edges_in_core_reset > 3) fail("in_ready high three fabric edges into a core reset");
       if (fabric_edges_in_fabric_reset > 1) fail("in_ready high during a fabric reset");
-      if (fabric_edges_since_release <= 2) fail("in_ready high within two fabric edges of a reset release");
+      if (fabric_edges_since_core_out < 2) begin
+        fail($sformatf("in_ready rose %0d fabric edges after the core side left reset, before a synchronizer could see it",
+                       fabric_edges_since_core_out));
+      end
+    end
+    if (fabric_edges_since_core_out >= 0 && fabric_edges_since_core_out < 100 && fabric_rise_ps > core_out_ps) begin
+      fabric_edges_since_core_out++;
     end
   end
 
@@ -570,7 +594,7 @@ module puffin_ptr_tb;
     armed = 1'b1;
     core_rst_n = 1'b1;
     fabric_rst_n = 1'b1;
-    fabric_edges_since_release = 0;
+    reset_released();
     last_progress_ps = now_ps();
 
     run_commands();

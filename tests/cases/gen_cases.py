@@ -308,7 +308,9 @@ def traces_of(block):
 
 def shading_events(block):
     """Saturations and normal-length ranges that the shader meets in the block's last frame."""
-    events = {"slope saturated high": 0, "slope saturated low": 0, "cosine clamped": 0}
+    events = {"slope saturated high": 0, "slope saturated low": 0, "cosine clamped": 0,
+              "sun cosine just over one": 0, "view cosine just over one": 0}
+    calls = [0]
     for k in range(4):
         events[f"normal range {k}"] = 0
     slopes = []
@@ -322,7 +324,11 @@ def shading_events(block):
         return slopes[-1]
 
     def clamp(value, low, high):
-        events["cosine clamped"] += high == 16384 and value > high
+        if high == 16384:
+            events["cosine clamped"] += value > high
+            name = "view" if calls[0] % 2 else "sun"
+            events[f"{name} cosine just over one"] += 16384 < value <= 18432
+            calls[0] += 1
         return plain_clamp(value, low, high)
 
     model.sat16, model.clamp = sat16, clamp
@@ -713,6 +719,28 @@ def edges(scene):
     case.groups(away)
     frame = case.start()
     assert all(outcome(w) == "left" and w & 0xFFFF == 0 for w in case.frames[frame]["a"])
+
+    # Beside the tile with no step across the near edge: the ray can never enter
+    flat_x = dict(pinhole(-3.0, 20.0, top + 10, 0.0, 2.0, 4, 2), D0x=0, DUx=0, DVx=0, SUx=0, SVx=0)
+    flat_y = dict(pinhole(20.0, 66.5, top + 10, 90.0, 2.0, 4, 2), D0y=0, DUy=0, DVy=0, SUy=0, SVy=0)
+    for cam in (flat_x, flat_y):
+        case.groups(cam)
+        frame = case.start()
+        assert all(outcome(w) == "left" and w & 0xFFFF == 0 for w in case.frames[frame]["a"])
+
+    # Starting beside the tile below the terrain, looking in: no hit before the ray enters
+    for x, y, heading in ((70.2, 30.0, 270.0), (30.0, -6.3, 0.0)):
+        case.groups(pinhole(x, y, model.DATUM - 40, heading, -1.0, 6, 4, half_fov=20.0, step=0.8))
+        frame = case.start()
+        words = case.frames[frame]["a"]
+        assert count(words, "hit") + count(words, "shadow") > 12
+
+    # A wide frame, so the column count passes 128
+    wide = pinhole(32.0, 2.0, model.DATUM + 700, 0.0, 40.0, 160, 2, half_fov=35.0, step=0.6, skip=12)
+    case.groups(wide)
+    frame = case.start()
+    words = case.frames[frame]["a"]
+    assert words[128:160] != words[0:32]
     return case
 
 
@@ -757,21 +785,30 @@ def shading(scene):
     strong = dict(sun_group(50.0, 30.0), Ux=-32768, Uy=-32768, Uz=32767)
     case.tile(rough, scene["albedo"])
     totals = {}
-    for kz in (2000, 65535):
-        case.groups(dict(view, width=8, height=6), strong, dict(scene["refl"], kz=kz, lunar=0))
+    facing = {"Ex": -32768, "Ey": -32768, "Ez": 32767}
+    for kz, lunar in ((2000, 0), (65535, 0), (2000, 1), (700, 1)):
+        case.groups(dict(view, width=8, height=6), strong, dict(scene["refl"], **facing, kz=kz, lunar=lunar))
         case.start()
         for name, value in shading_events(case.block).items():
             totals[name] = totals.get(name, 0) + value
-    case.notes.append("rough frames: " + ", ".join(f"{name} {value}" for name, value in sorted(totals.items())))
-    assert all(totals[name] for name in totals if name != "normal range 0"), totals
     case.groups(view, scene["sun"], scene["refl"])
     case.tile(scene["elev"], scene["albedo"])
     case.start()
 
+    # Vectors a little longer than one on gentle slopes, so the cosines land just above one
+    case.groups(sun=dict(strong, Ux=0, Uy=0, Uz=17800),
+                refl=dict(scene["refl"], Ex=0, Ey=0, Ez=17500, lunar=1))
+    case.start()
+    for name, value in shading_events(case.block).items():
+        totals[name] = totals.get(name, 0) + value
+    case.notes.append("shading events: " + ", ".join(f"{name} {value}" for name, value in sorted(totals.items())))
+    assert all(totals.values()), totals
+
     # Other limits on a nearer part of the view, then 0 acting as 1
     near = window(scene["cam"], 10, 16, 12, 8)
     for limits in ({"primary_limit": 13, "shadow_limit": 10}, {"primary_limit": 11, "shadow_limit": 3},
-                   {"primary_limit": 0, "shadow_limit": 0}, {"primary_limit": 1, "shadow_limit": 1}):
+                   {"primary_limit": 0, "shadow_limit": 0}, {"primary_limit": 1, "shadow_limit": 1},
+                   {"primary_limit": 40, "shadow_limit": 0}, {"primary_limit": 40, "shadow_limit": 1}):
         case.groups(near, creeping, lim=limits)
         frame = case.start()
         traces = frame_traces()
@@ -781,7 +818,8 @@ def shading(scene):
         shadow_hits = sum(1 for t in traces if t.outcome == "hit" and t.shadow_evals == shadow)
         case.notes.append(f"limits {primary}/{shadow}: primary reached {primary_hits}, "
                           f"shadow reached {shadow_hits}")
-        assert primary_hits > 0 and (shadow_hits > 0 or primary == 1)
+        assert primary_hits > 0 or primary == 40
+        assert shadow_hits > 0 or primary == 1
     return case
 
 
