@@ -40,8 +40,24 @@ proc location {inst} {
   list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 
+proc is_buffer {inst} {
+  regexp {^sg13g2_buf_} [[$inst getMaster] getName]
+}
+
 proc sole_driver {net} {
   foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { return $iterm } }
+  return ""
+}
+
+# The port that drives a net through buffers alone, or an empty string.
+proc port_above {net} {
+  while {$net ne "NULL"} {
+    set bterms [$net getBTerms]
+    if {[llength $bterms]} { return [lindex $bterms 0] }
+    set driver [sole_driver $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} { return "" }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
   return ""
 }
 
@@ -147,10 +163,6 @@ foreach clock [array names clock_chains] {
 # PORT BUFFERS
 set buffer_master [$db findMaster $scan_port_buffer]
 
-proc is_buffer {inst} {
-  regexp {^sg13g2_buf_} [[$inst getMaster] getName]
-}
-
 proc place_near {inst bterm} {
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $inst setLocation [$box xMin] [$box yMin]
@@ -183,13 +195,18 @@ proc buffered_input {port} {
 }
 
 # SCAN ENABLE
+# Enables that do not yet reach scan_en through buffers join its port net, and repair buffers it again.
 set tie_masters {sg13g2_tielo sg13g2_tiehi}
-set enable_net [buffered_input $scan_enable_port]
+set enable_port [$block findBTerm $scan_enable_port]
+set joined 0
 foreach flop $flops {
   set enable [$flop findITerm SCE]
+  if {[port_above [$enable getNet]] eq $enable_port} continue
   $enable disconnect
-  $enable connect $enable_net
+  $enable connect [$enable_port getNet]
+  incr joined
 }
+utl::info FLW 108 "$joined scan enables joined $scan_enable_port"
 
 # STITCHING
 set report [open $out/scan_chains.txt w]
@@ -209,19 +226,26 @@ foreach {chain clock} $chain_clock {
     }
   }
 
-  # The RTL ties scan_out low. The tie is cut and the port gets a buffer from the last flop.
+  # The RTL ties scan_out low. The buffer next to the tie cell, or a new port buffer, now takes the
+  # last flop of the chain.
   set bterm [$block findBTerm $scan_out_port\[$chain\]]
   set port_net [$bterm getNet]
-  foreach iterm [$port_net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set inst [$iterm getInst]
-      if {[lsearch -exact $tie_masters [[$inst getMaster] getName]] < 0} {
-        utl::error FLW 105 "$scan_out_port\[$chain\] is driven by [$inst getName], not a tie cell"
-      }
-      $iterm disconnect
-    }
+  set net $port_net
+  set last_buffer ""
+  while {[set driver [sole_driver $net]] ne "" && [is_buffer [$driver getInst]]} {
+    set last_buffer [$driver getInst]
+    set net [[$last_buffer findITerm A] getNet]
   }
-  new_buffer scan_out_buffer_$chain $previous $port_net $bterm
+  if {$driver eq "" || [lsearch -exact $tie_masters [[[$driver getInst] getMaster] getName]] < 0} {
+    utl::error FLW 105 "$scan_out_port\[$chain\] is not tied off in the placed design"
+  }
+  if {$last_buffer eq ""} {
+    $driver disconnect
+    new_buffer scan_out_buffer_$chain $previous $port_net $bterm
+  } else {
+    [$last_buffer findITerm A] disconnect
+    [$last_buffer findITerm A] connect $previous
+  }
 
   puts $report "chain $chain $clock [llength $order]"
   foreach flop $order { puts $report "  [$flop getName]" }
