@@ -1,0 +1,81 @@
+# BACK-END TARGETS
+# Included after flow/flow.mk, whose stage runner and variables these use. Each stage reruns only when
+# the content of its inputs has changed.
+
+FLOW_SHIFT_SDC ?= constraints/puffin_ptr_shift.sdc
+BACKEND_COMMON := flow/settings.tcl flow/settings_backend.tcl
+SIGNOFF_FULL_OUT ?= build/signoff_full
+SIGNOFF_JOBS ?= 8
+PYTHON_KLAYOUT ?= $(PYTHON_EXE)
+
+.PHONY: flow-scan flow-cts flow-route flow-final flow-gds signoff signoff-checks \
+    check-utilization check-clocks check-latency check-reset check-scan check-topmetal2
+
+flow-scan: flow-place
+	@$(STAGE) scan $(FLOW_OUT)/scan.odb \
+	    flow/scan.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/place.stamp \
+	    -- $(OPENROAD) flow/scan.tcl
+
+flow-cts: flow-scan
+	@$(STAGE) cts $(FLOW_OUT)/cts.odb \
+	    flow/cts.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_OUT)/scan.stamp \
+	    -- $(OPENROAD) flow/cts.tcl
+
+flow-route: flow-cts
+	@$(STAGE) route $(FLOW_OUT)/route.odb \
+	    flow/route.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/cts.stamp \
+	    -- $(OPENROAD) flow/route.tcl
+
+flow-final: flow-route
+	@$(STAGE) final $(FLOW_OUT)/final.odb \
+	    flow/finish.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route.stamp \
+	    -- $(OPENROAD) flow/finish.tcl
+
+flow-gds: flow-final
+	@$(STAGE) gds $(FLOW_OUT)/final.gds \
+	    flow/stream_gds.py $(FLOW_OUT)/final.stamp \
+	    -- $(PYTHON_KLAYOUT) flow/stream_gds.py $(FLOW_OUT)/final.def $(FLOW_OUT)/final.gds
+
+# PROJECT CHECKS
+# Each one fails when it misses its target and when it cannot run.
+check-utilization: flow-final
+	FLOORPLAN_DB=$(FLOW_OUT)/floorplan.odb FINAL_DB=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/check_utilization.tcl
+
+check-clocks: flow-final
+	@for corner in slow fast; do \
+	    FLOW_DB=$(FLOW_OUT)/final.odb FLOW_SPEF=$(FLOW_OUT)/final.spef CORNER=$$corner \
+	        $(OPENROAD) scripts/clock_report.tcl || exit 1; \
+	done
+
+check-latency: flow-synth
+	FLOW_NETLIST=$(FLOW_OUT)/synth.v sta -no_init -exit scripts/latency_report.tcl
+
+check-reset:
+	bash scripts/reset_xcheck.sh
+
+check-scan: flow-final
+	scripts/scan_shift_sim.sh $(FLOW_OUT)/final.v $(FLOW_OUT)/scan_chains.txt build/scan_sim
+
+check-topmetal2: flow-gds
+	$(PYTHON_KLAYOUT) scripts/check_topmetal2.py $(FLOW_OUT)/final.gds
+
+# SIGN-OFF
+# Every check runs even after one has failed. A failing project check whose name stands in
+# signoff/pending counts as open, as signoff counts its own pending rows.
+SIGNOFF_CHECKS := check-utilization check-clocks check-latency check-reset check-scan check-topmetal2
+
+signoff-checks: flow-gds
+	@failed=; open=; \
+	for check in $(SIGNOFF_CHECKS); do \
+	    if $(MAKE) --no-print-directory $$check; then continue; fi; \
+	    if grep -Eq "^$${check#check-}([[:space:]]|$$)" signoff/pending 2> /dev/null; then open="$$open $$check"; \
+	    else failed="$$failed $$check"; fi; \
+	done; \
+	echo "project checks open:$${open:- none}, failed:$${failed:- none}"; \
+	test -z "$$failed"
+
+signoff: flow-gds
+	@status=0; \
+	signoff run signoff/puffin_ptr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL_OUT) || status=1; \
+	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	exit $$status
