@@ -33,6 +33,32 @@ module puffin_ray_setup
 
   assign row_end = column == camera.width - 8'd1;
 
+  // One adder per component: the next pixel steps along the row, or from the row start to the next row.
+  logic [31:0] next_sx;
+  logic [31:0] next_sy;
+  logic [31:0] next_sz;
+  logic [23:0] next_dx;
+  logic [23:0] next_dy;
+  logic [23:0] next_dz;
+
+  always_comb begin
+    if (row_end) begin
+      next_sx = row_sx + camera.start_v_x;
+      next_sy = row_sy + camera.start_v_y;
+      next_sz = row_sz + camera.start_v_z;
+      next_dx = row_dx + camera.dir_v_x;
+      next_dy = row_dy + camera.dir_v_y;
+      next_dz = row_dz + camera.dir_v_z;
+    end else begin
+      next_sx = sx + camera.start_u_x;
+      next_sy = sy + camera.start_u_y;
+      next_sz = sz + camera.start_u_z;
+      next_dx = dx + camera.dir_u_x;
+      next_dy = dy + camera.dir_u_y;
+      next_dz = dz + camera.dir_u_z;
+    end
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_sx <= '0;
@@ -67,29 +93,23 @@ module puffin_ray_setup
       row <= '0;
       pixel <= '0;
     end else if (issue) begin
+      sx <= next_sx;
+      sy <= next_sy;
+      sz <= next_sz;
+      dx <= next_dx;
+      dy <= next_dy;
+      dz <= next_dz;
       pixel <= pixel + 1'b1;
       if (row_end) begin
-        row_sx <= row_sx + camera.start_v_x;
-        row_sy <= row_sy + camera.start_v_y;
-        row_sz <= row_sz + camera.start_v_z;
-        row_dx <= row_dx + camera.dir_v_x;
-        row_dy <= row_dy + camera.dir_v_y;
-        row_dz <= row_dz + camera.dir_v_z;
-        sx <= row_sx + camera.start_v_x;
-        sy <= row_sy + camera.start_v_y;
-        sz <= row_sz + camera.start_v_z;
-        dx <= row_dx + camera.dir_v_x;
-        dy <= row_dy + camera.dir_v_y;
-        dz <= row_dz + camera.dir_v_z;
+        row_sx <= next_sx;
+        row_sy <= next_sy;
+        row_sz <= next_sz;
+        row_dx <= next_dx;
+        row_dy <= next_dy;
+        row_dz <= next_dz;
         column <= '0;
         row <= row + 1'b1;
       end else begin
-        sx <= sx + camera.start_u_x;
-        sy <= sy + camera.start_u_y;
-        sz <= sz + camera.start_u_z;
-        dx <= dx + camera.dir_u_x;
-        dy <= dy + camera.dir_u_y;
-        dz <= dz + camera.dir_u_z;
         column <= column + 1'b1;
       end
     end
