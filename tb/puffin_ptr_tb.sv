@@ -20,6 +20,7 @@ module puffin_ptr_tb;
   localparam logic [7:0] OP_SETUP = 8'h07;
   localparam logic [7:0] OP_TIMEOUT = 8'h08;
   localparam logic [7:0] OP_STALL = 8'h09;
+  localparam logic [7:0] OP_RATE = 8'h0a;
 
   localparam int WORD_LAST = 0;
   localparam int WORD_MARK = 1;
@@ -123,6 +124,12 @@ module puffin_ptr_tb;
   int alternative_a = 0;
   int alternative_b = 0;
   longint last_pixel_cycle = -1;
+
+  // ingress rate check
+  longint rate_words = 0;
+  longint rate_limit = 0;
+  longint rate_taken = 0;
+  longint rate_first_cycle = 0;
 
   // stream hold check
   bit stall_open = 1'b0;
@@ -294,12 +301,25 @@ module puffin_ptr_tb;
         last_progress_ps = fabric_rise_ps;
         if (flags[WORD_MARK]) mark_taken = 1'b1;
         if (flags[WORD_MEASURE]) measure_accept_cycle = core_cycle;
+        if (rate_taken < rate_words) count_rate();
         break;
       end
       if (host_abort) break;
     end
     #0.001;
     in_valid = 1'b0;
+  endtask
+
+  task automatic count_rate();
+    if (rate_taken == 0) rate_first_cycle = fabric_cycle;
+    rate_taken++;
+    if (rate_taken == rate_words) begin
+      if (fabric_cycle - rate_first_cycle + 1 > rate_limit) begin
+        fail($sformatf("%0d words took %0d fabric cycles with no frame running, at most %0d allowed", rate_words,
+                       fabric_cycle - rate_first_cycle + 1, rate_limit));
+      end
+      $display("%0d words taken in %0d fabric cycles", rate_words, fabric_cycle - rate_first_cycle + 1);
+    end
   endtask
 
   task automatic word_command(input logic [63:0] data, input logic [7:0] flags);
@@ -368,6 +388,11 @@ module puffin_ptr_tb;
         OP_HOLD: wait (resets_active == 0);
         OP_GAPS: gap_percent = arg;
         OP_TIMEOUT: timeout_ps = longint'(data) * 1000;
+        OP_RATE: begin
+          rate_words = data[31:0];
+          rate_limit = data[63:32];
+          rate_taken = 0;
+        end
         OP_STALL: begin
           if (frame_index > int'(data[31:0])) fail($sformatf("stream hold check void: frame %0d already drained", data[31:0]));
           stall_open = 1'b1;

@@ -22,6 +22,7 @@ OP_GAPS = 0x06
 OP_SETUP = 0x07
 OP_TIMEOUT = 0x08
 OP_STALL = 0x09
+OP_RATE = 0x0A
 
 WORD_LAST = 0x01
 WORD_MARK = 0x02                 # the last word of a swept packet
@@ -187,6 +188,9 @@ class Case:
 
     def hold(self):
         self.commands.append((OP_HOLD, 0, 0))
+
+    def rate(self, words, cycles):
+        self.commands.append((OP_RATE, 0, words | cycles << 32))
 
     def stall(self, frame, words):
         self.commands.append((OP_STALL, 0, frame | words << 32))
@@ -607,6 +611,16 @@ def tiles(scene):
     case.tile(*third_tile)
     third = case.start()
     assert len({tuple(case.frames[i]["a"]) for i in (first, second, third)}) == 3
+
+    # With no frame running no lane or shader wants a bank, so a tile loads at the full ingress
+    # rate after the shader's last read.
+    case.wait(third)
+    case.gaps(0)
+    case.gap(64)
+    case.rate(1537, 1537 + 24)
+    case.tile(scene["elev"], scene["albedo"])
+    case.groups(dict(view, width=8, height=4))
+    case.start()
     return case
 
 
@@ -791,6 +805,21 @@ def shading(scene):
         case.start()
         for name, value in shading_events(case.block).items():
             totals[name] = totals.get(name, 0) + value
+    # Saturated slopes lit from the side with a gain near full scale, so the reciprocal square
+    # root of the largest normals shows in its lowest bits
+    case.groups(sun=dict(strong, Ux=-16384, Uy=0, Uz=2000), refl=dict(scene["refl"], kz=65535, lunar=0, gain=9000))
+    case.start()
+    plain = copy.deepcopy(model.RSQRT)
+    try:
+        for index in model.RSQRT:
+            model.RSQRT[index] &= ~0x10
+        coarse = case.block.render_frame()
+    finally:
+        model.RSQRT.update(plain)
+    changed = sum(1 for one, two in zip(coarse, case.frames[-1]["a"]) if one != two)
+    assert changed >= 5, changed
+    case.notes.append(f"reciprocal square root bit 4 changes {changed} pixels of the side-lit frame")
+
     case.groups(view, scene["sun"], scene["refl"])
     case.tile(scene["elev"], scene["albedo"])
     case.start()
@@ -827,7 +856,7 @@ RUNS = [workload, reset_mid, reset_min, sweep_fabric, sweep_core, conflict, tile
         shading]
 
 # Runs that need more than the default plusargs
-EXTRA_PLUSARGS = {"reset_min": "+verilator+rand+reset+2 +verilator+seed+5", "edges": "+test_mode"}
+EXTRA_PLUSARGS = {"reset_min": "+verilator+rand+reset+2", "edges": "+test_mode"}
 
 
 def main():
