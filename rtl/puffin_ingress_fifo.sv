@@ -56,9 +56,10 @@ module puffin_ingress_fifo (
   logic fill;
 
   // WRITE SIDE
+  assign accept = in_valid && in_ready;
+
   // A word taken on the edge where a fabric reset begins is not stored, because the cleared
   // pointer would overwrite a word that the core may still read. core_ready_fabric falls at once.
-  assign accept = in_valid && in_ready;
   assign push = accept && !drop && core_ready_fabric;
   assign write_next = write_bin + PTR_W'(push);
   assign read_synced = from_gray(read_gray_synced);

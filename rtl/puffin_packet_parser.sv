@@ -69,6 +69,8 @@ module puffin_packet_parser
   end
 
   // WORD ACCEPTANCE
+  // A tile header waits for an idle tile writer. Otherwise the first data word could clear the
+  // load slot before the previous tile's completion sets it.
   always_comb begin
     word_ready = 1'b0;
     if (fabric_clear_n) begin

@@ -33,7 +33,7 @@ module puffin_ray_setup
 
   assign row_end = column == camera.width - 8'd1;
 
-  // One adder per component: the next pixel steps along the row, or from the row start to the next row.
+  // One adder per component serves the step along a row and the step from a row start to the next.
   logic [31:0] next_sx;
   logic [31:0] next_sy;
   logic [31:0] next_sz;
