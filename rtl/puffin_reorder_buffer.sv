@@ -24,9 +24,7 @@ module puffin_reorder_buffer
   logic [ROB_DEPTH-1:0] verdict_write [MARCH_LANES];
   logic [ROB_DEPTH-1:0] shade_write;
   logic [ROB_DEPTH-1:0] read_clear;
-  logic [INDEX_W-1:0] head_index;
-
-  assign head_index = head[INDEX_W-1:0];
+  logic [ROB_DEPTH-1:0] head_select;   // one-hot copy of the head's entry index
 
   always_comb begin
     for (int lane = 0; lane < MARCH_LANES; lane++) begin
@@ -35,9 +33,9 @@ module puffin_reorder_buffer
     end
     shade_write = '0;
     shade_write[shade.pixel[INDEX_W-1:0]] = shade_valid;
-    read_clear = '0;
-    read_clear[head_index] = read;
   end
+
+  assign read_clear = read ? head_select : '0;
 
   // GATED ENTRIES
   logic gate_enable;
@@ -106,36 +104,69 @@ module puffin_reorder_buffer
   end
 
   // READ REGISTER
+  // The head entry is selected by a one-hot register, which keeps the index decoder and its
+  // fan-out off the read path.
+  logic [ROB_DEPTH-1:0] complete;
+  logic head_miss;
+  logic head_shadow;
+  logic head_left;
+  logic head_limit;
+  logic head_notile;
+  logic [INTENSITY_W-1:0] head_intensity;
+  logic [RANGE_W-1:0] head_range;
   logic [31:0] word;
-  logic lit;
   logic read_valid;
   logic [31:0] read_word;
   logic read_last;
 
-  assign read = has_verdict[head_index] && (miss[head_index] || has_shade[head_index]);
-  assign lit = !miss[head_index] && !shadow[head_index];
+  assign complete = has_verdict & (miss | has_shade);
+  assign read = |(complete & head_select);
+
+  always_comb begin
+    head_miss = 1'b0;
+    head_shadow = 1'b0;
+    head_left = 1'b0;
+    head_limit = 1'b0;
+    head_notile = 1'b0;
+    head_intensity = '0;
+    head_range = '0;
+    for (int entry = 0; entry < ROB_DEPTH; entry++) begin
+      if (head_select[entry]) begin
+        head_miss |= miss[entry];
+        head_shadow |= shadow[entry];
+        head_left |= left[entry];
+        head_limit |= limit[entry];
+        head_notile |= notile[entry];
+        head_intensity |= intensity[entry];
+        head_range |= range[entry];
+      end
+    end
+  end
 
   always_comb begin
     word = '0;
     word[PIX_SOF] = head == '0;
-    word[PIX_HIT] = !miss[head_index];
-    word[PIX_SHADOW] = shadow[head_index];
-    word[PIX_LEFT] = left[head_index];
-    word[PIX_LIMIT] = limit[head_index];
-    word[PIX_NOTILE] = notile[head_index];
-    word[16 +: INTENSITY_W] = lit ? intensity[head_index] : '0;
-    word[RANGE_W-1:0] = range[head_index];
+    word[PIX_HIT] = !head_miss;
+    word[PIX_SHADOW] = head_shadow;
+    word[PIX_LEFT] = head_left;
+    word[PIX_LIMIT] = head_limit;
+    word[PIX_NOTILE] = head_notile;
+    word[16 +: INTENSITY_W] = (head_miss || head_shadow) ? '0 : head_intensity;
+    word[RANGE_W-1:0] = head_range;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       head <= '0;
+      head_select <= ROB_DEPTH'(1);
       read_valid <= 1'b0;
     end else begin
       if (frame_begin) begin
         head <= '0;
+        head_select <= ROB_DEPTH'(1);
       end else if (read) begin
         head <= head + 1'b1;
+        head_select <= {head_select[ROB_DEPTH-2:0], head_select[ROB_DEPTH-1]};
       end
       read_valid <= read;
     end
@@ -197,6 +228,8 @@ module puffin_reorder_buffer
 
   a_one_outcome: assert property (@(posedge clk) disable iff (!rst_n)
     !read || (outcome != '0 && (outcome & (outcome - 1'b1)) == '0));
+  a_head_select: assert property (@(posedge clk) disable iff (!rst_n)
+    head_select == ROB_DEPTH'(1) << head[INDEX_W-1:0]);
   a_empty_at_frame_begin: assert property (@(posedge clk) disable iff (!rst_n)
     !frame_begin || (has_verdict == '0 && has_shade == '0 && !read_valid && !pixel_valid));
 
