@@ -6,7 +6,7 @@ module puffin_ptr_tb;
   localparam int PIXEL_DEPTH = 16384;
   localparam int FRAME_DEPTH = 256;
   localparam longint FABRIC_HALF_PS = 6250;
-  localparam longint FABRIC_PHASE_PS = 1700;    // fabric edges trail core edges, never aligned
+  localparam longint FABRIC_PHASE_PS = 1700;    // fabric edges start 1.7 ns after the core clock
   localparam longint STALL_LIMIT_PS = 200_000_000;
 
   // COMMAND CODES
@@ -72,7 +72,6 @@ module puffin_ptr_tb;
   // SHARED STATE
   bit clocks_on = 1'b0;
   bit armed = 1'b0;                    // protocol checks start once the first reset has acted
-  bit finished = 1'b0;
   longint core_period_ps = 8333;
   longint core_high_ps = 4166;
   longint core_rise_ps = -1;
@@ -637,7 +636,6 @@ module puffin_ptr_tb;
       $display("swept packets: %0d landed, %0d lost in the reset", alternative_a, alternative_b);
     end
     $display("FIGURE cycles %0d", core_cycle);
-    finished = 1'b1;
     $display("BENCH PASS");
     $finish;
   end
