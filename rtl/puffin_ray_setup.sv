@@ -135,7 +135,16 @@ module puffin_ray_setup
 
   assign pending = camera.width != 8'd0 && row != camera.height;
   assign window_offset = pixel - rob_head;
-  assign in_window = window_offset < PIXEL_W'(ROB_DEPTH);
+
+  // The window is checked a cycle early, with one entry of margin, to keep the subtraction off
+  // the issue path. The pixel number grows by one at most per cycle and the head never falls back.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      in_window <= 1'b1;
+    end else begin
+      in_window <= window_offset < PIXEL_W'(ROB_DEPTH - 1);
+    end
+  end
 
   // Lanes are offered in turn from next_lane, skipping those that cannot take a ray.
   always_comb begin
@@ -172,6 +181,8 @@ module puffin_ray_setup
   // CHECKS
   a_one_ray_per_cycle: assert property (@(posedge clk) disable iff (!rst_n)
     (ray_valid & (ray_valid - 1'b1)) == '0);
+  a_ray_in_window: assert property (@(posedge clk) disable iff (!rst_n)
+    !issue || window_offset < PIXEL_W'(ROB_DEPTH));
   a_ray_to_ready_lane: assert property (@(posedge clk) disable iff (!rst_n)
     (ray_valid & ~ray_ready) == '0);
 
