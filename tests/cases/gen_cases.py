@@ -290,6 +290,19 @@ class Case:
                 f"{self.words} words, {self.resets} resets, {alternatives} frames with two outcomes")
 
 
+def with_unnamed_bits(packet, header_bits=0x00A5_5A0F_F0C3_3C):
+    """The packet with every bit that no field names set to one, and the header's low 56 bits set."""
+    kind = packet[0][0] >> 56
+    named = [0] * model.DATA_WORDS.get(kind, 0)
+    for _, word, low, width, _ in model.GROUP_FIELDS.get(kind, []):
+        named[word] |= ((1 << width) - 1) << low
+    words = [(packet[0][0] | header_bits, packet[0][1])]
+    for index, (data, last) in enumerate(packet[1:]):
+        mask = named[index] if index < len(named) else (1 << 64) - 1
+        words.append((data | (~mask & ((1 << 64) - 1)), last))
+    return words
+
+
 def outcome(word):
     if word & model.PIX_NOTILE:
         return "notile"
@@ -689,6 +702,13 @@ def packets(scene):
     case.tile(*other_tile)
     frame = case.start()
 
+    # The same groups with every unnamed bit set and a header full of ignored bits
+    for packet in (model.camera_packet(new_camera), model.sun_packet(new_sun),
+                   model.reflect_packet(scene["refl"]), model.limits_packet(scene["lim"]),
+                   model.start_packet()):
+        case.send(with_unnamed_bits(packet))
+    assert case.frames[-1]["a"] == case.frames[frame]["a"]
+
     # A frame start while a frame drains holds the stream behind it
     case.groups(dict(scene["cam"], width=24, height=16))
     long_frame = case.start()
@@ -755,6 +775,20 @@ def edges(scene):
     frame = case.start()
     words = case.frames[frame]["a"]
     assert words[128:160] != words[0:32]
+
+    # A tall frame, so the row count passes 128
+    tall = pinhole(32.0, 2.0, model.DATUM + 700, 0.0, 40.0, 2, 140, half_fov=35.0, step=0.6, skip=12)
+    case.groups(tall)
+    frame = case.start()
+    words = case.frames[frame]["a"]
+    assert words[256:280] != words[0:24]
+
+    # Start and direction accumulators that wrap across the image
+    wrapping = dict(wide, width=12, height=3, S0x=(1 << 31) - (5 << 22), SUx=1 << 22,
+                    D0y=(1 << 23) - (3 << 16), DVy=1 << 17)
+    case.groups(wrapping)
+    frame = case.start()
+    assert len(set(case.frames[frame]["a"])) > 4
     return case
 
 
@@ -823,6 +857,15 @@ def shading(scene):
     case.groups(view, scene["sun"], scene["refl"])
     case.tile(scene["elev"], scene["albedo"])
     case.start()
+
+    # Lunar-Lambert with the weight at both ends, and with the sun and the camera both behind
+    # the surface so the cosine sum is zero
+    for weight in (0, 255):
+        case.groups(refl=dict(scene["refl"], L=weight))
+        case.start()
+    case.groups(sun=dict(scene["sun"], Ux=0, Uy=0, Uz=-16384), refl=dict(scene["refl"], Ex=0, Ey=0, Ez=-16384))
+    frame = case.start()
+    assert count(case.frames[frame]["a"], "hit") > 10
 
     # Vectors a little longer than one on gentle slopes, so the cosines land just above one
     case.groups(sun=dict(strong, Ux=0, Uy=0, Uz=17800),
