@@ -226,25 +226,31 @@ foreach {chain clock} $chain_clock {
     }
   }
 
-  # The RTL ties scan_out low. The buffer next to the tie cell, or a new port buffer, now takes the
-  # last flop of the chain.
+  # The RTL ties scan_out low, and synthesis may share that tie net with other constants. The port
+  # moves to a net of its own, driven by a port buffer from the last flop of the chain.
   set bterm [$block findBTerm $scan_out_port\[$chain\]]
-  set port_net [$bterm getNet]
-  set net $port_net
-  set last_buffer ""
+  set old_net [$bterm getNet]
+  set net $old_net
   while {[set driver [sole_driver $net]] ne "" && [is_buffer [$driver getInst]]} {
-    set last_buffer [$driver getInst]
-    set net [[$last_buffer findITerm A] getNet]
+    set net [[[$driver getInst] findITerm A] getNet]
   }
   if {$driver eq "" || [lsearch -exact $tie_masters [[[$driver getInst] getMaster] getName]] < 0} {
     utl::error FLW 105 "$scan_out_port\[$chain\] is not tied off in the placed design"
   }
-  if {$last_buffer eq ""} {
-    $driver disconnect
-    new_buffer scan_out_buffer_$chain $previous $port_net $bterm
-  } else {
-    [$last_buffer findITerm A] disconnect
-    [$last_buffer findITerm A] connect $previous
+  $bterm disconnect
+  set name [$bterm getName]
+  if {[$block findNet $name] ne "NULL"} { set name ${scan_out_port}_$chain }
+  set port_net [odb::dbNet_create $block $name]
+  $bterm connect $port_net
+  new_buffer scan_out_buffer_$chain $previous $port_net $bterm
+  set net $old_net
+  while {![llength [$net getBTerms]] && [llength [$net getITerms]] == 1} {
+    set driver [[lindex [$net getITerms] 0] getInst]
+    if {![is_buffer $driver]} break
+    set next [[$driver findITerm A] getNet]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+    set net $next
   }
 
   puts $report "chain $chain $clock [llength $order]"
