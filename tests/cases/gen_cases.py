@@ -106,8 +106,7 @@ def sun_group(elevation, azimuth, step=1.0, bias=2.0):
 
 def ray_end(cam, px, py, steps):
     """Cell of p(steps) of a pixel, for checking which edge a ray left by."""
-    def wrap(value, bits):
-        return model.wrap(value, bits)
+    wrap = model.wrap
     s = [wrap(cam["S0" + a] + px * cam["SU" + a] + py * cam["SV" + a], 32) for a in "xy"]
     d = [wrap(cam["D0" + a] + px * cam["DU" + a] + py * cam["DV" + a], 24) for a in "xy"]
     x = model.wrap((s[0] >> 8) + steps * (d[0] >> 8), 24)
@@ -246,8 +245,7 @@ class Case:
         """Drop the second outcome once both model states agree again."""
         if self.other is None:
             return
-        for one, two in ((self.block.shadow, self.other.shadow),):
-            assert one == two, "outcomes still differ"
+        assert self.block.shadow == self.other.shadow, "outcomes still differ"
         assert self.block.render_slot == self.other.render_slot
         assert [s.valid for s in self.block.slots] == [s.valid for s in self.other.slots]
         self.other = None
@@ -359,7 +357,7 @@ def shading_events(block):
     return events
 
 
-def differs(case, packets, frame_packets=None):
+def differs(case, packets):
     """True when the packets, landing on a copy of the current state, change the next frame."""
     trial = copy.deepcopy(case.block)
     plain = copy.deepcopy(case.block)
