@@ -65,6 +65,69 @@ module puffin_march_lane
     logic request;
   } probe_t;
 
+  // ARITHMETIC HELPERS
+  localparam int WIDE_W = 36;
+  localparam int ROWS = 9;
+  localparam int PREFIX_LEVELS = 6;
+
+  typedef logic [WIDE_W-1:0] row_t;
+  typedef logic [ROWS-1:0][WIDE_W-1:0] rows_t;
+  typedef logic [1:0][WIDE_W-1:0] span_t;      // generate, propagate
+  typedef span_t [PREFIX_LEVELS:0] prefix_t;
+
+  // Each full group of three rows becomes a sum row and a carry row.
+  function automatic rows_t compress(input rows_t rows, input int count);
+    rows_t next;
+    int groups;
+    next = '0;
+    groups = count / 3;
+    for (int group = 0; group < groups; group++) begin
+      next[2*group] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
+      next[2*group+1] = ((rows[3*group] & rows[3*group+1])
+                       | (rows[3*group] & rows[3*group+2])
+                       | (rows[3*group+1] & rows[3*group+2])) << 1;
+    end
+    for (int rest = 0; rest < count - 3 * groups; rest++) begin
+      next[2*groups+rest] = rows[3*groups+rest];
+    end
+    return next;
+  endfunction
+
+  // Signed multiplicand times unsigned 8-bit multiplier, with an addend in the ninth row
+  function automatic rows_t product_rows(input row_t multiplicand, input logic [7:0] multiplier, input row_t addend);
+    rows_t rows;
+    for (int index = 0; index < 8; index++) begin
+      rows[index] = multiplier[index] ? (multiplicand << index) : '0;
+    end
+    rows[8] = addend;
+    return rows;
+  endfunction
+
+  function automatic span_t prefix_level(input span_t span, input int distance);
+    span_t next;
+    next = span;
+    for (int index = distance; index < WIDE_W; index++) begin
+      next[0][index] = span[0][index] | (span[1][index] & span[0][index-distance]);
+      next[1][index] = span[1][index] & span[1][index-distance];
+    end
+    return next;
+  endfunction
+
+  function automatic prefix_t prefix_tree(input row_t left, input row_t right, input logic carry_in);
+    prefix_t prefix;
+    prefix[0][0] = left & right;
+    prefix[0][1] = left ^ right;
+    prefix[0][0][0] = prefix[0][0][0] | (prefix[0][1][0] & carry_in);
+    for (int level = 1; level <= PREFIX_LEVELS; level++) begin
+      prefix[level] = prefix_level(prefix[level-1], 1 << (level - 1));
+    end
+    return prefix;
+  endfunction
+
+  function automatic row_t prefix_sum(input prefix_t prefix, input logic carry_in);
+    return prefix[0][1] ^ {prefix[PREFIX_LEVELS][0][WIDE_W-2:0], carry_in};
+  endfunction
+
   // LOOP REGISTERS
   logic gated_clk;
   logic [7:0] stage_active;
@@ -94,9 +157,15 @@ module puffin_march_lane
   logic s4_lost;
   logic s5_lost;
   logic s6_lost;
+  logic signed [HEIGHT_W:0] s4_difference_x;  // h10 - h00
+  logic signed [HEIGHT_W:0] s4_difference_y;  // h01 - h00
+  logic signed [HEIGHT_W+1:0] s4_difference_xy; // h11 - h01 - h10 + h00
   logic [23:0] s5_row0;                        // r0, Q16.8
-  logic [23:0] s5_row1;
-  logic [23:0] s6_height;                      // h, Q16.8
+  logic signed [24:0] s5_row_difference;       // r1 - r0, Q16.8
+  logic signed [26:0] s5_z_ceiling;            // ceil(z/4)
+  row_t s6_product_sum;                        // (r1 - r0)*fy, carry-save
+  row_t s6_product_carry;
+  logic signed [27:0] s6_bound;                // ceil(z/4) - r0
 
   logic s7_release;
   logic s7_hit;
@@ -281,43 +350,96 @@ module puffin_march_lane
     end
   end
 
+  // L3 ROW DIFFERENCES
+  // The adders below and in L4 and L6 are Kogge-Stone trees. Their levels are kept as nets
+  // because logic mapping otherwise folds them back into ripple chains that miss the cycle.
+  row_t l3_h00;
+  row_t l3_h10;
+  row_t l3_h01;
+  row_t l3_h11;
+  rows_t l3_cross_rows;
+  row_t [2:0] l3_left;                         // h10 - h00, h01 - h00, cross term
+  row_t [2:0] l3_right;
+  (* keep *) prefix_t [2:0] l3_prefix;
+  row_t [2:0] l3_difference;
+
+  always_comb begin
+    l3_h00 = WIDE_W'(l3_context.heights[0]);
+    l3_h10 = WIDE_W'(l3_context.heights[1]);
+    l3_h01 = WIDE_W'(l3_context.heights[2]);
+    l3_h11 = WIDE_W'(l3_context.heights[3]);
+    l3_cross_rows = '0;
+    l3_cross_rows[0] = l3_h11;
+    l3_cross_rows[1] = l3_h00;
+    l3_cross_rows[2] = ~l3_h01;
+    l3_cross_rows = compress(l3_cross_rows, 3);
+    l3_cross_rows[1][0] = 1'b1;                // first +1 of the two negations
+    l3_cross_rows[2] = ~l3_h10;
+    l3_cross_rows = compress(l3_cross_rows, 3);
+
+    l3_left[0] = l3_h10;
+    l3_right[0] = ~l3_h00;
+    l3_left[1] = l3_h01;
+    l3_right[1] = ~l3_h00;
+    l3_left[2] = l3_cross_rows[0];
+    l3_right[2] = l3_cross_rows[1];
+    for (int adder = 0; adder < 3; adder++) begin
+      l3_prefix[adder] = prefix_tree(WIDE_W'(l3_left[adder][HEIGHT_W+1:0]), WIDE_W'(l3_right[adder][HEIGHT_W+1:0]), 1'b1);
+      l3_difference[adder] = prefix_sum(l3_prefix[adder], 1'b1);
+    end
+  end
+
   always_ff @(posedge gated_clk) begin
     s4_context <= l3_context;
     s4_probe <= s3_probe;
     s4_lost <= s3_lost;
+    s4_difference_x <= l3_difference[0][HEIGHT_W:0];
+    s4_difference_y <= l3_difference[1][HEIGHT_W:0];
+    s4_difference_xy <= l3_difference[2][HEIGHT_W+1:0];
   end
 
   // L4 INTERPOLATION ALONG X
-  // r0 = h00*(256 - fx) + h10*fx equals the h00*256 + (h10 - h00)*fx form
-  // exactly, and keeps both rows unsigned.
-  logic [8:0] l4_weight0;
-  logic [8:0] l4_weight1;
+  // r0 = h00*256 + (h10 - h00)*fx and r1 - r0 = (h01 - h00)*256 + (h11 - h01 - h10 + h00)*fx
+  rows_t [1:0] l4_rows;
+  (* keep *) prefix_t [1:0] l4_prefix;
+  row_t [1:0] l4_sum;
 
-  assign l4_weight1 = {1'b0, s4_probe.frac_x};
-  assign l4_weight0 = 9'd256 - l4_weight1;
+  always_comb begin
+    l4_rows[0] = product_rows(WIDE_W'(s4_difference_x), s4_probe.frac_x, WIDE_W'({s4_context.heights[0], 8'd0}));
+    l4_rows[1] = product_rows(WIDE_W'(s4_difference_xy), s4_probe.frac_x, WIDE_W'(s4_difference_y) << 8);
+    for (int adder = 0; adder < 2; adder++) begin
+      l4_rows[adder] = compress(compress(compress(compress(l4_rows[adder], 9), 6), 4), 3);
+      l4_prefix[adder] = prefix_tree(WIDE_W'(l4_rows[adder][0][24:0]), WIDE_W'(l4_rows[adder][1][24:0]), 1'b0);
+      l4_sum[adder] = prefix_sum(l4_prefix[adder], 1'b0);
+    end
+  end
 
   always_ff @(posedge gated_clk) begin
     s5_context <= s4_context;
     s5_probe <= s4_probe;
     s5_lost <= s4_lost;
-    s5_row0 <= 24'(s4_context.heights[0]) * 24'(l4_weight0) + 24'(s4_context.heights[1]) * 24'(l4_weight1);
-    s5_row1 <= 24'(s4_context.heights[2]) * 24'(l4_weight0) + 24'(s4_context.heights[3]) * 24'(l4_weight1);
+    s5_row0 <= l4_sum[0][23:0];
+    s5_row_difference <= l4_sum[1][24:0];
+    s5_z_ceiling <= 27'((30'(s4_context.z) + 30'sd3) >>> 2);
   end
 
   // L5 INTERPOLATION ALONG Y
-  logic [8:0] l5_weight0;
-  logic [8:0] l5_weight1;
-  logic [32:0] l5_sum;
+  // The product (r1 - r0)*fy stays in carry-save form. The position is below when
+  // 256*ceil((z - 4*r0)/4) <= (r1 - r0)*fy, which equals z <= 4*h exactly.
+  rows_t l5_rows;
 
-  assign l5_weight1 = {1'b0, s5_probe.frac_y};
-  assign l5_weight0 = 9'd256 - l5_weight1;
-  assign l5_sum = 33'(s5_row0) * 33'(l5_weight0) + 33'(s5_row1) * 33'(l5_weight1);
+  always_comb begin
+    l5_rows = product_rows(WIDE_W'(s5_row_difference), s5_probe.frac_y, '0);
+    l5_rows = compress(compress(compress(compress(l5_rows, 8), 6), 4), 3);
+  end
 
   always_ff @(posedge gated_clk) begin
     s6_context <= s5_context;
     s6_probe <= s5_probe;
     s6_lost <= s5_lost;
-    s6_height <= l5_sum[31:8];
+    s6_product_sum <= l5_rows[0];
+    s6_product_carry <= l5_rows[1];
+    s6_bound <= 28'(s5_z_ceiling) - $signed({4'd0, s5_row0});
   end
 
   // L6 HIT COMPARE AND CONTEXT STATE
@@ -338,9 +460,22 @@ module puffin_march_lane
   logic signed [STEP_Z_W-1:0] l6_back_z;
   logic [11:0] l6_hit_range;
 
+  rows_t l6_rows;
+  (* keep *) prefix_t l6_prefix;
+  row_t l6_margin;                             // product - 256*bound, sign only
+
   always_comb begin
-    l6_below = s6_probe.in_tile && !s6_probe.above
-            && ($signed(s6_context.z) <= $signed({2'b00, s6_height, 2'b00}));
+    l6_rows = '0;
+    l6_rows[0] = s6_product_sum;
+    l6_rows[1] = s6_product_carry;
+    l6_rows[2] = ~WIDE_W'({s6_bound, 8'd0});
+    l6_rows = compress(l6_rows, 3);
+    l6_prefix = prefix_tree(l6_rows[0], l6_rows[1], 1'b1);
+    l6_margin = prefix_sum(l6_prefix, 1'b1);
+  end
+
+  always_comb begin
+    l6_below = s6_probe.in_tile && !s6_probe.above && !l6_margin[WIDE_W-1];
 
     // bisection offsets D >>> (j + 1) and D >>> j
     case (s6_context.halving)
