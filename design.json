@@ -59,7 +59,7 @@
     "plusargs": [
       "+test=workload",
       "+test=reset_mid",
-      "+test=reset_min +verilator+rand+reset+2 +verilator+seed+5",
+      "+test=reset_min +verilator+rand+reset+2",
       "+test=sweep_fabric",
       "+test=sweep_core",
       "+test=conflict",

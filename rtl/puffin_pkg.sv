@@ -2,9 +2,9 @@
 package puffin_pkg;
 
   // SIZING
-  localparam int MARCH_LANES = 2;
+  localparam int MARCH_LANES = 1;
   localparam int CONTEXTS = 8;                 // ray contexts per lane, one per loop stage
-  localparam int ROB_DEPTH = 32;               // power of two, at least 16 x MARCH_LANES
+  localparam int ROB_DEPTH = 16;               // power of two, at least 16 x MARCH_LANES
   localparam int ROB_INDEX_W = $clog2(ROB_DEPTH);
   localparam int BANKS = 4;
   localparam int BISECTION_STEPS = 4;
