@@ -288,8 +288,9 @@ nothing.
 Frames
 ------
 
-A frame starts when a complete frame start packet has been received and the previous frame has
-drained, meaning that its last pixel word has appeared on the pixel bus. In the frame start
+A frame starts when a complete frame start packet has been received, the previous frame has
+drained (its last pixel word has appeared on the pixel bus), and the last word of any preceding
+tile has been written into its bank. In the frame start
 cycle every configuration group is copied from shadow to active, and if the load slot is valid
 the slots swap: the load slot becomes the render slot and the old render slot becomes the
 invalid load slot. The packet parser takes no word after a frame start packet until that frame
@@ -495,9 +496,13 @@ assertion and its release take effect on an edge of that domain's clock.
        leaves the load slot invalid)
      - configuration, slots, a received frame start, the frame in progress
 
-``in_ready`` is low while either reset is asserted and rises only after the core side has left
-reset, as seen through a synchronizer in the fabric domain. Words that were accepted but not yet
-parsed when a reset is asserted are lost. After a core reset, if a packet was open at the
+``in_ready`` falls on the first ``fabric_clk`` edge of a fabric reset and within three
+``fabric_clk`` edges of the assertion of a core reset, stays low while either reset is asserted,
+and rises only after the core side has left reset, as seen through a synchronizer in the fabric
+domain. Before the first ``fabric_clk`` edge after power-up its value is undefined. Words taken
+while ``in_ready`` is still high at the start of a core reset are lost. A fabric reset reaches
+the core side within three ``core_clk`` edges: words parsed before then keep their effect (a
+complete frame start among them stays pending), and words not yet parsed are lost. After a core reset, if a packet was open at the
 fabric side (a word without ``in_last`` had been accepted and its ``in_last`` had not), the
 fabric side accepts and drops words up to and including the next ``in_last``, so the rest of a
 cut packet is never read as a header. ``pix_valid`` is low while the core is in reset.
