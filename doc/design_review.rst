@@ -30,8 +30,9 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - serious
      - A fabric-side packet-open bit, which a core reset does not clear, drops words up to and
        including the next ``in_last``.
-     - bench run ``test=resets``: core reset in mid-packet, the rest of the cut packet sent, the
-       next packets parsed correctly
+     - bench run ``test=reset_mid``: core reset at word 700 of a tile, the rest of the cut packet
+       sent, the next packets parsed correctly; bench run ``test=sweep_core``: core resets after each
+       of the last 14 words of a packet whose rest would parse as complete groups
    * - DR-3
      - A cut camera packet left new position and old attitude in the shadow set, and the next
        frame used the mix.
@@ -46,8 +47,9 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - serious
      - Four synchronizers, one for each reset in each domain that it clears. ``in_ready`` rises
        only after the core side's ready flag is seen in the fabric domain.
-     - signoff ``crossings`` in both modes; bench run ``test=resets`` with a transfer offered in the
-       first cycle after each release
+     - signoff ``crossings`` in both modes (not run yet, needs the final netlist); bench runs
+       ``test=reset_mid`` and ``test=reset_min`` with a transfer offered in the first cycle after
+       each release and a check that ``in_ready`` waits for the core side's release
    * - DR-5
      - A ray at x = 63 requested word column 16, which wrapped to column 0, and at y = 63 the row
        carried into the slot bit.
@@ -109,8 +111,9 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - A frame start packet commits the groups and the tile sent before it as one set. Later
        packets wait until that frame starts, and a tile sent before any frame start packet
        replaces a waiting one.
-     - bench run ``test=frames``: a second tile replacing the first, a full new set committed by
-       one frame start, a frame start packet waiting for a drain without deadlock
+     - bench run ``test=packets``: a second tile replacing the first, a full new set committed by
+       one frame start, a frame start packet waiting for a drain without deadlock; bench run
+       ``test=tiles``: a tile held behind a waiting frame start
    * - DR-13
      - A core reset falling just before a fabric edge dropped ``in_ready`` asynchronously while
        the host, 5 ns away, still saw it high, and the packet-open bit sampled a changing value.
@@ -119,8 +122,10 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - ``in_ready`` comes from a fabric register. A reset reaches the other domain only through a
        two-flop synchronizer, so each clear lands on that domain's edge, and the minimum reset
        length covers the synchronizers.
-     - bench run ``test=reset_sweep``: resets at their minimum length, alone and together,
-       asserted in each cycle around a transfer; signoff ``crossings``
+     - bench run ``test=reset_min``: resets of exactly the minimum length, alone and together,
+       from random register values; bench runs ``test=sweep_fabric`` and ``test=sweep_core``:
+       resets asserted at successive points around a transfer; signoff ``crossings`` (not run
+       yet)
    * - DR-14
      - The range check covered only the next position. A primary ray starting outside the tile
        (camera beside it at x = 70.2, looking west) addressed posts on the far side, giving a false
