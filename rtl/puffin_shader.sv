@@ -22,6 +22,81 @@ module puffin_shader
 
   localparam int LANE_W = (MARCH_LANES > 1) ? $clog2(MARCH_LANES) : 1;
 
+  // ARITHMETIC HELPERS
+  localparam int WIDE_W = 38;
+  localparam int ROWS = 17;
+  localparam int PREFIX_LEVELS = 6;
+
+  typedef logic [WIDE_W-1:0] row_t;
+  typedef logic [ROWS-1:0][WIDE_W-1:0] rows_t;
+  typedef logic [1:0][WIDE_W-1:0] pair_t;      // sum and carry rows
+  typedef logic [1:0][WIDE_W-1:0] span_t;      // generate, propagate
+  typedef span_t [PREFIX_LEVELS:0] prefix_t;
+
+  // Each full group of three rows becomes a sum row and a carry row.
+  function automatic rows_t compress(input rows_t rows, input int count);
+    rows_t next;
+    int groups;
+    next = '0;
+    groups = count / 3;
+    for (int group = 0; group < groups; group++) begin
+      next[2*group] = rows[3*group] ^ rows[3*group+1] ^ rows[3*group+2];
+      next[2*group+1] = ((rows[3*group] & rows[3*group+1])
+                       | (rows[3*group] & rows[3*group+2])
+                       | (rows[3*group+1] & rows[3*group+2])) << 1;
+    end
+    for (int rest = 0; rest < count - 3 * groups; rest++) begin
+      next[2*groups+rest] = rows[3*groups+rest];
+    end
+    return next;
+  endfunction
+
+  // The sign row is negated as its complement plus the carry into the final adder.
+  function automatic pair_t signed_rows(input logic signed [20:0] multiplicand, input logic signed [16:0] multiplier);
+    rows_t rows;
+    for (int index = 0; index < 16; index++) begin
+      rows[index] = multiplier[index] ? (WIDE_W'(multiplicand) << index) : '0;
+    end
+    rows[16] = multiplier[16] ? ~(WIDE_W'(multiplicand) << 16) : '0;
+    rows = compress(compress(compress(compress(compress(compress(rows, 17), 12), 8), 6), 4), 3);
+    return rows[1:0];
+  endfunction
+
+  function automatic pair_t unsigned_rows(input logic [17:0] multiplicand, input logic [15:0] multiplier);
+    rows_t rows;
+    rows = '0;
+    for (int index = 0; index < 16; index++) begin
+      rows[index] = multiplier[index] ? (WIDE_W'(multiplicand) << index) : '0;
+    end
+    rows = compress(compress(compress(compress(compress(compress(rows, 16), 11), 8), 6), 4), 3);
+    return rows[1:0];
+  endfunction
+
+  function automatic span_t prefix_level(input span_t span, input int distance);
+    span_t next;
+    next = span;
+    for (int index = distance; index < WIDE_W; index++) begin
+      next[0][index] = span[0][index] | (span[1][index] & span[0][index-distance]);
+      next[1][index] = span[1][index] & span[1][index-distance];
+    end
+    return next;
+  endfunction
+
+  function automatic prefix_t prefix_tree(input row_t left, input row_t right, input logic carry_in);
+    prefix_t prefix;
+    prefix[0][0] = left & right;
+    prefix[0][1] = left ^ right;
+    prefix[0][0][0] = prefix[0][0][0] | (prefix[0][1][0] & carry_in);
+    for (int level = 1; level <= PREFIX_LEVELS; level++) begin
+      prefix[level] = prefix_level(prefix[level-1], 1 << (level - 1));
+    end
+    return prefix;
+  endfunction
+
+  function automatic row_t prefix_sum(input prefix_t prefix, input logic carry_in);
+    return prefix[0][1] ^ {prefix[PREFIX_LEVELS][0][WIDE_W-2:0], carry_in};
+  endfunction
+
   // Front steps: slope, dot products, norm, albedo and cosines.
   localparam logic [3:0] F_IDLE = 4'd0;
   localparam logic [3:0] F_GRADIENT = 4'd1;
@@ -64,7 +139,10 @@ module puffin_shader
   logic [3:0] front_step;
   logic front_take;
   logic [LANE_W-1:0] take_lane;
+  logic stage_load;
+  logic staged_valid;
   hit_t taken;
+  hit_t staged;
 
   always_comb begin
     for (int lane = 0; lane < MARCH_LANES; lane++) begin
@@ -85,9 +163,9 @@ module puffin_shader
         take_lane = LANE_W'(lane);
       end
     end
-    front_take = found && (front_step == F_IDLE);
+    stage_load = found && (!staged_valid || front_take);
     queue_pop = '0;
-    queue_pop[take_lane] = front_take;
+    queue_pop[take_lane] = stage_load;
     taken = hit_t'(queue_entry[take_lane][queue_read_slot[take_lane]]);
   end
 
@@ -113,7 +191,7 @@ module puffin_shader
           queue_count[lane] <= queue_count[lane] - 2'd1;
         end
       end
-      if (front_take) begin
+      if (stage_load) begin
         if (take_lane == LANE_W'(MARCH_LANES - 1)) begin
           next_lane <= '0;
         end else begin
@@ -128,6 +206,27 @@ module puffin_shader
       if (hit_valid[lane] && hit_ready[lane]) begin
         queue_entry[lane][queue_write_slot[lane]] <= hit[lane];
       end
+    end
+  end
+
+  // HIT STAGE
+  // The popped hit waits in its own register, so the queue select drives only this stage
+  // and not the front registers and the albedo address behind them.
+  assign front_take = staged_valid && (front_step == F_IDLE);
+
+  always_ff @(posedge gated_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      staged_valid <= 1'b0;
+    end else if (stage_load) begin
+      staged_valid <= 1'b1;
+    end else if (front_take) begin
+      staged_valid <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_load) begin
+      staged <= taken;
     end
   end
 
@@ -164,6 +263,24 @@ module puffin_shader
   logic signed [37:0] product0;
   logic signed [37:0] product1;
 
+  // The final adders are Kogge-Stone trees whose levels are kept as nets, because logic
+  // mapping otherwise folds them back into ripple chains that miss the cycle.
+  pair_t product0_rows;
+  pair_t product1_rows;
+  (* keep *) prefix_t product0_prefix;
+  (* keep *) prefix_t product1_prefix;
+  row_t product0_next;
+  row_t product1_next;
+
+  always_comb begin
+    product0_rows = signed_rows(mul0_a, mul0_b);
+    product1_rows = signed_rows(mul1_a, mul1_b);
+    product0_prefix = prefix_tree(product0_rows[0], product0_rows[1], mul0_b[16]);
+    product1_prefix = prefix_tree(product1_rows[0], product1_rows[1], mul1_b[16]);
+    product0_next = prefix_sum(product0_prefix, mul0_b[16]);
+    product1_next = prefix_sum(product1_prefix, mul1_b[16]);
+  end
+
   // ALBEDO READ
   logic albedo_request;
   logic [1:0] albedo_wait;                     // grant seen one and two cycles ago
@@ -179,9 +296,9 @@ module puffin_shader
     logic [5:0] row1;
     logic [3:0] column0;
     logic [3:0] column1;
-    row0 = taken.cy;
-    row1 = taken.cy + 6'd1;
-    column0 = taken.cx[5:2];
+    row0 = staged.cy;
+    row1 = staged.cy + 6'd1;
+    column0 = staged.cx[5:2];
     column1 = column0 + 4'd1;
     for (int bank = 0; bank < BANKS; bank++) begin
       logic [5:0] row;
@@ -189,7 +306,7 @@ module puffin_shader
       row = (bank[1] == row0[0]) ? row0 : row1;
       column = (bank[0] == column0[0]) ? column0 : column1;
       front_read.addr[bank] = {render.slot, row[5:1], column[3:1]};
-      front_read.banks[bank] = (bank[0] == column0[0]) || (taken.cx[1:0] == 2'd3);
+      front_read.banks[bank] = (bank[0] == column0[0]) || (staged.cx[1:0] == 2'd3);
     end
   end
 
@@ -290,19 +407,19 @@ module puffin_shader
 
   always_ff @(posedge gated_clk) begin
     if (front_take) begin
-      front_pixel <= taken.pixel;
-      front_range <= taken.range;
-      h00 <= taken.h00;
-      h10 <= taken.h10;
-      h01 <= taken.h01;
-      h11 <= taken.h11;
-      frac_x <= taken.fx;
-      frac_y <= taken.fy;
-      albedo_cell_x <= taken.cx;
-      albedo_cell_y <= taken.cy;
+      front_pixel <= staged.pixel;
+      front_range <= staged.range;
+      h00 <= staged.h00;
+      h10 <= staged.h10;
+      h01 <= staged.h01;
+      h11 <= staged.h11;
+      frac_x <= staged.fx;
+      frac_y <= staged.fy;
+      albedo_cell_x <= staged.cx;
+      albedo_cell_y <= staged.cy;
     end else if (front_advance) begin
-      product0 <= mul0_a * mul0_b;
-      product1 <= mul1_a * mul1_b;
+      product0 <= $signed(product0_next);
+      product1 <= $signed(product1_next);
       case (front_step)
         F_GRADIENT: begin
           grad_x <= 18'(h10) - 18'(h00) + 18'(h11) - 18'(h01);
@@ -429,6 +546,15 @@ module puffin_shader
   logic [17:0] back_mul_a;
   logic [15:0] back_mul_b;
   logic [33:0] back_product;
+  pair_t back_rows;
+  (* keep *) prefix_t back_prefix;
+  logic [33:0] back_product_next;
+
+  always_comb begin
+    back_rows = unsigned_rows(back_mul_a, back_mul_b);
+    back_prefix = prefix_tree(back_rows[0], back_rows[1], 1'b0);
+    back_product_next = 34'(prefix_sum(back_prefix, 1'b0));
+  end
 
   assign back_idle = (back_state == B_IDLE);
 
@@ -507,7 +633,7 @@ module puffin_shader
   end
 
   always_ff @(posedge gated_clk) begin
-    back_product <= back_mul_a * back_mul_b;
+    back_product <= back_product_next;
     case (back_state)
       B_IDLE: begin
         back_pixel <= front_pixel;
@@ -574,7 +700,7 @@ module puffin_shader
     end
   end
 
-  assign busy = queues_busy || (front_step != F_IDLE) || !back_idle || shade_valid;
+  assign busy = queues_busy || staged_valid || (front_step != F_IDLE) || !back_idle || shade_valid;
 
   puffin_clock_gate u_cg (
     .clk(clk),
