@@ -7,7 +7,7 @@ set failures {}
 # CONSTRAINTS MATCH
 # A timer warning while the SDC is read, such as a name that matches nothing, fails.
 set sdc $::env(FLOW_SDC)
-tee -variable messages -quiet { read_sdc $sdc }
+tee -variable messages -quiet [list read_sdc $sdc]
 foreach line [split $messages "\n"] {
     if {[regexp {WARNING|ERROR|Warning|Error} $line]} { lappend failures "$sdc: $line" }
 }

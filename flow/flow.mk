@@ -45,6 +45,9 @@ flow-place: flow-pdn
 	@$(STAGE) place $(FLOW_OUT)/place.odb \
 	    flow/place.tcl $(OPENROAD_COMMON) $(FLOW_SDC) $(FLOW_OUT)/pdn.stamp \
 	    -- $(OPENROAD) flow/place.tcl
+	@FLOW_DB=$(FLOW_OUT)/place.odb FLOW_REPORT=$(FLOW_OUT)/place_timing $(STAGE) place_timing $(FLOW_OUT)/place_timing.txt \
+	    flow/report_timing.tcl flow/settings.tcl flow/libraries.tcl $(FLOW_SDC) $(FLOW_OUT)/place.stamp \
+	    -- $(OPENROAD) flow/report_timing.tcl
 
 # The checks always run: they are quick, and a check that cannot run fails.
 flow-check: flow-place

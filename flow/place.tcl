@@ -9,7 +9,7 @@ foreach {layer adjustment} $layer_adjustment { set_global_routing_layer_adjustme
 set block [ord::get_db_block]
 
 # PIXEL PORT REGISTERS
-# The registers that drive the pixel bus are fenced at mid-height west of the A1/A2 pair, within reach
+# The registers that drive the pixel bus sit at mid-height west of the A1/A2 pair, within reach
 # of both the north and the south half of the east edge. Bits that synthesis found constant have no register.
 set port_registers {}
 set constant_bits {}
@@ -29,21 +29,38 @@ foreach term [$block getBTerms] {
 }
 puts "Pixel port registers: [llength $port_registers], constant bits: [lsort -dictionary $constant_bits]"
 
+# The registers are placed row by row from the top of a box just west of the A1/A2 halo, centred between
+# the two macros, and fixed before global placement, so that the placer draws their fan-in towards them.
 set north_box [[find_macro [lindex $macro_masters 1] u_albedo_bank1] getBBox]
 set south_box [[find_macro [lindex $macro_masters 1] u_albedo_bank2] getBBox]
 set dbu [$block getDbUnitsPerMicron]
-set fence_x1 [expr {[$north_box xMin] - round($macro_halo * $dbu)}]
-set fence_x0 [expr {$fence_x1 - round($port_register_box * $dbu)}]
-set fence_center [expr {([$north_box yMin] + [$south_box yMax]) / 2}]
-set fence_y0 [expr {$fence_center - round($port_register_box * $dbu / 2)}]
-set fence_y1 [expr {$fence_center + round($port_register_box * $dbu / 2)}]
-set region [odb::dbRegion_create $block pixel_port_registers]
-odb::dbBox_create $region $fence_x0 $fence_y0 $fence_x1 $fence_y1
-$region setRegionType EXCLUSIVE
-set group [odb::dbGroup_create $region pixel_port_registers]
-foreach inst $port_registers { $group addInst $inst }
-puts [format "Pixel port fence (%.1f %.1f) (%.1f %.1f)" [microns $fence_x0] [microns $fence_y0] \
-    [microns $fence_x1] [microns $fence_y1]]
+set box_east [expr {[$north_box xMin] - round($macro_halo * $dbu)}]
+set box_west [expr {$box_east - round($port_register_box * $dbu)}]
+set box_top [expr {([$north_box yMin] + [$south_box yMax]) / 2 + round($port_register_box * $dbu / 2)}]
+set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {
+    list [[$row getBBox] yMin] $row
+}]]
+set x $box_west
+set placed 0
+foreach entry $rows {
+    lassign $entry row_y row
+    if {$row_y + [[$row getBBox] dy] > $box_top || $placed == [llength $port_registers]} continue
+    if {[[$row getBBox] xMin] > $box_west || [[$row getBBox] xMax] < $box_east} continue
+    set site_width [[$row getSite] getWidth]
+    set x [expr {[[$row getBBox] xMin] + (($box_west - [[$row getBBox] xMin] + $site_width - 1) / $site_width) * $site_width}]
+    while {$placed < [llength $port_registers]} {
+        set inst [lindex $port_registers $placed]
+        set width [[$inst getMaster] getWidth]
+        if {$x + $width > $box_east} break
+        $inst setOrient [$row getOrient]
+        $inst setLocation $x $row_y
+        $inst setPlacementStatus FIRM
+        set x [expr {$x + $width}]
+        incr placed
+    }
+}
+if {$placed != [llength $port_registers]} { error "placed $placed of [llength $port_registers] pixel port registers" }
+puts [format "Pixel port registers fixed west of x %.1f from y %.1f down" [microns $box_east] [microns $box_top]]
 
 # GLOBAL PLACEMENT
 # The placer's own buffering stops on the reset and scan enable nets (RSZ-2008, wire step options empty), so
@@ -58,31 +75,23 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach net $high_fanout_nets { $net setDoNotTouch 0 }
 write_db $out/global_place.odb
 
-# REPAIR AND LEGALIZATION
+# TIE CELLS
+# One tie cell per eight loads, placed beside them. Flops without a reset hold their clear high from a tie
+# cell, so the high tie alone would otherwise have thousands of loads.
+repair_tie_fanout -max_fanout 8 [lindex $tie_high 0]/[lindex $tie_high 1]
+repair_tie_fanout -max_fanout 8 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# PORT BUFFERS AND REPAIR
+# The mode's case analysis is lifted for repair, because the resizer leaves a constant net alone and the scan
+# enable and test mode nets must still be buffered. Timing is reported from a fresh session.
+unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
+buffer_ports -inputs -outputs
 repair_design
 detailed_placement
-check_placement -verbose
 optimize_mirroring
-
-# TIMING AT THE SLOW CORNER
-estimate_parasitics -placement
-set report [open $out/place_timing.txt w]
-foreach clock {core_clk fabric_clk} {
-    set worst 0.0
-    set total 0.0
-    foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
-        set capture [get_property $path_end endpoint_clock]
-        if {$capture eq "NULL" || [get_name $capture] ne $clock} continue
-        set slack [get_property $path_end slack]
-        set worst [expr {min($worst, $slack)}]
-        if {$slack < 0} { set total [expr {$total + $slack}] }
-    }
-    puts $report [format "%s setup WNS %.3f ns TNS %.3f ns" $clock $worst $total]
-}
-close $report
-report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 3 > $out/place_paths.txt
-report_checks -path_delay min -group_path_count 3 -digits 3 >> $out/place_paths.txt
+check_placement -verbose
+global_connect
 report_design_area
 write_db $out/place.odb
 write_def $out/place.def

@@ -8,7 +8,7 @@ set core [$block getCoreArea]
 set failures {}
 
 proc box_area {box} {
-    return [expr {[microns [$box dx]] * [microns [$box dy]]}]
+    return [expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
 }
 
 # UTILIZATION
@@ -83,7 +83,7 @@ foreach name [ports_like in_*] {
     lappend ingress_y [expr {([$box yMin] + [$box yMax]) / 2}]
 }
 set ingress_center [expr {([tcl::mathfunc::min {*}$ingress_y] + [tcl::mathfunc::max {*}$ingress_y]) / 2}]
-if {abs($ingress_center - $middle) > 0.02 * [$die dy]} { lappend failures "ingress pins are not centred on the west edge" }
+if {abs($ingress_center - $middle) > 0.02 * ([$die yMax] - [$die yMin])} { lappend failures "ingress pins are not centred on the west edge" }
 
 set channel_north_bottom [[dict get $macro_boxes u_albedo_bank1] yMax]
 set channel_north_top [[dict get $macro_boxes u_albedo_bank0] yMin]
