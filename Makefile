@@ -44,3 +44,4 @@ perf-model:
 
 # FLOW
 include flow/flow.mk
+include flow/backend.mk
