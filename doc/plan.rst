@@ -142,13 +142,15 @@ statement of work.
    * - L2
      - SRAM access, ``A_DOUT`` captured by the bank output register beside the pins
    * - L3
-     - return crossbar, post select by ``x[1:0]``, row differences
+     - return crossbar, post select by ``x[1:0]``, differences ``h10 - h00``, ``h01 - h00`` and
+       the cross term ``(h11 - h01) - (h10 - h00)``
    * - L4
-     - first interpolation level (along x, both rows)
+     - first interpolation level: ``r0`` and ``r1 - r0``, one 8-bit product each
    * - L5
-     - second interpolation level (along y)
+     - second interpolation level: ``(r1 - r0)*fy`` in carry-save form, beside
+       ``256*ceil((z - 4*r0)/4)``
    * - L6
-     - hit compare and context state (march, bisect, shadow, done)
+     - hit compare (the sign of one sum) and context state (march, bisect, shadow, done)
    * - L7
      - next position: fixed step, bisection midpoint, shadow start or a new ray
 
@@ -157,6 +159,10 @@ eight cycles later with priority over new requests. A context whose cell has not
 last read reuses the heights that it carries and makes no request. Positions outside the tile or
 above its highest post make no request either, because their verdict is known. Two requests for
 the same bank word share one read.
+
+Only the hit decision leaves L6, so the terrain height itself is never formed. The compare
+``z <= 4*h`` holds exactly when ``256*ceil((z - 4*r0)/4) <= (r1 - r0)*fy``, which lets L5 leave
+its product unresolved.
 
 The SRAM read stage sets the clock. At the slow corner ``A_DOUT`` arrives 6.4 to 6.6 ns after
 ``A_CLK`` (the kit's Liberty at light load), 6.9 ns with the 5% derate. Of the 8.333 ns period,
@@ -167,17 +173,19 @@ clocks the SRAMs early against them.
 Throughput and sizing
 ---------------------
 
-Two lanes issue at most two evaluations per cycle. The target of one pixel per 48 cycles gives a
-pixel 96 lane slots, replays included. The performance model (``model.rst``) measures the
+A lane issues at most one evaluation per cycle. The target of one pixel per 48 cycles with two
+lanes gives a pixel 96 lane slots, replays included, and the bound scales with the lane count. The performance model (``model.rst``) measures the
 evaluations per pixel, the bank requests per evaluation and the replay rate on the reference
 scene. ``MARCH_LANES`` is set in the package after the first synthesis, to the lane count whose
 cell count is nearest 31,000 among those whose modelled ``cycles_per_pixel x MARCH_LANES`` is at
-most 96. The sizing record is in ``runs/``.
+most 96. The sizing record (``runs/sizing.rst``) gives 47,112 cells with one lane, 63,182 with two
+and 78,980 with three, all within the throughput bound, so ``MARCH_LANES`` is 1. The reference
+scene then takes 40 cycles per pixel in the model and in the testbench.
 
 The reorder buffer holds ``ROB_DEPTH`` entries, at least 16 per lane, indexed by pixel number. Ray
 setup issues pixel ``n`` only while ``n`` is less than the oldest unsent pixel plus
 ``ROB_DEPTH``. The depth is chosen from the model so that a full buffer costs under 2% of the
-cycles.
+cycles: 16 entries for one lane, whose longest pixel residency (544 cycles) needs about 14.
 
 From the reorder buffer read to the east pins the pixel path has three registers: the read
 register and a transport register in the reorder buffer, and the port register. This is the
