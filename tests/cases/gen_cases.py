@@ -752,6 +752,22 @@ def edges(scene):
     frame = case.start()
     assert all(outcome(w) == "left" and w & 0xFFFF == 0 for w in case.frames[frame]["a"])
 
+    # The same beside the other three edges, where the ray enters with a positive step or from
+    # the far side
+    for x, y, heading in ((-6.2, 30.0, 90.0), (30.0, -6.2, 0.0), (30.0, 70.2, 180.0)):
+        case.groups(pinhole(x, y, top + 60, heading, 6.0, 6, 4, half_fov=20.0, step=0.8))
+        frame = case.start()
+        words = case.frames[frame]["a"]
+        assert count(words, "hit") + count(words, "shadow") > 8
+        for index in range(len(words)):
+            start, delta = case.block.ray(index % 6, index // 6)
+            cell = start[0] >> 14 if heading == 90.0 else start[1] >> 14
+            toward = delta[0] if heading == 90.0 else delta[1]
+            assert (cell < 0 and toward > 0) or (cell > 62 and toward < 0)
+        case.groups(pinhole(x, y, top + 60, heading + 180.0, 6.0, 4, 2, half_fov=20.0, step=0.8))
+        frame = case.start()
+        assert all(outcome(w) == "left" and w & 0xFFFF == 0 for w in case.frames[frame]["a"])
+
     # Beside the tile with no step across the near edge: the ray can never enter
     flat_x = dict(pinhole(-3.0, 20.0, top + 10, 0.0, 2.0, 4, 2), D0x=0, DUx=0, DVx=0, SUx=0, SVx=0)
     flat_y = dict(pinhole(20.0, 66.5, top + 10, 90.0, 2.0, 4, 2), D0y=0, DUy=0, DVy=0, SUy=0, SVy=0)
