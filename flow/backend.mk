@@ -8,7 +8,7 @@ SIGNOFF_FULL_OUT ?= build/signoff_full
 SIGNOFF_JOBS ?= 8
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
-.PHONY: flow-scan flow-cts flow-route flow-final flow-gds signoff signoff-checks \
+.PHONY: flow-scan flow-cts flow-groute flow-route flow-final flow-gds signoff signoff-checks \
     check-utilization check-clocks check-latency check-reset check-scan check-topmetal2
 
 flow-scan: flow-place
@@ -21,9 +21,14 @@ flow-cts: flow-scan
 	    flow/cts.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_OUT)/scan.stamp \
 	    -- $(OPENROAD) flow/cts.tcl
 
-flow-route: flow-cts
+flow-groute: flow-cts
+	@$(STAGE) groute $(FLOW_OUT)/groute.odb \
+	    flow/global_route.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/cts.stamp \
+	    -- $(OPENROAD) flow/global_route.tcl
+
+flow-route: flow-groute
 	@$(STAGE) route $(FLOW_OUT)/route.odb \
-	    flow/route.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/cts.stamp \
+	    flow/route.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/groute.stamp \
 	    -- $(OPENROAD) flow/route.tcl
 
 flow-final: flow-route

@@ -5,7 +5,7 @@ set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : $func_sdc}]
 set_thread_count $thread_count
 
 # READ
-read_db $out/cts.odb
+read_db $out/groute.odb
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib [concat $cell_lib($corner) $macro_lib($corner)] { read_liberty -corner $corner $lib }
@@ -14,61 +14,10 @@ set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 source $rc_script
-set block [ord::get_db_block]
-
-proc report_corner_slack {stage} {
-  foreach corner {slow fast} {
-    utl::report [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $stage $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-  }
-}
-
-# TRACKS
-# The platform's tracks miss the cells' pin grid, which tripled routing time. Metal1 to Metal5 get
-# tracks on the 0.48 um site pitch across and the 0.42 um grid of the rows.
-foreach grid [$block getTrackGrids] {
-  if {[regexp {^Metal[1-5]$} [[$grid getTechLayer] getName]]} { odb::dbTrackGrid_destroy $grid }
-}
-foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-  make_tracks $layer -x_offset 0 -x_pitch $track_x -y_offset 0 -y_pitch $track_y
-}
-
-# GLOBAL ROUTING
-set_routing_layers -signal $signal_layers_route -clock $signal_layers_route
-foreach {layer adjustment} $route_layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -congestion_iterations $congestion_iterations \
-  -congestion_report_file $out/route_congestion.rpt -verbose
-
-estimate_parasitics -global_routing
-report_corner_slack global_route
-
-# REPAIR AT GLOBAL ROUTING
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/route_congestion_repair.rpt
-
-estimate_parasitics -global_routing
-report_corner_slack repaired
-
-# ANTENNAS
-repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
-check_placement -verbose
-
-# FILL
-# Fill goes in ahead of detailed routing, which then routes around it cleanly.
-filler_placement $filler_cells
-check_placement -verbose
 
 # DETAILED ROUTING
-detailed_route -output_drc $out/route_drc.rpt \
-  -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
-  -droute_end_iter $detail_route_iterations -verbose 1
+set_routing_layers -signal $signal_layers_route -clock $signal_layers_route
+detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 
 # A second antenna round, only where the routed wires still break the rule.
 set violations [check_antennas -report_file $out/route_antenna.rpt]
@@ -76,9 +25,7 @@ if {$violations > 0} {
   remove_fillers
   repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
   filler_placement $filler_cells
-  detailed_route -output_drc $out/route_drc.rpt \
-    -bottom_routing_layer $min_route_layer -top_routing_layer $max_route_layer \
-    -droute_end_iter $detail_route_iterations -verbose 1
+  detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
   set violations [check_antennas -report_file $out/route_antenna.rpt]
 }
 utl::info FLW 302 "Antenna violations after routing: $violations"

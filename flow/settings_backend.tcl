@@ -38,13 +38,12 @@ set hold_buffer sg13g2_dlygate4sd3_1
 
 # ROUTING
 set signal_layers_route Metal2-Metal5
-set min_route_layer Metal2
-set max_route_layer Metal5
 # Metal2 carries every pin access and the SRAM pins, so it keeps the most room in global routing.
 set route_layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set congestion_iterations 100
 set antenna_diode sg13g2_antennanp
-set antenna_iterations 5
+# Each round reruns global routing, about four minutes at 16,000 cells, so rounds are few.
+set antenna_iterations 2
 set antenna_ratio_margin 20
 set detail_route_iterations 64
 # Decap cells break M1.b beside some cells, so only plain fill cells are used.
