@@ -2,6 +2,7 @@
 import argparse
 import copy
 import math
+import random
 import sys
 from pathlib import Path
 
@@ -47,6 +48,35 @@ def terrain_tile(shift_x=0, shift_y=0, lift=0):
     elev = [[model.terrain(x + shift_x, y + shift_y) + lift for x in range(64)] for y in range(64)]
     albedo = [[model.albedo(x + shift_x, y + shift_y) for x in range(64)] for y in range(64)]
     return elev, albedo
+
+
+def cliff_tile(seed):
+    """Blocks of 8 x 8 posts at random levels over the full 16-bit range, so block borders are
+    cliffs of up to 65535 units, and a corner of independent random posts."""
+    rng = random.Random(seed)
+    levels = [[rng.getrandbits(16) for _ in range(8)] for _ in range(8)]
+    levels[1][2] = 0
+    levels[5][6] = 65535
+    elev = [[0] * 64 for _ in range(64)]
+    for y in range(64):
+        for x in range(64):
+            if x >= 40 and y >= 40:
+                elev[y][x] = rng.getrandbits(16)
+            else:
+                elev[y][x] = model.clamp(levels[y // 8][x // 8] + rng.getrandbits(11) - 1024, 0, 65535)
+    albedo = [[rng.getrandbits(8) for _ in range(64)] for _ in range(64)]
+    return elev, albedo
+
+
+def grid_camera(width, height, start, across, down, step, step_across, step_down):
+    """Camera group from vectors in posts for x and y and elevation units for z."""
+    cam = {"width": width, "height": height}
+    for a, axis in enumerate("xyz"):
+        bits = 22 if axis != "z" else 14
+        for prefix, vector in (("S0", start), ("SU", across), ("SV", down), ("D0", step),
+                               ("DU", step_across), ("DV", step_down)):
+            cam[prefix + axis] = fixed(vector[a], bits)
+    return cam
 
 
 def pinhole(x, y, z, heading, depression, width, height, half_fov=15.0, step=0.5, skip=0):
@@ -906,6 +936,32 @@ def shading(scene):
                           f"shadow reached {shadow_hits}")
         assert primary_hits > 0 or primary == 40
         assert shadow_hits > 0 or primary == 1
+
+    # Cliffs and random posts over the full height range, crossed by level rays that start at
+    # every height and by steep rays from above the highest post
+    elev, albedo = cliff_tile(7)
+    steep_sun = {"SSx": fixed(0.31, 14), "SSy": fixed(-0.17, 14), "SSz": fixed(430, 10),
+                 "Ux": fixed(0.25, 14), "Uy": fixed(-0.14, 14), "Uz": fixed(0.958, 14), "bias": fixed(9.0, 10)}
+    level = grid_camera(16, 14, (1.3, 2.1, 1500), (2.9, 0.7, 350), (0.4, 4.1, 4700),
+                        (0.43, 0.29, -41), (0.003, 0.011, -2.5), (0.007, 0.006, 1.7))
+    steep = grid_camera(16, 12, (3.3, 4.1, 66500), (3.7, 0.3, 13), (0.2, 4.9, -21),
+                        (0.21, 0.13, -470), (0.004, 0.002, 1.3), (-0.003, 0.006, 2.1))
+    case.tile(elev, albedo)
+    reads = 0
+    cliffs = 0
+    for cam in (level, steep):
+        case.groups(cam, steep_sun, scene["refl"], {"primary_limit": 255, "shadow_limit": 32})
+        frame = case.start()
+        words = case.frames[frame]["a"]
+        assert count(words, "hit") > 10 and count(words, "shadow") > 50 and count(words, "left") > 20
+        for trace in frame_traces():
+            for _, cell in trace.evaluations:
+                if cell is not None:
+                    posts = model.footprint(elev, *cell)
+                    reads += 1
+                    cliffs += max(posts) - min(posts) > 32768
+    assert cliffs > 1000, cliffs
+    case.notes.append(f"cliff tile: {reads} footprint reads, {cliffs} across more than 32768 units")
     return case
 
 
