@@ -27,8 +27,9 @@ set cts_cluster_diameter 60
 set cts_buffer_distance 100
 set sram_pattern {u_*_bank*.u_sram}
 set sram_clock_pin A_CLK
-# The SRAM clock subtree starts this many buffers above the place the tree builder gave it.
-set sram_clock_levels 2
+# The SRAM clock subtree starts this many buffers above the place the tree builder gave it. Two left
+# the south elevation banks clocked up to 0.07 ns after their output registers, which sit near the root.
+set sram_clock_levels 4
 set port_register_instance u_pixel_port
 set port_leaf_size 7
 set setup_margin 0.05
