@@ -7,7 +7,8 @@ set failures {}
 # CONSTRAINTS MATCH
 # A timer warning while the SDC is read, such as a name that matches nothing, fails.
 set sdc $::env(FLOW_SDC)
-tee -variable messages -quiet [list read_sdc $sdc]
+set messages ""
+if {[catch { tee -variable messages -quiet [list read_sdc $sdc] } error]} { lappend failures "$sdc stops: $error" }
 foreach line [split $messages "\n"] {
     if {[regexp {WARNING|ERROR|Warning|Error} $line]} { lappend failures "$sdc: $line" }
 }

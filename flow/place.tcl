@@ -34,7 +34,9 @@ puts "Pixel port registers: [llength $port_registers], constant bits: [lsort -di
 set north_box [[find_macro [lindex $macro_masters 1] u_albedo_bank1] getBBox]
 set south_box [[find_macro [lindex $macro_masters 1] u_albedo_bank2] getBBox]
 set dbu [$block getDbUnitsPerMicron]
-set box_east [expr {[$north_box xMin] - round($macro_halo * $dbu)}]
+set core_west [[$block getCoreArea] xMin]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+set box_east [expr {$core_west + ([$north_box xMin] - round($macro_halo * $dbu) - $core_west) / $site_width * $site_width}]
 set box_west [expr {$box_east - round($port_register_box * $dbu)}]
 set box_top [expr {([$north_box yMin] + [$south_box yMax]) / 2 + round($port_register_box * $dbu / 2)}]
 set rows [lsort -integer -decreasing -index 0 [lmap row [$block getRows] {
@@ -46,7 +48,6 @@ foreach entry $rows {
     lassign $entry row_y row
     if {$row_y + [[$row getBBox] dy] > $box_top || $placed == [llength $port_registers]} continue
     if {[[$row getBBox] xMin] > $box_west || [[$row getBBox] xMax] < $box_east} continue
-    set site_width [[$row getSite] getWidth]
     set x [expr {[[$row getBBox] xMin] + (($box_west - [[$row getBBox] xMin] + $site_width - 1) / $site_width) * $site_width}]
     while {$placed < [llength $port_registers]} {
         set inst [lindex $port_registers $placed]

@@ -106,6 +106,36 @@ foreach name [concat [ports_like *_clk] [ports_like *_rst_n] [ports_like scan_*]
     }
 }
 
+# PIXEL PORT REGISTERS
+# Each register that drives the pixel bus lies west of the A1/A2 pair and between the two macros' outer edges.
+set pair_top [[dict get $macro_boxes u_albedo_bank1] yMax]
+set pair_bottom [[dict get $macro_boxes u_albedo_bank2] yMin]
+set pair_west [[dict get $macro_boxes u_albedo_bank1] xMin]
+proc driver_through_buffers {net} {
+    while {$net ne "NULL"} {
+        set driver ""
+        foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver [$iterm getInst] } }
+        if {$driver eq "" || ![string match sg13g2_buf_* [[$driver getMaster] getName]]} { return $driver }
+        set net [[$driver findITerm A] getNet]
+    }
+    return ""
+}
+
+set port_registers 0
+foreach name [ports_like pix_*] {
+    set register [driver_through_buffers [[$block findBTerm $name] getNet]]
+    if {$register ne "" && [string match *u_pixel_port* [$register getName]]} {
+        set box [$register getBBox]
+        incr port_registers
+        if {[$box yMin] < $pair_bottom || [$box yMax] > $pair_top || [$box xMax] > $pair_west ||
+            [$box xMin] < $pair_west - 2 * $halo - round($port_register_box * [$block getDbUnitsPerMicron])} {
+            lappend failures "pixel port register [$register getName] is not beside the A1/A2 pair"
+        }
+    }
+}
+if {!$port_registers} { lappend failures "no pixel port register drives the pixel bus" }
+puts "pixel port registers: $port_registers beside the A1/A2 pair"
+
 # SCAN
 # Before stitching, every register must be a scan flop of one domain, and the chain plan must give
 # chain 0 to the fabric domain and chains 1 to 7 to the core domain.
