@@ -116,6 +116,33 @@ report_clock_skew -hold
 # TIMING REPAIR
 repair_design
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+
+# Setup repair can string dozens of rebuffer cells along one side path and then fail on it (37 in a
+# row on the ray setup's row registers, 3.7 ns). Chains of rebuffer_chain_limit or more go, and a
+# second pass repairs without buffering.
+set chains {}
+foreach inst [$block getInsts] {
+  if {![string match rebuffer* [$inst getName]]} continue
+  set input [[$inst findITerm A] getNet]
+  set driver [driver_of $input]
+  if {$driver ne "" && [string match rebuffer* [[$driver getInst] getName]]} continue
+  set chain {}
+  set current $inst
+  while {1} {
+    lappend chain [$current getName]
+    set loads [lmap iterm [[[$current findITerm X] getNet] getITerms] { if {[$iterm isInputSignal]} { set iterm } else continue }]
+    if {[llength $loads] != 1} break
+    set next [[lindex $loads 0] getInst]
+    if {![string match rebuffer* [$next getName]]} break
+    set current $next
+  }
+  if {[llength $chain] >= $rebuffer_chain_limit} { lappend chains {*}$chain }
+}
+utl::info FLW 208 "Removing [llength $chains] buffers of rebuffer chains"
+if {[llength $chains]} {
+  remove_buffers {*}$chains
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+}
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
 # The functional SDC holds scan_en low, which hides the chains. Their hold is repaired with the shift

@@ -48,8 +48,9 @@ report_corner_slack global_route
 # REPAIR AT GLOBAL ROUTING
 # Repairs run on global-route parasitics. Only the legalization after them is inside an incremental
 # bracket, which then reroutes the nets that moved. repair_design is left to the tree stage because it
-# did not finish on global-route parasitics.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+# did not finish on global-route parasitics, and setup repair does not buffer, which strung long buffer
+# chains on side paths.
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement

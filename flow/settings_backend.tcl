@@ -33,6 +33,7 @@ set sram_clock_levels 4
 set port_register_instance u_pixel_port
 set port_leaf_size 7
 set setup_margin 0.05
+set rebuffer_chain_limit 4
 # A margin of 0.03 ns was seen to vanish between the flow's estimate and extracted parasitics.
 set hold_margin 0.08
 set hold_buffer sg13g2_dlygate4sd3_1
