@@ -833,6 +833,22 @@ def edges(scene):
     case.groups(wrapping)
     frame = case.start()
     assert len(set(case.frames[frame]["a"])) > 4
+
+    # Resets of the minimum length while a frame renders, which test mode applies straight from
+    # the pins, each followed by packets offered in the first cycle after release
+    small = dict(scene["cam"], width=8, height=8)
+    case.groups(small, scene["sun"], scene["refl"], scene["lim"])
+    frame = case.start()
+    case.wait(frame, 10)
+    case.reset(fabric_ps=MIN_RESET_PS, delay_ps=700)
+    case.hold()
+    frame = case.start()
+    case.wait(frame, 5)
+    case.reset(core_ps=MIN_RESET_PS, delay_ps=4900)
+    case.hold()
+    case.groups(small, scene["sun"], scene["refl"], scene["lim"])
+    case.tile(*terrain_tile(3, 3, 0))
+    case.start()
     return case
 
 
