@@ -711,13 +711,16 @@ module puffin_march_lane
 
   // ASSERTIONS
   // A context reaches L7 seven cycles after L0, and L0 again one cycle later,
-  // so its footprint addresses are exactly eight cycles apart.
+  // so its footprint addresses are exactly eight cycles apart. The history must
+  // lie after the last reset: in test mode a minimum reset spans only six edges.
   assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(stage_active[0], 7) || (stage_active[7] && s7_context.pixel == $past(s0_context.pixel, 7)))
+    !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4) && $past(rst_n, 5)
+      && $past(rst_n, 6) && $past(rst_n, 7) && $past(stage_active[0], 7))
+    || (stage_active[7] && s7_context.pixel == $past(s0_context.pixel, 7)))
     else $error("lane %0d: context took other than seven cycles from L0 to L7", LANE);
 
   assert property (@(posedge clk) disable iff (!rst_n)
-    !$past(stage_active[7] && !s7_release) || (stage_active[0] && s0_context.pixel == $past(s7_context.pixel)))
+    !($past(rst_n) && $past(stage_active[7] && !s7_release)) || (stage_active[0] && s0_context.pixel == $past(s7_context.pixel)))
     else $error("lane %0d: context did not return from L7 to L0", LANE);
 
   assert property (@(posedge clk) disable iff (!rst_n)
