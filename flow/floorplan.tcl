@@ -11,7 +11,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # ABC BUFFERS
-# Synthesis leaves buffers only on feed-throughs. Every buffer goes, and repair_design buffers again after placement.
+# Every buffer that synthesis left goes, and repair_design buffers again after placement. The outline
+# counts the cells without them.
 remove_buffers
 
 # SCAN ENABLE

@@ -69,13 +69,16 @@ set tm1_strap_pitch 75.6
 set tm1_strap_offset 13.6
 
 # PLACEMENT
+# Cells fill about 40% of the core beside the macros. A local density of 0.62 keeps related logic close
+# and leaves room in every bin for the clock tree and hold buffers.
 set place_density 0.62
 set high_fanout_limit 400
 set port_register_box 70.0
+# Routing capacity held back, most on Metal2 where cell pins crowd.
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
 # CHECKS
-# The resets are asynchronous inputs, bounded by set_max_delay and without an input delay.
+# Inputs that may go without an input delay, since set_max_delay bounds every path from them.
 set asynchronous_inputs {core_rst_n fabric_rst_n}
 set macro_orientation {u_elev_bank0 R0 u_elev_bank1 R0 u_elev_bank2 MX u_elev_bank3 MX
     u_albedo_bank0 R0 u_albedo_bank1 MX u_albedo_bank2 R0 u_albedo_bank3 MX}

@@ -11,8 +11,8 @@ read_slang --top $top --ignore-assertions {*}$include_dirs {*}$rtl_files
 hierarchy -check -top $top
 
 # GENERIC SYNTHESIS
-synth -flatten -top $top -run :fine
-synth -top $top -run fine:check
+synth -flatten -top $top -run :fine -booth
+synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
 chformal -remove
 delete t:\$print
 

@@ -1,0 +1,83 @@
+Runs
+====
+
+Every run below is of the full RTL at the commit shown, timed at the slow corner
+(``slow_1p08V_125C``) with ideal clocks, the 5% derates and the mode ``func``. WNS and TNS are
+setup slack on ``core_clk``, the only clock that fails; ``fabric_clk`` had +2.29 ns or more in
+every run that reached timing. Hold is the worst hold slack before the clock tree. Overflow is
+the final overflow of global placement. Area is the placed design area, cells and macros, from
+``report_design_area``. Runs that stopped early have no figures.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - commit
+     - stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - hold (ns)
+     - overflow
+     - DRC
+     - area (um2)
+   * - :doc:`place-1`
+     - 2026-12-25
+     - 0677dfd
+     - global placement, RSZ-2008
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`place-2`
+     - 2026-12-25
+     - 0677dfd, high-fanout change
+     - global placement, GPL-0305
+     -
+     -
+     -
+     -
+     -
+     -
+   * - :doc:`place-3`
+     - 2026-12-25
+     - 0677dfd, fixed port registers
+     - placement
+     - -8.287
+     - -373.903
+     -
+     - 0.10
+     - not routed
+     -
+   * - :doc:`place-4`
+     - 2026-12-25
+     - 0677dfd, repair changes of d918cd8
+     - placement, flow checks fail
+     - -3.457
+     - -333.303
+     - -0.114
+     - 0.10
+     - not routed
+     - 2,218,757
+   * - :doc:`place-5`
+     - 2026-12-25
+     - d918cd8
+     - placement, all CI checks pass
+     - -0.220
+     - -3.759
+     - -0.142
+     - 0.10
+     - not routed
+     - 1,844,112
+   * - :doc:`place-6`
+     - 2026-12-25
+     - 5685d51
+     - placement, all CI checks pass
+     - -0.354
+     - -6.588
+     - -0.165
+     - 0.10
+     - not routed
+     - 1,842,734
