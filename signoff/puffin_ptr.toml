@@ -29,3 +29,42 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers change one bit per transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.core_ready"]
+reason = "the core side's ready flag is a level that changes only at reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_reset_control.u_core_clear_sync.meta", "u_reset_control.u_fabric_clear_sync.meta"]
+modes = ["func"]
+reason = "a reset that clears flops of the other domain crosses as a level, so both its edges land on that domain's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset pin is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.storage"]
+to = ["u_ingress_fifo.out_data", "u_ingress_fifo.out_last"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+# POWER
+# The workload's second frame gives the activity; the feed points are where the chip's TopMetal2
+# straps cross the block's TopMetal1 straps (scripts/power_sources.tcl).
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
