@@ -81,17 +81,25 @@ if {[llength $sram_pins] != 8} { lappend failures "found [llength $sram_pins] SR
 
 # LEAVES
 # Port registers sit on leaves of their own, and no clock net drives more than the kit's fanout of 8.
+# Antenna diodes are not loads here, as the kit's fanout rule leaves them aside.
+proc loads_of {net} {
+  global antenna_diode
+  lmap iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [[[$iterm getInst] getMaster] getName] eq $antenna_diode} continue
+    set iterm
+  }
+}
 foreach pin $port_pins {
   set net [[sta::sta_to_db_pin $pin] getNet]
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal] && ![string match $port_register_instance.* [[$iterm getInst] getName]]} {
+  foreach iterm [loads_of $net] {
+    if {![string match $port_register_instance.* [[$iterm getInst] getName]]} {
       lappend failures "leaf [$net getName] of [get_full_name $pin] also drives [[$iterm getInst] getName]"
     }
   }
 }
 foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} continue
-  set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+  set loads [llength [loads_of $net]]
   if {$loads > $cts_cluster_size} { lappend failures "clock net [$net getName] drives $loads loads" }
 }
 

@@ -78,24 +78,28 @@ foreach lane [lsort [dict keys $lane_start]] {
 }
 
 # PIXEL PATH
-# Register stages from the pins back to the reorder buffer's entries, the shortest way.
+# Register stages from each pin back to the reorder buffer's entries, the shortest way. A pin that no
+# register drives carries a constant bit of the pixel word.
 set pixel_rows {}
-foreach group {pix_valid pix_data*} {
+set constant_pins {}
+foreach port [get_ports {pix_valid pix_data*}] {
+  set name [get_full_name $port]
   set depth 0
   set found 0
-  set previous [previous_registers [get_ports $group]]
+  set previous [previous_registers $port]
+  if {![dict size $previous]} { lappend constant_pins $name; continue }
   while {[dict size $previous] && $depth < 3 * $pixel_bound} {
     incr depth
-    foreach name [dict keys $previous] {
-      if {[regexp $storage_pattern $name]} { set found 1 }
+    foreach register [dict keys $previous] {
+      if {[regexp $storage_pattern $register]} { set found 1 }
     }
     if {$found} break
     set previous [previous_registers [data_pins [dict values $previous]]]
   }
   set registers [expr {$depth - 1}]
-  if {!$found} { lappend failures "$group does not reach the reorder buffer entries" }
-  if {$registers > $pixel_bound} { lappend failures "$group is $registers registers from the reorder buffer entries, the bound is $pixel_bound" }
-  lappend pixel_rows [list $group $registers]
+  if {!$found} { lappend failures "$name does not reach the reorder buffer entries" }
+  if {$registers > $pixel_bound} { lappend failures "$name is $registers registers from the reorder buffer entries, the bound is $pixel_bound" }
+  dict lappend pixel_rows $registers $name
 }
 
 # REPORT
@@ -103,7 +107,8 @@ puts "Latency by register depth in $netlist"
 puts [format "%-32s %10s %8s" "lane loop" registers stages]
 foreach row $loop_rows { puts [format "%-32s %10d %8d" {*}$row] }
 puts [format "%-32s %10s" "reorder buffer to pins" registers]
-foreach row $pixel_rows { puts [format "%-32s %10d" {*}$row] }
+dict for {registers names} $pixel_rows { puts [format "%-32s %10d" "[llength $names] pins" $registers] }
+if {[llength $constant_pins]} { puts "constant pins: [join $constant_pins { }]" }
 foreach failure $failures { puts "FAIL $failure" }
 if {[llength $failures]} { exit 1 }
 puts "PASS latency bounds: lane loop $loop_bound stages, pixel path $pixel_bound registers"
