@@ -60,12 +60,12 @@ set_input_delay {*}$fabric_outside -max 5.0 -add_delay $test_controls
 set_input_delay {*}$fabric_outside -min 0.0 -add_delay $test_controls
 
 # ASYNCHRONOUS RESETS
-# Both resets assert asynchronously at the pins and reach only the release synchronizers, so they are
-# bounded by one core period from a zero input delay on their own clock, instead of a clocked budget,
-# and have no hold check.
+# A zero input delay on its own clock gives each reset a timed start for the bound below.
 set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
+# Both resets assert asynchronously at the pins and reach only the release synchronizers, so they are
+# bounded by one core period instead of a clocked budget, and have no hold check.
 set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
