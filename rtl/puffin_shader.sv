@@ -245,9 +245,13 @@ module puffin_shader
   logic signed [17:0] grad_y;
   logic signed [15:0] slope_x;                 // Q4.12
   logic signed [15:0] slope_y;
+  logic signed [16:0] negated_slope_x;
+  logic signed [16:0] negated_slope_y;
   logic signed [20:0] dot_sun;                 // Q.14
   logic signed [20:0] dot_view;
-  logic [31:0] norm;                           // Q.24
+  logic signed [20:0] sum_base;                // base row bits 32:12
+  logic [5:0] rsqrt_index;
+  logic [1:0] rsqrt_shift;
   logic [15:0] rsqrt;                          // Q0.16
   logic [15:0] albedo_row0;                    // Q8.8
   logic [15:0] albedo_row1;
@@ -370,10 +374,10 @@ module puffin_shader
   end
 
   // FRONT SEQUENCE
-  // Every front register, product included, holds while the sequence waits,
-  // so a wait for the albedo posts or for the back end changes no result.
-  assign front_advance = !((front_step == F_VIEW_DOT) && !albedo_present)
-                      && !((front_step == F_DONE) && !back_idle);
+  logic albedo_missing;
+
+  assign albedo_missing = (front_step == F_VIEW_DOT) && !albedo_present;
+  assign front_advance = !albedo_missing && !((front_step == F_DONE) && !back_idle);
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -387,23 +391,31 @@ module puffin_shader
 
   logic [8:0] weight_x0;
   logic [8:0] weight_y0;
-  logic signed [33:0] sun_sum;
-  logic signed [33:0] view_sum;
-  logic [31:0] norm_sum;
   logic [21:0] cos_sun_raw;
   logic [21:0] cos_view_raw;
-  logic [15:0] albedo_sum;
-  logic [24:0] albedo_total;
 
   assign weight_x0 = 9'd256 - {1'b0, frac_x};
   assign weight_y0 = 9'd256 - {1'b0, frac_y};
-  assign sun_sum = 34'(sun.unit_z) * 34'sd4096 - 34'(product0) - 34'(product1);
-  assign view_sum = 34'(reflect.view_z) * 34'sd4096 - 34'(product0) - 34'(product1);
-  assign norm_sum = 32'(product0) + 32'(product1) + 32'h0100_0000;
   assign cos_sun_raw = 22'(product0 >>> 16);
   assign cos_view_raw = 22'(product1 >>> 16);
-  assign albedo_sum = 16'(product0) + 16'(product1);
-  assign albedo_total = 25'(product0) + 25'(product1);
+
+  // PRODUCT SUM
+  // The dot products, the norm and the albedo rows are each both products plus a base row,
+  // so one carry-save level and one kept prefix tree serve them all (33 bits cover every result).
+  // The dot products are built from the negated slopes to keep a complement off this path, and
+  // the base is a register loaded one step ahead. The norm's 2^24 lies above every albedo bit,
+  // so it stays the base from F_NORM to the end of the hit.
+  rows_t sum_rows;
+  (* keep *) prefix_t sum_prefix;
+  logic [32:0] product_sum;
+
+  always_comb begin
+    sum_rows = '0;
+    sum_rows[2:0] = {WIDE_W'(product1[32:0]), WIDE_W'(product0[32:0]), WIDE_W'({sum_base, 12'd0})};
+    sum_rows = compress(sum_rows, 3);
+    sum_prefix = prefix_tree(WIDE_W'(sum_rows[0][32:0]), WIDE_W'(sum_rows[1][32:0]), 1'b0);
+    product_sum = 33'(prefix_sum(sum_prefix, 1'b0));
+  end
 
   always_ff @(posedge gated_clk) begin
     if (front_take) begin
@@ -417,85 +429,100 @@ module puffin_shader
       frac_y <= staged.fy;
       albedo_cell_x <= staged.cx;
       albedo_cell_y <= staged.cy;
-    end else if (front_advance) begin
+    end
+  end
+
+  // Each step register is enabled by its step alone, which keeps front_take and the back end
+  // off these wide enables. This holds every result because nothing loads in F_IDLE or F_DONE,
+  // the products are not read before F_SLOPE, and the products and the F_VIEW_DOT loads wait
+  // for the albedo posts.
+  always_ff @(posedge gated_clk) begin
+    if (!albedo_missing) begin
       product0 <= $signed(product0_next);
       product1 <= $signed(product1_next);
-      case (front_step)
-        F_GRADIENT: begin
-          grad_x <= 18'(h10) - 18'(h00) + 18'(h11) - 18'(h01);
-          grad_y <= 18'(h01) - 18'(h00) + 18'(h11) - 18'(h10);
-        end
-        F_SLOPE_MUL: begin
-          mul0_a <= 21'(grad_x);
-          mul0_b <= $signed({1'b0, reflect.kz});
-          mul1_a <= 21'(grad_y);
-          mul1_b <= $signed({1'b0, reflect.kz});
-        end
-        F_SLOPE: begin
-          slope_x <= saturate(product0 >>> 5);
-          slope_y <= saturate(product1 >>> 5);
-        end
-        F_SUN_MUL: begin
-          mul0_a <= 21'(slope_x);
-          mul0_b <= 17'(sun.unit_x);
-          mul1_a <= 21'(slope_y);
-          mul1_b <= 17'(sun.unit_y);
-        end
-        F_VIEW_MUL: begin
-          mul0_a <= 21'(slope_x);
-          mul0_b <= 17'(reflect.view_x);
-          mul1_a <= 21'(slope_y);
-          mul1_b <= 17'(reflect.view_y);
-        end
-        F_SUN_DOT: begin
-          dot_sun <= 21'(sun_sum >>> 12);
-          mul0_a <= 21'(slope_x);
-          mul0_b <= 17'(slope_x);
-          mul1_a <= 21'(slope_y);
-          mul1_b <= 17'(slope_y);
-        end
-        F_VIEW_DOT: begin
-          dot_view <= 21'(view_sum >>> 12);
+    end
+    case (front_step)
+      F_GRADIENT: begin
+        grad_x <= 18'(h10) - 18'(h00) + 18'(h11) - 18'(h01);
+        grad_y <= 18'(h01) - 18'(h00) + 18'(h11) - 18'(h10);
+      end
+      F_SLOPE_MUL: begin
+        mul0_a <= 21'(grad_x);
+        mul0_b <= $signed({1'b0, reflect.kz});
+        mul1_a <= 21'(grad_y);
+        mul1_b <= $signed({1'b0, reflect.kz});
+      end
+      F_SLOPE: begin
+        slope_x <= saturate(product0 >>> 5);
+        slope_y <= saturate(product1 >>> 5);
+        negated_slope_x <= -17'(saturate(product0 >>> 5));
+        negated_slope_y <= -17'(saturate(product1 >>> 5));
+      end
+      F_SUN_MUL: begin
+        mul0_a <= 21'(negated_slope_x);
+        mul0_b <= 17'(sun.unit_x);
+        mul1_a <= 21'(negated_slope_y);
+        mul1_b <= 17'(sun.unit_y);
+      end
+      F_VIEW_MUL: begin
+        sum_base <= 21'(sun.unit_z);
+        mul0_a <= 21'(negated_slope_x);
+        mul0_b <= 17'(reflect.view_x);
+        mul1_a <= 21'(negated_slope_y);
+        mul1_b <= 17'(reflect.view_y);
+      end
+      F_SUN_DOT: begin
+        dot_sun <= product_sum[32:12];
+        sum_base <= 21'(reflect.view_z);
+        mul0_a <= 21'(slope_x);
+        mul0_b <= 17'(slope_x);
+        mul1_a <= 21'(slope_y);
+        mul1_b <= 17'(slope_y);
+      end
+      F_VIEW_DOT: begin
+        if (albedo_present) begin
+          dot_view <= product_sum[32:12];
+          sum_base <= 21'sd4096;
           mul0_a <= $signed({13'd0, a00});
           mul0_b <= $signed({8'd0, weight_x0});
           mul1_a <= $signed({13'd0, a10});
           mul1_b <= $signed({9'd0, frac_x});
         end
-        F_NORM: begin
-          norm <= norm_sum;
-          mul0_a <= $signed({13'd0, a01});
-          mul0_b <= $signed({8'd0, weight_x0});
-          mul1_a <= $signed({13'd0, a11});
-          mul1_b <= $signed({9'd0, frac_x});
-        end
-        F_RSQRT: begin
-          rsqrt <= norm_rsqrt(norm);
-          albedo_row0 <= albedo_sum;
-        end
-        F_COS_MUL: begin
-          albedo_row1 <= albedo_sum;
-          mul0_a <= dot_sun;
-          mul0_b <= $signed({1'b0, rsqrt});
-          mul1_a <= dot_view;
-          mul1_b <= $signed({1'b0, rsqrt});
-        end
-        F_ALBEDO_Y: begin
-          mul0_a <= $signed({5'd0, albedo_row0});
-          mul0_b <= $signed({8'd0, weight_y0});
-          mul1_a <= $signed({5'd0, albedo_row1});
-          mul1_b <= $signed({9'd0, frac_y});
-        end
-        F_COS: begin
-          front_cos_sun <= clamp_cos(cos_sun_raw);
-          front_cos_view <= clamp_cos(cos_view_raw);
-        end
-        F_ALBEDO: begin
-          front_albedo <= albedo_total[23:8];
-        end
-        default: begin
-        end
-      endcase
-    end
+      end
+      F_NORM: begin
+        {rsqrt_shift, rsqrt_index} <= rsqrt_select(product_sum[31:0]);
+        mul0_a <= $signed({13'd0, a01});
+        mul0_b <= $signed({8'd0, weight_x0});
+        mul1_a <= $signed({13'd0, a11});
+        mul1_b <= $signed({9'd0, frac_x});
+      end
+      F_RSQRT: begin
+        rsqrt <= rsqrt_table(rsqrt_index) >> rsqrt_shift;
+        albedo_row0 <= product_sum[15:0];
+      end
+      F_COS_MUL: begin
+        albedo_row1 <= product_sum[15:0];
+        mul0_a <= dot_sun;
+        mul0_b <= $signed({1'b0, rsqrt});
+        mul1_a <= dot_view;
+        mul1_b <= $signed({1'b0, rsqrt});
+      end
+      F_ALBEDO_Y: begin
+        mul0_a <= $signed({5'd0, albedo_row0});
+        mul0_b <= $signed({8'd0, weight_y0});
+        mul1_a <= $signed({5'd0, albedo_row1});
+        mul1_b <= $signed({9'd0, frac_y});
+      end
+      F_COS: begin
+        front_cos_sun <= clamp_cos(cos_sun_raw);
+        front_cos_view <= clamp_cos(cos_view_raw);
+      end
+      F_ALBEDO: begin
+        front_albedo <= product_sum[23:8];
+      end
+      default: begin
+      end
+    endcase
   end
 
   function automatic logic signed [15:0] saturate(input logic signed [37:0] value);
@@ -518,16 +545,16 @@ module puffin_shader
     end
   endfunction
 
-  // Table index from the top six bits at an even position, shifted back by the same k.
-  function automatic logic [15:0] norm_rsqrt(input logic [31:0] value);
+  // Shift k and table index from the top six bits of the norm at an even position
+  function automatic logic [7:0] rsqrt_select(input logic [31:0] value);
     if (value[31:26] == '0) begin
-      norm_rsqrt = rsqrt_table(value[25:20]);
+      rsqrt_select = {2'd0, value[25:20]};
     end else if (value[31:28] == '0) begin
-      norm_rsqrt = rsqrt_table(value[27:22]) >> 1;
+      rsqrt_select = {2'd1, value[27:22]};
     end else if (value[31:30] == '0) begin
-      norm_rsqrt = rsqrt_table(value[29:24]) >> 2;
+      rsqrt_select = {2'd2, value[29:24]};
     end else begin
-      norm_rsqrt = rsqrt_table(value[31:26]) >> 3;
+      rsqrt_select = {2'd3, value[31:26]};
     end
   endfunction
 
