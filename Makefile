@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/puffin_ptr.toml
 JOBS ?= 8
 
-.PHONY: all test model-check cases cases-check xcheck bench mutants coverage sizing perf-model
+.PHONY: all test model-check cases cases-check xcheck bench mutants coverage verify perf-model
 
 all: test
 
@@ -37,6 +37,9 @@ mutants:
 
 coverage:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage --out build/signoff_coverage
+
+verify:
+	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench,coverage,mutants --out build/signoff_verify
 
 # MODELS
 perf-model:
