@@ -81,3 +81,27 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0.10
      - not routed
      - 1,842,734
+   * - :doc:`be01_stub`
+     - 2026-12-25
+     - stub, 3a4dcc0
+     - global routing (stub)
+     -
+     -
+     -
+     - 0
+     - not routed
+     -
+   * - :doc:`be02_first_route`
+     - 2026-12-25
+     - d918cd8 (place-5), flow bfcd17d
+     - GDS, signoff run
+     - +0.303
+     - 0.000
+     - +0.052
+     - 0
+     - 0
+     - 1,937,349
+
+Rows from be01 on are routed runs. Their WNS and TNS are setup slack at the slow corner and their
+hold is the worst hold slack of the slow and fast corners, all from the flow's extraction after
+routing. Their overflow is that of global routing, and DRC counts the detailed router's markers.
