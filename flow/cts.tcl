@@ -114,7 +114,9 @@ report_clock_skew
 report_clock_skew -hold
 
 # TIMING REPAIR
-repair_design
+# Slew and capacitance keep a margin here, because routed wires came out longer than the placement
+# estimate (SRAM outputs at 86 fF against 64 fF, data pins at 3.5 ns against 2.5 ns).
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Setup repair can string dozens of rebuffer cells along one side path and then fail on it (37 in a
@@ -145,10 +147,12 @@ if {[llength $chains]} {
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
-# The functional SDC holds scan_en low, which hides the chains. Their hold is repaired with the shift
-# SDC loaded, and the functional one is read again on top of it.
+# The functional SDC holds scan_en low, which hides the chains, and test_mode low, which hides the
+# reset paths from the pins (recovery missed by 0.13 ns in shift mode). Both are repaired with the
+# shift SDC loaded, and the functional one is read again on top of it.
 read_sdc $shift_sdc
 repair_timing -hold -hold_margin $hold_margin
+repair_timing -setup -setup_margin $setup_margin -skip_buffering
 read_sdc $sdc
 detailed_placement
 check_placement -verbose

@@ -19,11 +19,12 @@ source $rc_script
 set_routing_layers -signal $signal_layers_route -clock $signal_layers_route
 detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
 
-# A second antenna round, only where the routed wires still break the rule.
+# Further antenna rounds, only where the routed wires still break the rule. On routed wires each
+# round repairs once and routes again.
 set violations [check_antennas -report_file $out/route_antenna.rpt]
-if {$violations > 0} {
+for {set round 0} {$violations > 0 && $round < $antenna_routed_rounds} {incr round} {
   remove_fillers
-  repair_antennas $antenna_diode -iterations $antenna_iterations -ratio_margin $antenna_ratio_margin
+  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
   filler_placement $filler_cells
   detailed_route -output_drc $out/route_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
   set violations [check_antennas -report_file $out/route_antenna.rpt]

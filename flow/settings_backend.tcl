@@ -32,6 +32,8 @@ set sram_clock_pin A_CLK
 set sram_clock_levels 4
 set port_register_instance u_pixel_port
 set port_leaf_size 7
+set slew_margin 20
+set cap_margin 25
 set setup_margin 0.05
 set rebuffer_chain_limit 4
 # A margin of 0.03 ns was seen to vanish between the flow's estimate and extracted parasitics.
@@ -47,6 +49,7 @@ set antenna_diode sg13g2_antennanp
 # Each round reruns global routing, about four minutes at 16,000 cells, so rounds are few.
 set antenna_iterations 2
 set antenna_ratio_margin 20
+set antenna_routed_rounds 3
 set detail_route_iterations 64
 # Decap cells break M1.b beside some cells, so only plain fill cells are used.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
