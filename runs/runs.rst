@@ -105,3 +105,23 @@ the final overflow of global placement. Area is the placed design area, cells an
 Rows from be01 on are routed runs. Their WNS and TNS are setup slack at the slow corner and their
 hold is the worst hold slack of the slow and fast corners, all from the flow's extraction after
 routing. Their overflow is that of global routing, and DRC counts the detailed router's markers.
+   * - :doc:`place-7`
+     - 2026-12-25
+     - d4fba3e
+     - placement, all CI checks pass
+     - 0.136
+     - 0.000
+     - -0.222
+     - 0.10
+     - not routed
+     - 1,850,568
+   * - :doc:`place-8`
+     - 2026-12-25
+     - d4fba3e, RTL of 0c32bf5
+     - placement, all CI checks and early sign-off pass
+     - 0.088
+     - 0.000
+     - -0.193
+     - 0.10
+     - not routed
+     - 1,841,064
