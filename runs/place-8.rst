@@ -32,7 +32,7 @@ scan flops by domain         7,268 core (7 chains of up to 1,039), 544 fabric (c
    :width: 100%
 
    Run place-8 after detailed placement: cells (blue), macros (green) and signal pins (red).
-   The rows of cells along each SRAM's pin edge hold the bank output registers.
+   The rows of cells along each SRAM's pin edge are mostly tie cells of its mask and BIST pins.
 
 Timing at the slow corner
 -------------------------
