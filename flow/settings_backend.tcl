@@ -31,14 +31,12 @@ set sram_clock_pin A_CLK
 # the south elevation banks clocked up to 0.07 ns after their output registers, which sit near the root.
 set sram_clock_levels 4
 set port_register_instance u_pixel_port
-set port_leaf_size 7
 set slew_margin 20
 set cap_margin 25
 set setup_margin 0.05
 set rebuffer_chain_limit 4
-# A margin of 0.03 ns was seen to vanish between the flow's estimate and extracted parasitics.
+# A hold margin of 0.03 ns is known to vanish between the flow's estimate and extracted parasitics.
 set hold_margin 0.08
-set hold_buffer sg13g2_dlygate4sd3_1
 
 # ROUTING
 set signal_layers_route Metal2-Metal5
@@ -55,7 +53,5 @@ set detail_route_iterations 64
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
 # FINISH
+# The netlist for simulation leaves out cells without logic.
 set physical_only_cells {sg13g2_fill_* sg13g2_antennanp}
-set kit_gds [list $kit_root/sg13g2_stdcell/gds/sg13g2_stdcell.gds \
-    {*}[lmap master $macro_masters { string cat $kit_root/sg13g2_sram/gds/$master.gds }]]
-set layer_map $platform_dir/sg13g2.map
