@@ -62,8 +62,8 @@ flow-early: flow-place
 	signoff run signoff/puffin_ptr.toml --early $(FLOW_OUT)/place.odb --out build/signoff_early
 
 flow-image: flow-place
-	FLOW_DB=$(FLOW_OUT)/place.odb FLOW_IMAGE=$(FLOW_OUT)/place.png QT_QPA_PLATFORM=offscreen \
-	    openroad -no_init -no_splash -gui -exit flow/image.tcl
+	FLOW_DB=$(FLOW_OUT)/place.odb FLOW_SHAPES=$(FLOW_OUT)/place_shapes.txt $(OPENROAD) flow/image.tcl
+	$(PYTHON_EXE) flow/image.py $(FLOW_OUT)/place_shapes.txt $(FLOW_OUT)/place.png
 
 # SIZING
 # Each lane count synthesizes from a copy of the package with MARCH_LANES replaced. The committed package
