@@ -336,7 +336,8 @@ Pixel word
      - ``range``
      - Ray parameter of the hit in steps, unsigned Q12.4
 
-Exactly one of ``hit``, ``left``, ``limit`` and ``notile`` is set.
+Exactly one of ``hit``, ``left``, ``limit`` and ``notile`` is set. A range is at most
+``16*255`` (4,080), so bits 15:12 are always 0 and have no port register.
 
 Ray arithmetic
 --------------

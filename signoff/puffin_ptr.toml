@@ -14,6 +14,12 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 [[macro]]
 name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
 
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["pix_data[12]", "pix_data[13]", "pix_data[14]", "pix_data[15]"]
+reason = "the range field is 16 bits wide, but a range is at most 16 x 255 = 4,080, so its top four bits are always 0"
+
 # MODES
 [[mode]]
 name = "func"
