@@ -115,8 +115,9 @@ report_clock_skew -hold
 
 # TIMING REPAIR
 # Slew and capacitance keep a margin here, because routed wires came out longer than the placement
-# estimate (SRAM outputs at 86 fF against 64 fF, data pins at 3.5 ns against 2.5 ns).
-repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+# estimate (SRAM outputs at 86 fF against 64 fF). Wires over max_wire_length are buffered whatever
+# their estimate, since 500 um runs from single gates along the albedo column reached 3.2 ns of slew.
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 
 # Setup repair can string dozens of rebuffer cells along one side path and then fail on it (37 in a

@@ -33,6 +33,7 @@ set sram_clock_levels 4
 set port_register_instance u_pixel_port
 set slew_margin 20
 set cap_margin 25
+set max_wire_length 300
 set setup_margin 0.05
 set rebuffer_chain_limit 4
 # A hold margin of 0.03 ns is known to vanish between the flow's estimate and extracted parasitics.

@@ -101,6 +101,16 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,937,349
+   * - :doc:`be03_margins`
+     - 2026-12-25
+     - d918cd8 (place-5), flow 8bec6af
+     - GDS
+     - +0.288
+     - 0.000
+     - +0.057
+     - 0
+     - 0
+     - 1,939,296
 
 Rows from be01 on are routed runs. Their WNS and TNS are setup slack at the slow corner and their
 hold is the worst hold slack of the slow and fast corners, all from the flow's extraction after
