@@ -47,8 +47,8 @@ module puffin_reorder_buffer
   logic [ROB_DEPTH-1:0] left;
   logic [ROB_DEPTH-1:0] limit;
   logic [ROB_DEPTH-1:0] notile;
-  logic [INTENSITY_W-1:0] intensity [ROB_DEPTH];
-  logic [RANGE_W-1:0] range [ROB_DEPTH];
+  logic [ROB_DEPTH-1:0][INTENSITY_W-1:0] intensity;   // packed, so no tool reads it as a memory
+  logic [ROB_DEPTH-1:0][RANGE_W-1:0] range;
 
   assign gate_enable = (|verdict_valid) || shade_valid || read;
 
