@@ -45,8 +45,14 @@ foreach inst [$block getInsts] {
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set core_width [expr {ceil(sqrt($core_area * $aspect_ratio) / $track_x) * $track_x}]
 set core_height [expr {ceil($core_width / $aspect_ratio / $row_height) * $row_height}]
-puts [format "Floorplan: cell area %.0f um2, macro area %.0f um2, core %.2f x %.2f um" \
-    $cell_area $macro_area $core_width $core_height]
+puts [format "Floorplan: cell area %.0f um2, macro area %.0f um2, core at %.0f%% would be %.2f x %.2f um" \
+    $cell_area $macro_area [expr {$utilization * 100}] $core_width $core_height]
+
+# The outline has been fixed since RTL freeze, so later netlists keep it.
+set core_width $frozen_core_width
+set core_height $frozen_core_height
+puts [format "Floorplan: fixed core %.2f x %.2f um, starting utilization %.4f" $core_width $core_height \
+    [expr {($cell_area + $macro_area) / ($core_width * $core_height)}]]
 if {$core_width < $min_core_width} {
     error [format "core width %.1f um is below %.1f um, where the macro rows no longer fit: the floorplan must be redesigned, the utilization stays" \
         $core_width $min_core_width]

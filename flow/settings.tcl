@@ -35,6 +35,9 @@ set scan_chain_clock {0 fabric_clk 1 core_clk 2 core_clk 3 core_clk 4 core_clk 5
 # FLOORPLAN
 set utilization 0.53
 set aspect_ratio 1.6
+# Outline fixed at RTL freeze: derived at 53% and 1.6:1 from the frozen netlist (run1).
+set frozen_core_width 2293.44
+set frozen_core_height 1436.40
 # Two elevation macros, 20 um between them, the 60 um channel and the albedo column.
 set min_core_width 2066.0
 set site CoreSite
