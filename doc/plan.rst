@@ -290,6 +290,23 @@ scan flops:
    core area    = (cell area + macro area) / 0.53
    core height  = sqrt(core area / 1.6),  core width = 1.6 x core height
 
+At RTL freeze the netlist (run1, commit ``0c32bf5``) had 822,794 um2 of cells without synthesis
+buffers, which gives the fixed outline:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - Core
+     - 2,293.44 x 1,436.40 um (4,778 sites of 0.48 um, 380 rows of 3.78 um)
+   * - Die
+     - 2,328.00 x 1,474.20 um, with 17.28 um and 18.90 um margins for the power ring
+   * - Starting utilization
+     - 52.9%
+   * - Aspect ratio of the core
+     - 1.597
+
 The arrangement below needs a core at least 2,066 um wide: two elevation macros (1,568.96 um),
 20 um between them, a 60 um channel and the albedo column (416.64 um). At 53% and 1.6:1 this
 holds for about 0.49 mm2 of cells or more. If a netlist comes in under that, the floorplan is
