@@ -314,7 +314,7 @@ module puffin_ptr_tb;
     rate_taken++;
     if (rate_taken == rate_words) begin
       if (fabric_cycle - rate_first_cycle + 1 > rate_limit) begin
-        fail($sformatf("%0d words took %0d fabric cycles with no frame running, at most %0d allowed", rate_words,
+        fail($sformatf("%0d words of a tile took %0d fabric cycles, at most %0d allowed", rate_words,
                        fabric_cycle - rate_first_cycle + 1, rate_limit));
       end
       $display("%0d words taken in %0d fabric cycles", rate_words, fabric_cycle - rate_first_cycle + 1);

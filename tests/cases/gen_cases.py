@@ -630,8 +630,59 @@ def conflict(scene):
     second = case.start()
     shifted = dict(patch, S0x=patch["S0x"] + (3 << 20))
     case.groups(shifted)
-    case.start()
+    frame = case.start()
     assert case.frames[second]["a"] != case.frames[first]["a"]
+
+    # Rays that keep to cells with x = 3 mod 4 and cross one row per step, so every evaluation
+    # reads all four elevation banks. Each tile write then waits its three cycles and is forced,
+    # and the tile must load at one elevation word per four core cycles.
+    flat = [[1000] * 64 for _ in range(64)]
+    flat[0][0] = 20000
+    columns = grid_camera(15, 16, (3.5, 0.5, 5000), (4.0, 0.0, 0.0), (0.0, 0.03, 37.0),
+                          (0.0, 1.0, 0.0), (0.0, 0.0, 0.0), (0.0, 0.0, 0.0))
+    # The single highest post of the cliff tile is in its first word, whose write waits longest
+    cliffs = cliff_tile(11)
+    cliffs[0][:] = [[min(post, 40000) for post in row] for row in cliffs[0]]
+    cliffs[0][0][1] = 62000
+    case.wait(frame)
+    case.tile(flat, scene["albedo"])
+    case.groups(columns, lim={"primary_limit": 255, "shadow_limit": 32})
+    busy = case.start()
+    assert all(outcome(w) == "left" for w in case.frames[busy]["a"])
+    case.wait(busy, 1)
+    case.gaps(0)
+    forced_fabric = (1024 * 4 * CORE_PS + 513 * FABRIC_PS) // FABRIC_PS + 24
+    case.rate(1537, forced_fabric)
+    case.tile(*cliffs)
+
+    # The cliff tile was written with its queue full, and its highest post decides which
+    # positions are above it
+    level = grid_camera(16, 14, (1.3, 2.1, 1500), (2.9, 0.7, 350), (0.4, 4.1, 4700),
+                        (0.43, 0.29, -41), (0.003, 0.011, -2.5), (0.007, 0.006, 1.7))
+    case.groups(level, scene["sun"], scene["refl"], {"primary_limit": 255, "shadow_limit": 32})
+    frame = case.start()
+    assert count(case.frames[frame]["a"], "hit") + count(case.frames[frame]["a"], "shadow") > 50
+
+    spike = grid_camera(8, 6, (0.6, -2.0, 41000), (0.12, 0.0, 0.0), (0.0, 0.0, 3600),
+                        (0.0, 0.25, 0.0), (0.0, 0.0, 0.0), (0.0, 0.0, 0.0))
+    case.groups(spike)
+    frame = case.start()
+    words = case.frames[frame]["a"]
+    assert count(words, "hit") + count(words, "shadow") > 8
+
+    # Rays that stay above the tile read nothing, so a tile sent during their frame loads at
+    # the full ingress rate
+    above = grid_camera(8, 8, (5.5, 6.5, 70000), (6.1, 0.3, 20.0), (0.2, 6.3, 30.0),
+                        (0.011, 0.013, 1.0), (0.0, 0.0, 0.0), (0.0, 0.0, 0.0))
+    case.groups(above)
+    idle = case.start()
+    assert all(outcome(w) == "limit" for w in case.frames[idle]["a"])
+    case.wait(frame)
+    case.gap(40)
+    case.rate(1537, 1537 + 24)
+    case.tile(scene["elev"], scene["albedo"])
+    case.groups(patch, lim=scene["lim"])
+    case.start()
     return case
 
 
