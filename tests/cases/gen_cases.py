@@ -460,7 +460,26 @@ def reset_mid(scene):
     notile = case.start()
     assert count(case.frames[notile]["a"], "notile") == 256
     case.tile(scene["elev"], scene["albedo"])
-    case.start()
+    frame = case.start()
+
+    # Core resets while the shader has a backlog: every ray starts below the terrain and hits at
+    # once, and its shadow ray ends after one step, so hits wait in the shader queue. The frame
+    # after each reset starts with hits whose range is not 0, unlike every hit of the cut frame,
+    # and whose one-step shadow rays end before the shader is done.
+    buried = dict(small, S0z=(model.DATUM - 200) << 14)
+    for delay in (900, 3700, 6100):
+        case.wait(frame)
+        case.groups(buried, lim={"primary_limit": 48, "shadow_limit": 1})
+        frame = case.start()
+        assert all(outcome(w) in ("hit", "shadow") and w & 0xFFFF == 0 for w in case.frames[frame]["a"])
+        case.wait(frame, 6)
+        case.reset(core_ps=MIN_RESET_PS, delay_ps=delay)
+        case.hold()
+        case.groups(small, scene["sun"], scene["refl"], {"primary_limit": 48, "shadow_limit": 1})
+        case.tile(scene["elev"], scene["albedo"])
+        frame = case.start()
+        words = case.frames[frame]["a"]
+        assert all(outcome(w) in ("hit", "shadow") and w & 0xFFFF for w in words[:16])
     return case
 
 
