@@ -1023,6 +1023,71 @@ def shading(scene):
         assert primary_hits > 0 or primary == 40
         assert shadow_hits > 0 or primary == 1
 
+    # A short primary limit among hits with long shadow rays, so limit pixels finish while older
+    # pixels are still marching and wait in the reorder buffer
+    case.groups(dict(scene["cam"], width=16, height=16), creeping,
+                lim={"primary_limit": 21, "shadow_limit": 255})
+    case.start()
+    traces = frame_traces()
+    early = 0
+    for index, trace in enumerate(traces):
+        longest = max((len(older.evaluations) for older in traces[max(0, index - 8):index]), default=0)
+        early += trace.outcome == "limit" and longest > len(trace.evaluations) + 2
+    assert early > 10, early
+    case.notes.append(f"limit pixels finishing ahead of an older pixel: {early}")
+
+    # Bright albedo under gains up to full scale, so the gain product passes 2^31, then slope
+    # scales with every low bit in use on slopes that do not saturate
+    rng = random.Random(5)
+    bright = [[rng.randrange(120, 256) for _ in range(64)] for _ in range(64)]
+    case.tile(scene["elev"], bright)
+    high_sun = sun_group(70.0, 30.0)
+    for gain in (0xFFFF, 0xC35B, 0x8001, 0x5A5A):
+        case.groups(view, high_sun, dict(scene["refl"], lunar=0, gain=gain), scene["lim"])
+        frame = case.start()
+        words = case.frames[frame]["a"]
+        assert sum(1 for w in words if outcome(w) == "hit" and (w >> 16) & 0x3FF == 1023) > 20
+    for kz, lunar in ((0x0FFF, 1), (0x2AAB, 0), (0x1D6D, 1), (0x3A5F, 0), (0x0B37, 1)):
+        case.groups(sun=sun_group(25.0, 60.0), refl=dict(scene["refl"], kz=kz, lunar=lunar, gain=3000))
+        frame = case.start()
+        words = case.frames[frame]["a"]
+        assert len({(w >> 16) & 0x3FF for w in words if outcome(w) == "hit"}) > 20
+
+    # Four planes of white terrain under a low Lambert sun at full gain, where one unit of the
+    # cosine moves the intensity by one. Their slopes and sun vectors put long carry chains into
+    # the sun's dot product, which a fault in its adder would show.
+    planes = [((16, 16), -7, -20, 4953, (-11247, -1248, 8727)),
+              ((48, 16), 14, 17, 3495, (-9552, -10603, -16502)),
+              ((16, 48), -47, -6, 3395, (-14121, 11895, 31085)),
+              ((48, 48), 31, 53, 10649, (-7868, 3522, -10649))]
+    plane_tile = [[0] * 64 for _ in range(64)]
+    for (cx, cy), slope_x, slope_y, _, _ in planes:
+        for y in range(cy - 16, cy + 16):
+            for x in range(cx - 16, cx + 16):
+                plane_tile[y][x] = 20000 + slope_x * (x - cx) + slope_y * (y - cy)
+    case.tile(plane_tile, [[255] * 64 for _ in range(64)])
+    for (cx, cy), _, _, kz, (ux, uy, uz) in planes:
+        down = grid_camera(6, 4, (cx - 2.0, cy - 1.5, 22500), (0.7, 0.0, 0.0), (0.0, 0.9, 0.0),
+                           (0.013, 0.021, -40), (0.0, 0.0, 0.0), (0.0, 0.0, 0.0))
+        sun = {"SSx": 0, "SSy": 0, "SSz": fixed(400, 10), "Ux": ux, "Uy": uy, "Uz": uz, "bias": fixed(4, 10)}
+        refl = {"lunar": 0, "L": 0, "gain": 0xFFFF, "kz": kz, "Ex": 0, "Ey": 0, "Ez": 16384}
+        case.groups(down, sun, refl, {"primary_limit": 255, "shadow_limit": 32})
+        frame = case.start()
+        assert len({w & 0x3FFF0000 for w in case.frames[frame]["a"]}) == 1
+
+    # Flat white terrain with gains that put the gain product just above 2^29, so its bits 13 to
+    # 28 are 0 and the carry into bit 29 crosses them all. The intensity saturates, and without
+    # that carry it would be 0.
+    case.tile([[20000] * 64 for _ in range(64)], [[255] * 64 for _ in range(64)])
+    for uz, gain in ((2312, 59205), (2135, 64104)):
+        down = grid_camera(6, 4, (30.0, 30.0, 22500), (0.7, 0.0, 0.0), (0.0, 0.9, 0.0),
+                           (0.013, 0.021, -40), (0.0, 0.0, 0.0), (0.0, 0.0, 0.0))
+        sun = {"SSx": 0, "SSy": 0, "SSz": fixed(400, 10), "Ux": 0, "Uy": 0, "Uz": uz, "bias": fixed(4, 10)}
+        refl = {"lunar": 0, "L": 0, "gain": gain, "kz": 2048, "Ex": 0, "Ey": 0, "Ez": 16384}
+        case.groups(down, sun, refl)
+        frame = case.start()
+        assert all((w >> 16) & 0x3FF == 1023 for w in case.frames[frame]["a"])
+
     # Cliffs and random posts over the full height range, crossed by level rays that start at
     # every height and by steep rays from above the highest post
     elev, albedo = cliff_tile(7)
