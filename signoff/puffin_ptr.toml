@@ -1,4 +1,4 @@
-include = "signoff/puffin_ptr.limits.toml"
+include = ["signoff/puffin_ptr.limits.toml", "signoff/puffin_ptr_power.toml"]
 design = "design.json"
 patience = 3
 
@@ -67,8 +67,9 @@ to = ["u_ingress_fifo.out_data", "u_ingress_fifo.out_last"]
 reason = "FIFO words are read only once the synchronized write pointer shows them written"
 
 # POWER
-# The workload's second frame gives the activity; the feed points are where the chip's TopMetal2
-# straps cross the block's TopMetal1 straps (scripts/power_sources.tcl).
+# The workload's second frame gives the activity. The feed points, in signoff/puffin_ptr_power.toml,
+# are where the chip's TopMetal2 straps cross the block's TopMetal1 straps of the same net; they hold
+# for the frozen outline and are generated again with scripts/power_sources.tcl if the grid changes.
 [power]
 mode = "func"
 workload = "test=workload"
