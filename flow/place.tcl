@@ -63,6 +63,96 @@ foreach entry $rows {
 if {$placed != [llength $port_registers]} { error "placed $placed of [llength $port_registers] pixel port registers" }
 puts [format "Pixel port registers fixed west of x %.1f from y %.1f down" [microns $box_east] [microns $box_top]]
 
+# BANK OUTPUT REGISTERS
+# Every register that captures A_DOUT is fixed on the rows just outside the halo on the macro's pin side,
+# at the x of its pin. A scan flop is wider than the pin pitch, so alternate bits go to the first and the
+# second row, and each row is packed where neighbours would overlap.
+proc pack_row {cells row_min row_max} {
+    set cells [lsort -integer -index 0 $cells]
+    set packed {}
+    set edge $row_min
+    foreach cell $cells {
+        lassign $cell x width
+        set x [expr {max($x, $edge)}]
+        lappend packed [lreplace $cell 0 0 $x]
+        set edge [expr {$x + $width}]
+    }
+    set edge $row_max
+    for {set i [expr {[llength $packed] - 1}]} {$i >= 0} {incr i -1} {
+        lassign [lindex $packed $i] x width
+        set x [expr {min($x, $edge - $width)}]
+        if {$x < $row_min} { error "bank output registers do not fit on the row at x [microns $row_min]" }
+        lset packed $i 0 $x
+        set edge $x
+    }
+    return $packed
+}
+
+set halo [expr {round($macro_halo * $dbu)}]
+set bank_rows {}
+set bank_registers 0
+foreach wrapper [dict keys $macro_orientation] {
+    set macro [find_macro [lindex $macro_masters [string match u_albedo* $wrapper]] $wrapper]
+    set box [$macro getBBox]
+    set pins {}
+    foreach iterm [$macro getITerms] {
+        set name [[$iterm getMTerm] getName]
+        if {![string match {A_DOUT\[*\]} $name]} continue
+        set loads [lsearch -all -inline -not [[$iterm getNet] getITerms] $iterm]
+        set register [[lindex $loads 0] getInst]
+        if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D" ||
+            ![string match $wrapper.rdata* [$register getName]]} {
+            error "[$macro getName]/$name does not drive a bank output register alone"
+        }
+        set pin [$iterm getBBox]
+        lappend pins [list [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}] $register]
+    }
+    if {![llength $pins]} { error "[$macro getName] has no A_DOUT pin" }
+
+    # Rows on the pin side, nearest first, that span the whole macro
+    set south [expr {[lindex $pins 0 1] < ([$box yMin] + [$box yMax]) / 2}]
+    set levels {}
+    foreach row [$block getRows] {
+        set row_box [$row getBBox]
+        if {[$row_box xMin] > [$box xMin] || [$row_box xMax] < [$box xMax]} continue
+        if {$south && [$row_box yMax] <= [$box yMin] - $halo} {
+            lappend levels [list [expr {[$box yMin] - [$row_box yMax]}] $row]
+        } elseif {!$south && [$row_box yMin] >= [$box yMax] + $halo} {
+            lappend levels [list [expr {[$row_box yMin] - [$box yMax]}] $row]
+        }
+    }
+    set levels [lmap level [lrange [lsort -integer -index 0 $levels] 0 2] { lindex $level 1 }]
+    if {[llength $levels] < 3} { error "fewer than three rows beside the pin edge of [$macro getName]" }
+    dict set bank_rows $wrapper $levels
+
+    set row_cells {{} {}}
+    set index 0
+    foreach pin [lsort -integer -index 0 $pins] {
+        lassign $pin pin_x pin_y register
+        set row [lindex $levels [expr {$index % 2}]]
+        set row_x [[$row getBBox] xMin]
+        set master [$register getMaster]
+        set data [[$master findMTerm D] getBBox]
+        set x [expr {$pin_x - ([$data xMin] + [$data xMax]) / 2}]
+        set x [expr {$row_x + round(double($x - $row_x) / $site_width) * $site_width}]
+        lset row_cells [expr {$index % 2}] end+1 [list $x [$master getWidth] $register]
+        incr index
+    }
+    foreach row [lrange $levels 0 1] cells $row_cells {
+        foreach cell [pack_row $cells [[$row getBBox] xMin] [[$row getBBox] xMax]] {
+            lassign $cell x width register
+            $register setOrient [$row getOrient]
+            $register setLocation $x [[$row getBBox] yMin]
+            $register setPlacementStatus FIRM
+            incr bank_registers
+        }
+    }
+    puts [format "Bank output registers of %s: %d on the %s side, rows at y %.2f and %.2f" [$macro getName] \
+        [llength $pins] [expr {$south ? "south" : "north"}] [microns [[[lindex $levels 0] getBBox] yMin]] \
+        [microns [[[lindex $levels 1] getBBox] yMin]]]
+}
+puts "Bank output registers fixed: $bank_registers"
+
 # GLOBAL PLACEMENT
 # The placer's own buffering stops on the reset and scan enable nets (RSZ-2008, wire step options empty), so
 # nets with more loads than the limit are kept out of it and left to repair_design.
@@ -77,10 +167,58 @@ foreach net $high_fanout_nets { $net setDoNotTouch 0 }
 write_db $out/global_place.odb
 
 # TIE CELLS
-# One tie cell per eight loads, placed beside them. Flops without a reset hold their clear high from a tie
-# cell, so the high tie alone would otherwise have thousands of loads.
+# Flops without a reset hold their clear high from a tie cell, so the high tie would otherwise have thousands
+# of loads. The resizer gives every load a tie cell of its own beside it and ignores -max_fanout.
 repair_tie_fanout -max_fanout 8 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -max_fanout 8 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# SRAM TIE CELLS
+# The 1,272 tie cells of the SRAM mask and BIST pins would crowd the register rows. They are replaced by
+# one tie cell for up to eight neighbouring pins of one value, on the third row out from the halo.
+set sram_ties 0
+dict for {wrapper levels} $bank_rows {
+    set macro [find_macro [lindex $macro_masters [string match u_albedo* $wrapper]] $wrapper]
+    set tied {}
+    set old_ties {}
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+        set driver ""
+        foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driver [$other getInst] } }
+        if {$driver eq "" || [[$driver getMaster] getName] ni [list [lindex $tie_high 0] [lindex $tie_low 0]]} continue
+        set pin [$iterm getBBox]
+        dict lappend tied [[$driver getMaster] getName] [list [expr {([$pin xMin] + [$pin xMax]) / 2}] $iterm]
+        dict set old_ties $driver $net
+        $iterm disconnect
+    }
+    dict for {tie net} $old_ties {
+        if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $net
+        }
+    }
+
+    set row [lindex $levels 2]
+    dict for {master_name pins} $tied {
+        set master [[ord::get_db] findMaster $master_name]
+        set high [expr {$master_name eq [lindex $tie_high 0]}]
+        set output [expr {$high ? [lindex $tie_high 1] : [lindex $tie_low 1]}]
+        set pins [lsort -integer -index 0 $pins]
+        for {set first 0} {$first < [llength $pins]} {incr first $sram_tie_fanout} {
+            set group [lrange $pins $first [expr {$first + $sram_tie_fanout - 1}]]
+            set name $wrapper.sram_tie_[expr {$high ? "high" : "low"}]_[incr sram_ties]
+            set tie [odb::dbInst_create $block $master $name]
+            set net [odb::dbNet_create $block $name]
+            [$tie findITerm $output] connect $net
+            foreach pin $group { [lindex $pin 1] connect $net }
+            set center [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2 - [$master getWidth] / 2}]
+            set row_x [[$row getBBox] xMin]
+            $tie setOrient [$row getOrient]
+            $tie setLocation [expr {$row_x + ($center - $row_x) / $site_width * $site_width}] [[$row getBBox] yMin]
+            $tie setPlacementStatus PLACED
+        }
+    }
+}
+puts "SRAM tie cells after grouping: $sram_ties"
 
 # PORT BUFFERS AND REPAIR
 # The mode's case analysis is lifted for repair, because the resizer leaves a constant net alone and the scan

@@ -77,6 +77,7 @@ set tm1_strap_offset 13.6
 set place_density 0.62
 set high_fanout_limit 400
 set port_register_box 70.0
+set sram_tie_fanout 8
 # Routing capacity held back, most on Metal2 where cell pins crowd.
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 
