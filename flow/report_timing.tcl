@@ -25,6 +25,25 @@ foreach clock {core_clk fabric_clk} {
 }
 puts $report [format "hold worst slack %.3f ns" [expr {[sta::worst_slack_cmd min] * 1e9}]]
 puts $report [format "setup worst slack %.3f ns, total negative %.3f ns" [expr {[sta::worst_slack_cmd max] * 1e9}] [expr {[sta::total_negative_slack_cmd max] * 1e9}]]
+foreach {stage option pins} {
+    "SRAM read" -through {*/A_DOUT*}
+    "SRAM address" -to {*/A_ADDR* */A_MEN */A_WEN}
+} {
+    set path [find_timing_paths -path_delay max $option [get_pins $pins]]
+    puts $report [format "%s setup worst slack %.3f ns" $stage [get_property $path slack]]
+}
+close $report
+
+# SRAM OUTPUT LOAD
+# Load on every A_DOUT pin at the slow corner, from the placement estimate, worst first.
+set loads [lmap pin [get_pins */A_DOUT*] {
+    list [expr {[[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max] * 1e15}] [get_full_name $pin]
+}]
+if {![llength $loads]} { error "no A_DOUT pin found" }
+set report [open $report_name.sram w]
+foreach load [lsort -real -decreasing -index 0 $loads] {
+    puts $report [format "%-36s %6.2f fF" [lindex $load 1] [lindex $load 0]]
+}
 close $report
 
 # WORST PATHS
