@@ -86,3 +86,5 @@ set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 set asynchronous_inputs {core_rst_n fabric_rst_n}
 set macro_orientation {u_elev_bank0 R0 u_elev_bank1 R0 u_elev_bank2 MX u_elev_bank3 MX
     u_albedo_bank0 R0 u_albedo_bank1 MX u_albedo_bank2 R0 u_albedo_bank3 MX}
+# Bank output registers sit on the first two rows beside the pin edge, under 20 um from their pins.
+set bank_register_reach 40.0

@@ -136,6 +136,52 @@ foreach name [ports_like pix_*] {
 if {!$port_registers} { lappend failures "no pixel port register drives the pixel bus" }
 puts "pixel port registers: $port_registers beside the A1/A2 pair"
 
+# BANK OUTPUT REGISTERS
+# Every A_DOUT pin drives the D pin of one register of its own bank, with no cell between, and the two
+# pins are within reach (Manhattan distance). Every other input pin of a macro has a driver.
+set reach [expr {$bank_register_reach * [$block getDbUnitsPerMicron]}]
+set bank_registers 0
+set farthest 0
+set detached 0
+set distant 0
+set undriven 0
+dict for {wrapper box} $macro_boxes {
+    set macro [find_macro [lindex $macro_masters [string match u_albedo* $wrapper]] $wrapper]
+    foreach iterm [$macro getITerms] {
+        set name [$macro getName]/[[$iterm getMTerm] getName]
+        set net [$iterm getNet]
+        if {[string match {A_DOUT\[*\]} [[$iterm getMTerm] getName]]} {
+            set loads [expr {$net eq "NULL" ? {} : [lsearch -all -inline -not [$net getITerms] $iterm]}]
+            set register [expr {[llength $loads] ? [[lindex $loads 0] getInst] : "NULL"}]
+            if {[llength $loads] != 1 || [[[lindex $loads 0] getMTerm] getName] ne "D" ||
+                ![string match $wrapper.rdata* [$register getName]]} {
+                if {[incr detached] <= 5} { lappend failures "$name does not drive a bank output register alone" }
+                continue
+            }
+            set pin [$iterm getBBox]
+            set data [[lindex $loads 0] getBBox]
+            set distance [expr {abs(([$pin xMin] + [$pin xMax] - [$data xMin] - [$data xMax]) / 2.0) +
+                abs(([$pin yMin] + [$pin yMax] - [$data yMin] - [$data yMax]) / 2.0)}]
+            set farthest [expr {max($farthest, $distance)}]
+            incr bank_registers
+            if {$distance > $reach && [incr distant] <= 5} {
+                lappend failures [format "bank output register %s is %.1f um from %s" [$register getName] [microns $distance] $name]
+            }
+        } elseif {[$iterm isInputSignal]} {
+            set driven 0
+            if {$net ne "NULL"} {
+                foreach other [$net getITerms] { if {[$other isOutputSignal]} { set driven 1 } }
+                foreach term [$net getBTerms] { if {[$term getIoType] eq "INPUT"} { set driven 1 } }
+            }
+            if {!$driven && [incr undriven] <= 5} { lappend failures "SRAM input $name has no driver" }
+        }
+    }
+}
+if {!$bank_registers} { lappend failures "no bank output register found" }
+puts [format "bank output registers: %d alone on their A_DOUT pin, %d not, %d beyond %.0f um, farthest %.1f um" \
+    $bank_registers $detached $distant $bank_register_reach [microns $farthest]]
+puts "SRAM inputs without a driver: $undriven"
+
 # SCAN
 # Before stitching, every register must be a scan flop of one domain, and the chain plan must give
 # chain 0 to the fabric domain and chains 1 to 7 to the core domain.
