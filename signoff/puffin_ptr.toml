@@ -29,6 +29,12 @@ sdc = ["constraints/puffin_ptr_func.sdc"]
 name = "shift"
 sdc = ["constraints/puffin_ptr_shift.sdc"]
 
+# DECKS
+# The kit's extra rules run on one core and take over an hour at this size; a release leaves them out
+# above 10,000 cells, and so does every run here.
+[decks]
+extra_rules = false
+
 # SCAN
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
