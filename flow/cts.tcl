@@ -114,11 +114,12 @@ report_clock_skew
 report_clock_skew -hold
 
 # TIMING REPAIR
-# Slew and capacitance keep a margin here, because routed wires came out longer than the placement
-# estimate (SRAM outputs at 86 fF against 64 fF). Wires over max_wire_length are buffered whatever
-# their estimate, since 500 um runs from single gates along the albedo column reached 3.2 ns of slew.
+# Slew and capacitance keep a wide margin here, because extracted wires load their drivers far more
+# than the placement estimate (SRAM outputs at 86 fF against 64 fF, single gates along the albedo
+# column at 3.5 ns against 2.5 ns with a 20% margin). Wires over max_wire_length are buffered too, and
+# setup repair keeps these buffers, since it took them out again on the SRAM outputs.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
 
 # Setup repair can string dozens of rebuffer cells along one side path and then fail on it (37 in a
 # row on the ray setup's row registers, 3.7 ns). Chains of rebuffer_chain_limit or more go, and a
@@ -144,7 +145,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 208 "Removing [llength $chains] buffers of rebuffer chains"
 if {[llength $chains]} {
   remove_buffers {*}$chains
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 
@@ -153,7 +154,7 @@ repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 # shift SDC loaded, and the functional one is read again on top of it.
 read_sdc $shift_sdc
 repair_timing -hold -hold_margin $hold_margin
-repair_timing -setup -setup_margin $setup_margin -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal
 read_sdc $sdc
 detailed_placement
 check_placement -verbose

@@ -50,7 +50,7 @@ report_corner_slack global_route
 # bracket, which then reroutes the nets that moved. repair_design is left to the tree stage because it
 # did not finish on global-route parasitics, and setup repair does not buffer, which strung long buffer
 # chains on side paths.
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 global_route -start_incremental
 detailed_placement

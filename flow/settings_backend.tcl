@@ -31,7 +31,7 @@ set sram_clock_pin A_CLK
 # the south elevation banks clocked up to 0.07 ns after their output registers, which sit near the root.
 set sram_clock_levels 4
 set port_register_instance u_pixel_port
-set slew_margin 20
+set slew_margin 50
 set cap_margin 25
 set max_wire_length 300
 set setup_margin 0.05
