@@ -47,7 +47,7 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - serious
      - Four synchronizers, one for each reset in each domain that it clears. ``in_ready`` rises
        only after the core side's ready flag is seen in the fabric domain.
-     - signoff ``crossings`` in both modes (not run yet, needs the final netlist); bench runs
+     - signoff ``crossings`` (passed in run1, ``runs/run1.rst``); bench runs
        ``test=reset_mid`` and ``test=reset_min`` with a transfer offered in the first cycle after
        each release and a check that ``in_ready`` waits for the core side's release
    * - DR-5
@@ -93,15 +93,16 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
        about 0.49 mm2 of cells or more.
      - moderate
      - The plan states the floor, and the floorplan script stops below it. The utilization stays.
-     - floorplan record in ``runs/``, with the netlist's cell area and the derived core size
+     - floorplan records ``runs/place-8.rst`` and the plan's fixed outline: 822,794 um2 of cells
+       give a core of 2,293.44 um, above the floor
    * - DR-11
      - Revision B moved the 33 pixel port registers 710 um while their clock leaves stayed
        frozen, breaking the 150 ps clock-pin slew.
      - moderate
      - The port registers sit at mid-height west of the A1/A2 pair, on leaves of their own, in
        reach of both pin positions. Revision B moves pins and rebuffers output nets.
-     - placement record in ``runs/`` (register positions); revision B sign-off and its changed
-       instance count (not run yet)
+     - ``scripts/check_floorplan.tcl`` holds the port registers beside the A1/A2 pair (place-8);
+       revision B sign-off and its changed instance count (not run yet)
    * - DR-12
      - No port or packet started a frame. Read as free-running, a frame could start between a new
        camera group and its sun group and tile, rendering a mixed set. Read as "a configuration
@@ -124,8 +125,8 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
        length covers the synchronizers.
      - bench run ``test=reset_min``: resets of exactly the minimum length, alone and together,
        from random register values; bench runs ``test=sweep_fabric`` and ``test=sweep_core``:
-       resets asserted at successive points around a transfer; signoff ``crossings`` (not run
-       yet)
+       resets asserted at successive points around a transfer; signoff ``crossings`` (passed in
+       run1)
    * - DR-14
      - The range check covered only the next position. A primary ray starting outside the tile
        (camera beside it at x = 70.2, looking west) addressed posts on the far side, giving a false

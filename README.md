@@ -31,8 +31,8 @@ row says otherwise.
 | Lane loop latency | 8 cycles | 8 (RTL assertion, netlist register depth) | bench, `make check-latency` |
 | Reorder buffer to pins | 3 cycles | 3 (RTL assertion, netlist register depth) | bench, `make check-latency` |
 | Bench | every run passes | 10 of 10 | `make test` |
-| Coverage | 90% lines and branches | 99.4% lines, 98.6% branches | `make coverage` at `3f11e63` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 20 of 20 | `make mutants` at `ffaf74b` |
+| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | `make coverage` at `b1b4d73` |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (default draw); seeds 2 and 3 also pass | `make mutants` at `b1b4d73` |
 | Sign-off | SIGNOFF PASS | not run yet | |
 
 ## Status
@@ -52,11 +52,12 @@ Open:
 - revision B (the change order's ECO).
 
 Known weaknesses:
-- One mutant survives in the default draw: the test-mode bypass of the core reset synchronizer,
-  stuck off, releases the core two cycles later in test mode. Only `in_ready`'s rise moves, and the
-  specification gives that rise no latest time, so no test at the ports can catch it.
-- A second draw of mutants (`--seed 2`) also passes its bars but leaves six survivors, which have
-  not been answered with tests yet.
+- Mutants that survive, each because no test at the ports can show it (`tb/README.rst`, "Surviving
+  mutants"): the test-mode bypass of the core reset synchronizer stuck off, which only delays
+  `in_ready`'s rise (the specification gives that rise no latest time); hit verdicts that also
+  write the range, which equals the shade's; and, in other draws, a falling-edge albedo clock,
+  a shader flag without reset that clears itself during any reset, and `notile` taken from a
+  wrong verdict bus, which is the same for a whole frame.
 - Every flop without a reset needs a tie cell on its clear pin (about 6,100), because the kit's
   only scan flops have a clear.
 
