@@ -8,8 +8,22 @@ area)::
     [INFO RSZ-0037] Found 1332 long wires.
     [INFO RSZ-0038] Inserted 2313 buffers in 1388 nets.
 
-Signoff ran with ``--only timing,layout,logic``. Antenna, structure, crossings, grid, placement
-and equiv passed.
+Signoff ran with ``--only timing,layout,logic``. Only electrical and rtl failed (rtl because the
+netlist predates the current RTL). Its figures:
+
+=============================  ==========================================
+figure                         signoff
+=============================  ==========================================
+setup slack, func slow         +0.005 ns (max RC, 5% derates)
+setup slack, shift slow        +0.216 ns
+hold slack, worst              +0.089 ns (fast corner)
+clock skew, latency, slew      0.340 ns, 2.32 ns, 90 ps at typical
+port skew                      0.182 ns
+power                          88.9 mW, of which clock 33.5 mW, SRAMs 13.0 mW
+IR drop                        0.21% (2.5 mV), feed points at the chip's straps
+router violations, antennas    0, 0
+utilisation                    59.9%
+=============================  ==========================================
 
 The slew misses did not go. The new buffers sit at the far end of the long runs, so the single
 o21ai_1 gates still drive the whole wire, and the extracted load is about one and a half times
