@@ -121,6 +121,16 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,967,474
+   * - :doc:`be05_buffer_removal`
+     - 2026-12-25
+     - d918cd8 (place-5), flow bfc9be8
+     - GDS
+     - +0.283
+     - 0.000
+     - +0.058
+     - 0
+     - 0
+     - 1,968,996
 
 Rows from be01 on are routed runs. Their WNS and TNS are setup slack at the slow corner and their
 hold is the worst hold slack of the slow and fast corners, all from the flow's extraction after
