@@ -131,10 +131,6 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,968,996
-
-Rows from be01 on are routed runs. Their WNS and TNS are setup slack at the slow corner and their
-hold is the worst hold slack of the slow and fast corners, all from the flow's extraction after
-routing. Their overflow is that of global routing, and DRC counts the detailed router's markers.
    * - :doc:`place-7`
      - 2026-12-25
      - d4fba3e
@@ -155,3 +151,17 @@ routing. Their overflow is that of global routing, and DRC counts the detailed r
      - 0.10
      - not routed
      - 1,841,064
+   * - :doc:`place-9`
+     - 2026-12-25
+     - 89d6c01, RTL of 551681e
+     - placement, all CI checks pass
+     - 0.203
+     - 0.000
+     - -0.227
+     - 0.10
+     - not routed
+     - 1,838,976
+
+Rows from be01 on are routed runs. Their WNS and TNS are setup slack at the slow corner and their
+hold is the worst hold slack of the slow and fast corners, all from the flow's extraction after
+routing. Their overflow is that of global routing, and DRC counts the detailed router's markers.
