@@ -205,9 +205,11 @@ dict for {wrapper levels} $bank_rows {
         set pins [lsort -integer -index 0 $pins]
         for {set first 0} {$first < [llength $pins]} {incr first $sram_tie_fanout} {
             set group [lrange $pins $first [expr {$first + $sram_tie_fanout - 1}]]
-            set name $wrapper.sram_tie_[expr {$high ? "high" : "low"}]_[incr sram_ties]
+            # Flat names without a dot, and a net name of its own: a dot or a shared name breaks the SPEF
+            # that finish writes and reads back.
+            set name sram_tie_[expr {$high ? "high" : "low"}]_[incr sram_ties]
             set tie [odb::dbInst_create $block $master $name]
-            set net [odb::dbNet_create $block $name]
+            set net [odb::dbNet_create $block ${name}_net]
             [$tie findITerm $output] connect $net
             foreach pin $group { [lindex $pin 1] connect $net }
             set center [expr {([lindex $group 0 0] + [lindex $group end 0]) / 2 - [$master getWidth] / 2}]
