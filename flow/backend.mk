@@ -8,7 +8,7 @@ SIGNOFF_FULL_OUT ?= build/signoff_full
 SIGNOFF_JOBS ?= 8
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
-.PHONY: flow-scan flow-cts flow-groute flow-route flow-final flow-gds signoff signoff-checks \
+.PHONY: flow-scan flow-cts flow-groute flow-route flow-eco flow-final flow-gds signoff signoff-checks \
     check-utilization check-clocks check-latency check-reset check-scan check-topmetal2
 
 flow-scan: flow-place
@@ -31,9 +31,14 @@ flow-route: flow-groute
 	    flow/route.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/groute.stamp \
 	    -- $(OPENROAD) flow/route.tcl
 
-flow-final: flow-route
+flow-eco: flow-route
+	@$(STAGE) eco $(FLOW_OUT)/eco.odb \
+	    flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route.stamp \
+	    -- $(OPENROAD) flow/eco.tcl
+
+flow-final: flow-eco
 	@$(STAGE) final $(FLOW_OUT)/final.odb \
-	    flow/finish.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route.stamp \
+	    flow/finish.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco.stamp \
 	    -- $(OPENROAD) flow/finish.tcl
 
 flow-gds: flow-final

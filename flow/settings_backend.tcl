@@ -53,6 +53,17 @@ set detail_route_iterations 64
 # Decap cells break M1.b beside some cells, so only plain fill cells are used.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 
+# ECO
+# Modes differ only in case analysis as far as slew, capacitance and fanout go.
+set eco_modes {func 0 shift 1}
+array set eco_cap_scale {slow 1.12 fast 0.88}
+set eco_slew_limit 2.507
+set eco_slew_margin 5
+set eco_fanout_limit 8
+set eco_buffer sg13g2_buf_8
+# Rerouting the touched nets moves some neighbouring wires, which may cost a few picoseconds.
+set eco_slack_tolerance 0.005
+
 # FINISH
 # The netlist for simulation leaves out cells without logic.
 set physical_only_cells {sg13g2_fill_* sg13g2_antennanp}
