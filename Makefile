@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/puffin_ptr.toml
 JOBS ?= 8
 
-.PHONY: all test model-check cases cases-check xcheck bench mutants coverage verify perf-model
+.PHONY: all test model-check cases cases-check xcheck bench mutants coverage verify perf-model layout-image
 
 all: test
 
@@ -48,3 +48,7 @@ perf-model:
 # FLOW
 include flow/flow.mk
 include flow/backend.mk
+
+# PICTURES
+layout-image: flow-gds
+	$(PYTHON_EXE) flow/gds_image.py $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
