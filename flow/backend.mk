@@ -31,10 +31,18 @@ flow-route: flow-groute
 	    flow/route.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/groute.stamp \
 	    -- $(OPENROAD) flow/route.tcl
 
+# The ECO is judged on extracted parasitics before and after the edit. Extraction drops the router's
+# patches, so it never shares a session with routing.
 flow-eco: flow-route
-	@$(STAGE) eco $(FLOW_OUT)/eco.odb \
-	    flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route.stamp \
+	@$(STAGE) eco_before $(FLOW_OUT)/eco_route.tcl \
+	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route.stamp \
+	    -- env ECO_INPUT=route $(OPENROAD) flow/eco_check.tcl
+	@$(STAGE) eco_edit $(FLOW_OUT)/eco_edit.odb \
+	    flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_before.stamp \
 	    -- $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco $(FLOW_OUT)/eco.odb \
+	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_edit.stamp \
+	    -- env ECO_INPUT=eco_edit $(OPENROAD) flow/eco_check.tcl
 
 flow-final: flow-eco
 	@$(STAGE) final $(FLOW_OUT)/final.odb \
@@ -86,6 +94,6 @@ signoff-checks: flow-gds
 
 signoff: flow-gds
 	@status=0; \
-	signoff run signoff/puffin_ptr.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_FULL_OUT) || status=1; \
+	signoff run signoff/puffin_ptr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL_OUT) || status=1; \
 	$(MAKE) --no-print-directory signoff-checks || status=1; \
 	exit $$status

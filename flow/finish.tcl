@@ -35,9 +35,6 @@ write_verilog -remove_cells [lsort -unique $physical] $out/final.v
 # EXTRACTED TIMING
 extract_parasitics -ext_model_file $rcx_rules
 write_spef $out/final.spef
-# Each SRAM tie cell and its net share a name, so the reader takes the net's inner nodes for pins of
-# the cell. Only the tie nets lose their parasitics, and they carry no timing.
-suppress_message STA 1652
 foreach corner {slow fast} { read_spef -corner $corner $out/final.spef }
 foreach corner {slow fast} {
   utl::report [format "final %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $corner \
