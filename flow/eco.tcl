@@ -17,82 +17,13 @@ source $rc_script
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Sign-off scales the extracted capacitance by the C_UNIT line of each corner's SPEF, so the same
-# nominal extraction is read here with the same scale.
-proc extract_corners {stage} {
-  global out rcx_rules eco_cap_scale
-  # Each SRAM tie cell and its net share a name, so the reader takes the net's inner nodes for pins of
-  # the cell. Only the tie nets lose their parasitics, and they carry no timing.
-  suppress_message STA 1652
-  extract_parasitics -ext_model_file $rcx_rules
-  write_spef $out/eco_$stage.spef
-  set file [open $out/eco_$stage.spef]
-  set text [read $file]
-  close $file
-  foreach corner {slow fast} {
-    set file [open $out/eco_${stage}_$corner.spef w]
-    puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $eco_cap_scale($corner) PF"]
-    close $file
-    read_spef -corner $corner $out/eco_${stage}_$corner.spef
-  }
-}
-
-# Slew, capacitance and fanout violators of both modes, with the slew limit tightened by the margin.
-# Antenna diodes are left out of the fanout. Returns a dict of violating pin to kind.
-proc electrical_violators {stage} {
-  global out eco_modes eco_slew_limit eco_slew_margin antenna_diode
-  set_max_transition [expr {$eco_slew_limit * (1 - $eco_slew_margin / 100.0)}] [current_design]
-  set violators {}
-  foreach {mode value} $eco_modes {
-    set_case_analysis $value [get_ports {scan_en test_mode}]
-    set report $out/eco_${stage}_$mode.rpt
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $report
-    set file [open $report]
-    set kind {}
-    foreach line [split [read $file] \n] {
-      if {[regexp {^max (slew|capacitance|fanout)} $line -> kind]} continue
-      if {![regexp {^(\S+)\s.*\(VIOLATED\)} $line -> name]} continue
-      if {$kind eq "fanout"} {
-        set net [get_nets -of_objects [get_pins $name]]
-        set loads [get_pins -of_objects $net -filter "direction == input"]
-        set loads [lsearch -all -inline -not [lmap pin $loads { get_property [get_cells -of_objects $pin] ref_name }] $antenna_diode]
-        if {[llength $loads] <= $::eco_fanout_limit} continue
-      }
-      dict lappend violators $name $mode:$kind
-    }
-    close $file
-  }
-  set_case_analysis 0 [get_ports {scan_en test_mode}]
-  return $violators
-}
-
-proc report_stage {stage violators} {
-  set counts [dict create slew 0 capacitance 0 fanout 0]
-  foreach kinds [dict values $violators] {
-    foreach kind [lsort -unique [lmap entry $kinds { lindex [split $entry :] 1 }]] { dict incr counts $kind }
-  }
-  utl::report [format "%s: violating pins slew %d capacitance %d fanout %d" $stage \
-    [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
-  set slack {}
-  foreach corner {slow fast} {
-    set setup [sta::worst_slack -corner $corner -max]
-    set hold [sta::worst_slack -corner $corner -min]
-    utl::report [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $stage $corner \
-      $setup [sta::total_negative_slack -corner $corner -max] $hold [sta::total_negative_slack -corner $corner -min]]
-    lappend slack $corner,setup $setup $corner,hold $hold
-  }
-  return $slack
-}
 
 # VIOLATIONS ON THE ROUTED DATABASE
-extract_corners route
-set violators [electrical_violators route]
-set slack_before [report_stage route $violators]
-foreach {pin kinds} $violators { utl::report "  $pin [lsort -unique $kinds]" }
+source $out/eco_route.tcl
 
 if {![dict size $violators]} {
   utl::info FLW 401 "No electrical violations, the routed database is passed on unchanged."
-  file copy -force $out/route.odb $out/eco.odb
+  file copy -force $out/route.odb $out/eco_edit.odb
   exit
 }
 
@@ -176,19 +107,6 @@ filler_placement $filler_cells
 check_placement -verbose
 
 # REROUTE
-# On a routed database the detailed router stops with DRT-1010 at the existing wires into the SRAM pins
-# and the block's pins, which lie off the track grid, so every net of such a pin is routed again as well.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched_nets [$net getName] }
-}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} continue
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} { lappend touched_nets [$net getName] }
-  }
-}
 foreach net_name [lsort -unique $touched_nets] {
   set net [$block findNet $net_name]
   if {$net ne "NULL" && [$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
@@ -205,26 +123,7 @@ for {set round 0} {$violations > 0 && $round < $antenna_routed_rounds} {incr rou
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
   set violations [check_antennas -report_file $out/eco_antenna.rpt]
 }
-utl::info FLW 402 "Antenna violations after the ECO: $violations"
+if {$violations > 0} { utl::error FLW 402 "$violations antenna violations remain after the ECO." }
 global_connect
 
-# RESULT
-# The database is written ahead of extraction, which drops the router's patches.
-write_db $out/eco_unchecked.odb
-extract_corners eco
-set remaining [electrical_violators eco]
-set slack_after [report_stage eco $remaining]
-foreach {pin kinds} $remaining { utl::report "  $pin [lsort -unique $kinds]" }
-
-set failed 0
-if {$violations > 0} { set failed 1 }
-if {[dict size $remaining]} { set failed 1 }
-foreach {check before} $slack_before {
-  set after [dict get $slack_after $check]
-  if {$after < $before - $eco_slack_tolerance} {
-    utl::warn FLW 403 [format "%s slack went from %.3f to %.3f ns" $check $before $after]
-    set failed 1
-  }
-}
-if {$failed} { utl::error FLW 404 "The ECO left violations or lost slack, see above." }
-file rename -force $out/eco_unchecked.odb $out/eco.odb
+write_db $out/eco_edit.odb
