@@ -23,9 +23,6 @@ write_spef $out/${stage}_nominal.spef
 set file [open $out/${stage}_nominal.spef]
 set spef [read $file]
 close $file
-# Each SRAM tie cell and its net share a name, so the reader takes the net's inner nodes for pins of
-# the cell. Only the tie nets lose their parasitics, and they carry no timing.
-suppress_message STA 1652
 foreach corner {slow fast} {
   set file [open $out/${stage}_$corner.spef w]
   puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $eco_cap_scale($corner) PF"]

@@ -88,9 +88,9 @@ Open points
   same cause as the slew misses, but stays under the slew limit. Two weak drivers on long runs
   take 2.6 ns of it (``place9062`` a buf_1 at 229 fF and 1.44 ns, ``_53054_`` a nand2_1 at
   212 fF and 1.96 ns). The ECO does not buffer such nets yet.
-- Each SRAM tie cell shares its name with its net, so the SPEF reader warns (STA-1652) on the
-  tie nets' inner nodes, and run3's ``final`` stage stopped on it. The warning is now suppressed
-  around the SPEF reads in ``eco_check.tcl`` and ``finish.tcl``. Renaming the tie nets at
-  placement would remove the cause.
+- In run3 each SRAM tie cell shared its name with its net, so the SPEF reader warned (STA-1652)
+  on the tie nets' inner nodes and ``final`` stopped. Our runs on run3's database suppressed the
+  warning. The tie cells now have names of their own, so the stage reads the SPEF unsuppressed,
+  and that was not run again.
 - ``make signoff`` was not run end to end with the new stage. The stages were run one by one
   with ``flow/stage.sh`` on the copy.
