@@ -162,6 +162,27 @@ the final overflow of global placement. Area is the placed design area, cells an
      - not routed
      - 1,838,976
 
-Rows from be01 on are routed runs. Their WNS and TNS are setup slack at the slow corner and their
-hold is the worst hold slack of the slow and fast corners, all from the flow's extraction after
-routing. Their overflow is that of global routing, and DRC counts the detailed router's markers.
+   * - :doc:`run1`
+     - 2026-12-25
+     - 0c32bf5, clean clone
+     - GDS and full sign-off: 25 checks pass, 5 fail
+     - +0.056
+     - 0.000
+     - +0.104
+     - 0
+     - 0
+     - 1,928,482
+   * - :doc:`run3` (run3b)
+     - 2026-12-25
+     - 765d282, RTL of 551681e, clean clone
+     - GDS and full sign-off: 27 checks pass, 3 fail
+     - -0.333
+     - -0.333
+     - +0.084
+     - 0
+     - 0
+     - 1,958,336
+
+Rows from be01 on, and run1 and run3, are routed runs. Their WNS and TNS are setup slack at the
+slow corner and their hold is the worst hold slack of the slow and fast corners, from the flow's
+extraction after routing, except for run1 and run3, whose figures are sign-off's own. Their overflow is that of global routing, and DRC counts the detailed router's markers.
