@@ -9,47 +9,65 @@ shadow ray toward the sun, and the shader returns a 32-bit pixel word (intensity
 per pixel in raster order on the 120 MHz core clock. The block is flat, in IHP SG13G2, with eight
 SRAM macros, and is built by the project's own Yosys and OpenROAD Tcl flow.
 
-![Placed design, run place-8](runs/place-8.png)
+![Routed design, run3](runs/run3.png)
 
-Placed design of run place-8 (cells blue, macros green, pins red): elevation banks in a north
-and a south row, albedo banks in the east column, ingress pins west, pixel pins east at the
-north channel, clocks and scan through the south gap.
+Routed design of run3 (`make layout-image`): elevation banks in a north and a south row, albedo
+banks in the east column, ingress pins west, pixel pins east at the north channel, clocks and
+scan through the south gap.
 
 ## Targets and results
 
-Figures are from the RTL of commit `0c32bf5` (place-8 with the flow scripts of `d4fba3e`) unless a
-row says otherwise.
+The RTL has been frozen since commit `551681e`. Routed figures come from run3 (`runs/run3.rst`),
+a clean clone through `make signoff`; placement figures from place-9; verification figures from
+the commits named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock | 8.333 ns (120 MHz), placed WNS no worse than -0.42 ns | placed WNS +0.088 ns, TNS 0 at the slow corner | place-8 |
-| Fabric clock | 12.5 ns (80 MHz) | placed WNS +2.100 ns | place-8 |
-| Throughput | cycles_per_pixel x MARCH_LANES <= 96 | 40.0 (40.02 x 1) | bench `test=workload` |
-| Size | about 31,000 cells, 1.5 x 62,000 at most | 48,531 cells with one lane (47,112 at sizing) | place-8, `runs/sizing.rst` |
-| Utilization | 53% at the start | 52.9% at the floorplan, 55.9% placed | place-8 |
-| Outline | 1.6:1 | core 2,293.44 x 1,436.40 um, die 2,328.00 x 1,474.20 um | place-8 |
-| Lane loop latency | 8 cycles | 8 (RTL assertion, netlist register depth) | bench, `make check-latency` |
-| Reorder buffer to pins | 3 cycles | 3 (RTL assertion, netlist register depth) | bench, `make check-latency` |
-| Bench | every run passes | 10 of 10 | `make test` |
-| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | `make coverage` at `b1b4d73` |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (default draw); seeds 2 and 3 also pass | `make mutants` at `b1b4d73` |
-| Sign-off | SIGNOFF PASS | not run yet | |
+| Core clock, setup | 8.333 ns (120 MHz) at the slow corner with 5% OCV | -0.333 ns at 1 of 16,108 endpoints (run3b); +0.912 ns in shift mode | run3 |
+| Hold | slow and fast corners | +0.084 ns (fast corner) | run3 |
+| Fabric clock | 12.5 ns (80 MHz) | met (placed WNS +2.821 ns) | place-9, run3 |
+| Placed timing | WNS no worse than -0.42 ns | +0.203 ns, TNS 0 | place-9 |
+| Throughput | cycles_per_pixel x MARCH_LANES <= 96 | 39.8 (39.8 x 1) | bench `test=workload` |
+| Size | about 31,000 cells, 1.5 x 62,000 at most | 46,201 logic cells, 48,747 in all | run3 |
+| Utilization | 53% at the start | 52.9% at the floorplan, 59.4% final | run3 |
+| Outline | rectangle, 1.6:1, fixed at RTL freeze | core 2,293.44 x 1,436.40 um, die 2,328.00 x 1,474.20 um | `doc/plan.rst` |
+| Static IR drop | 3% per rail | 0.131% (1.57 mV) fed at the chip's strap crossings | run3 |
+| Power | | 88.5 mW on the workload | run3 |
+| Latency, lane loop | 8 cycles | 8 (RTL assertion, netlist register depth) | bench, `make check-latency` |
+| Latency, reorder buffer to pins | 3 cycles | 3 (RTL assertion, netlist register depth) | bench, `make check-latency` |
+| Layers | signals Metal1 to Metal5, grid to TopMetal1, nothing on TopMetal2 | met | run3, `make check-topmetal2` |
+| DRC, LVS | no marker | 0 markers, LVS passes | run3 |
+| Bench | every run passes | 10 of 10, also on both netlists | `make test`, run3 |
+| Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | run3 |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (default draw); seeds 2 and 3 also pass | run3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (run3b): 27 checks pass; slack, electrical and record miss | run3 |
 
 ## Status
 
 Closed:
 - the specification (`doc/plan.rst`, `doc/interface.rst`), the reference and performance models
   (`doc/model.rst`) and the review table (`doc/design_review.rst`);
-- the full-size RTL, which passes every bench run, coverage and mutants;
-- the sizing of `MARCH_LANES` (one lane, `runs/sizing.rst`);
-- timing through placement: the placed design meets setup at the slow corner (place-8), and
-  `make flow-ci` and `signoff run --early` pass on it.
+- the full-size RTL, which passes every bench run, coverage and mutants, and is frozen at
+  `551681e`; from now on an RTL change needs a reason from a report, the review table or a
+  failing test;
+- the sizing of `MARCH_LANES` (one lane, `runs/sizing.rst`) and the fixed outline;
+- the flow from RTL to GDS (`make signoff`), with scan, the clock tree by the clock plan, routing
+  with antenna repair and fill, an ECO stage on the routed database, and the project's own checks
+  (utilization, clock skew and insertion, latency bounds, four-state reset simulation, scan
+  shift simulation, TopMetal2), all of which pass.
 
-Open:
-- clock tree, routing, GDS and the full sign-off run (the first full pass is running); every miss
-  will stand in `signoff/pending`;
-- the RTL freeze and the fixed outline;
-- revision B (the change order's ECO).
+Open (each stands in `signoff/pending` with its figure):
+- setup at the slow corner: one path from the tile writer to albedo bank 2's address misses by
+  0.333 ns. The plan registers the tile write bus again before it reaches E1, E3 and the albedo
+  column, and the RTL does not do that yet;
+- slew: 16 pins over the limit in run3b (worst 3.472 ns against 2.507 ns), on long channel runs
+  from single gates. The ECO stage on the routed database clears them on a copy of run3's
+  database (`runs/be06_eco.rst`), and the run with it in `make signoff` has not finished;
+- `runs/signoff.csv`, which the record check compares against, is not written yet;
+- revision B (the change order's ECO) and the hand-off views (LEF, Liberty, SPEF, SDC) are not
+  built yet.
+
+The block is flat, so there is no separate flat-timing script: sign-off's timing is the flat timing.
 
 Known weaknesses:
 - Mutants that survive, each because no test at the ports can show it (`tb/README.rst`, "Surviving
