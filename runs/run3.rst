@@ -86,3 +86,45 @@ Remaining misses
   take 2.6 ns of the path. The plan registers the tile write bus again before it reaches E1, E3
   and the albedo column, and the RTL does not do that yet.
 - ``record``: ``runs/signoff.csv`` did not exist.
+
+run3c verdict
+-------------
+
+run3c pulled the ECO stage on the routed database (``flow/eco.tcl``, ``runs/be06_eco.rst``) and
+ran ``make signoff SIGNOFF_FLAGS=--record``. A change to the back-end settings reran every stage
+from scan. The ECO buffered eight nets and left no slew, capacitance or fanout violation::
+
+    eco_edit: violating pins slew 0 capacitance 0 fanout 0
+
+::
+
+    SIGNOFF FAIL puffin_ptr (not signed off): 28 passed; failed: slack; not applicable: frozen,
+    rebuilt, levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - run3c
+   * - Setup slack, slow corner, ``func``
+     - -0.328 ns (the same single endpoint)
+   * - Setup slack, slow corner, ``shift``
+     - +0.913 ns
+   * - Hold slack, fast corner
+     - +0.084 ns
+   * - Electrical
+     - 19 of 19 items pass
+   * - Static IR drop
+     - 0.132% (1.58 mV)
+   * - Power on the workload
+     - 88.5 mW
+   * - Design area, final utilization
+     - 1,958,541 um2, 59.5%
+
+The record check wrote ``runs/signoff.csv`` from this run. Every project check passed again.
+The one setup miss stays open in ``signoff/pending``.
+
+.. figure:: run3.png
+   :width: 100%
+
+   run3c's GDS (``make layout-image``): Metal1 to Metal5, TopMetal1 and the cell outlines.

@@ -183,6 +183,17 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 1,958,336
 
+   * - :doc:`run3` (run3c)
+     - 2026-12-25
+     - 167bd38, RTL of 551681e, clean clone
+     - GDS, ECO and full sign-off: 28 checks pass, slack fails
+     - -0.328
+     - -0.328
+     - +0.084
+     - 0
+     - 0
+     - 1,958,541
+
 Rows from be01 on, and run1 and run3, are routed runs. Their WNS and TNS are setup slack at the
 slow corner and their hold is the worst hold slack of the slow and fast corners, from the flow's
 extraction after routing, except for run1 and run3, whose figures are sign-off's own. Their overflow is that of global routing, and DRC counts the detailed router's markers.

@@ -23,7 +23,7 @@ the commits named.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns (120 MHz) at the slow corner with 5% OCV | -0.333 ns at 1 of 16,108 endpoints (run3b); +0.912 ns in shift mode | run3 |
+| Core clock, setup | 8.333 ns (120 MHz) at the slow corner with 5% OCV | -0.328 ns at 1 of 16,108 endpoints; +0.913 ns in shift mode | run3 |
 | Hold | slow and fast corners | +0.084 ns (fast corner) | run3 |
 | Fabric clock | 12.5 ns (80 MHz) | met (placed WNS +2.821 ns) | place-9, run3 |
 | Placed timing | WNS no worse than -0.42 ns | +0.203 ns, TNS 0 | place-9 |
@@ -31,7 +31,7 @@ the commits named.
 | Size | about 31,000 cells, 1.5 x 62,000 at most | 46,201 logic cells, 48,747 in all | run3 |
 | Utilization | 53% at the start | 52.9% at the floorplan, 59.4% final | run3 |
 | Outline | rectangle, 1.6:1, fixed at RTL freeze | core 2,293.44 x 1,436.40 um, die 2,328.00 x 1,474.20 um | `doc/plan.rst` |
-| Static IR drop | 3% per rail | 0.131% (1.57 mV) fed at the chip's strap crossings | run3 |
+| Static IR drop | 3% per rail | 0.132% (1.58 mV) fed at the chip's strap crossings | run3 |
 | Power | | 88.5 mW on the workload | run3 |
 | Latency, lane loop | 8 cycles | 8 (RTL assertion, netlist register depth) | bench, `make check-latency` |
 | Latency, reorder buffer to pins | 3 cycles | 3 (RTL assertion, netlist register depth) | bench, `make check-latency` |
@@ -40,7 +40,7 @@ the commits named.
 | Bench | every run passes | 10 of 10, also on both netlists | `make test`, run3 |
 | Coverage | 90% lines and branches | 99.4% lines, 98.4% branches | run3 |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 (default draw); seeds 2 and 3 also pass | run3 |
-| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (run3b): 27 checks pass; slack, electrical and record miss | run3 |
+| Sign-off | SIGNOFF PASS | SIGNOFF FAIL (run3c): 28 checks pass; slack misses on one path | run3 |
 
 ## Status
 
@@ -58,12 +58,8 @@ Closed:
 
 Open (each stands in `signoff/pending` with its figure):
 - setup at the slow corner: one path from the tile writer to albedo bank 2's address misses by
-  0.333 ns. The plan registers the tile write bus again before it reaches E1, E3 and the albedo
+  0.328 ns. The plan registers the tile write bus again before it reaches E1, E3 and the albedo
   column, and the RTL does not do that yet;
-- slew: 16 pins over the limit in run3b (worst 3.472 ns against 2.507 ns), on long channel runs
-  from single gates. The ECO stage on the routed database clears them on a copy of run3's
-  database (`runs/be06_eco.rst`), and the run with it in `make signoff` has not finished;
-- `runs/signoff.csv`, which the record check compares against, is not written yet;
 - revision B (the change order's ECO) and the hand-off views (LEF, Liberty, SPEF, SDC) are not
   built yet.
 
