@@ -207,6 +207,14 @@ tile write takes a bank that no read wants in that cycle, and after waiting thre
 the bank in the fourth. A 1,536-word tile therefore loads in about 2,300 core cycles while the
 ingress runs at full rate.
 
+The tile writer holds two words in its queue and one more in a write stage, which is the register
+that drives the write bus to the arbiter and the banks. A word leaves the queue for the stage in
+the cycle that the stage is empty or its write is granted, so the stage still passes one word per
+cycle and the load rate is unchanged. Without contention a word is written two core cycles after
+the parser hands it to the tile writer, one more than before the stage was added (RTL freeze).
+The slot becomes valid one cycle after its last word is written, and a frame start waits for
+that, so the frame start rule is unchanged.
+
 Clocks, resets and modes
 ------------------------
 
@@ -301,11 +309,18 @@ buffers, which gives the fixed outline:
    * - Core
      - 2,293.44 x 1,436.40 um (4,778 sites of 0.48 um, 380 rows of 3.78 um)
    * - Die
-     - 2,328.00 x 1,474.20 um, with 17.28 um and 18.90 um margins for the power ring
+     - 2,358.72 x 1,474.20 um (3,477,225 um2), with 32.64 um margins west and east and 18.90 um
+       margins north and south
    * - Starting utilization
      - 52.9%
+   * - Aspect ratio of the die
+     - 1.600
    * - Aspect ratio of the core
      - 1.597
+
+The core is a whole number of sites and rows, so its own ratio cannot be exactly 1.6. The power
+ring needs 16.5 um outside the core on every side, and the west and east margins are widened
+beyond that until the die is exactly 1.6 times as wide as it is tall.
 
 The arrangement below needs a core at least 2,066 um wide: two elevation macros (1,568.96 um),
 20 um between them, a 60 um channel and the albedo column (416.64 um). At 53% and 1.6:1 this
@@ -337,7 +352,8 @@ from the netlist and stops below that width.
 - A routing channel of at least 60 um separates the elevation rows from the albedo column.
   Macros have keep-outs of 10 um, and soft blockages cover channel mouths where congestion shows.
 - The tile write bus leaves the ingress in the west and is registered again before it reaches
-  E1, E3 and the albedo column.
+  E1, E3 and the albedo column. The register is the tile writer's write stage, so the bus to the
+  banks starts at a register and not at the queue's head select.
 - Macros stay in R0 or MX, because their pins are on Metal2 along one long edge.
 
 Power grid
@@ -385,6 +401,18 @@ Port delays count from the mean clock arrival at the port registers.
      -
 
 About 800 um of output route costs about 1.4 ns, well inside revision B's 4.0 ns.
+
+Design rules
+------------
+
+Both SDCs limit every transition to 1.25 ns. That is 15% of the core period, and it keeps every
+delay lookup inside the fine part of the kit's tables, whose input transitions run 0.019, 0.097,
+0.174, 0.329, 0.641 and 1.263 ns before a single step to 2.507 ns, the Liberty default limit.
+Under the default, a weak gate on a long wire could take 3.5 ns, nearly half the period, and
+the delay in that last step is an extrapolation across a 1.24 ns gap. The SRAM inputs keep their
+own, tighter Liberty limit (0.595 ns at the slow corner). Placement and tree repair keep a margin
+below the limit for the growth from estimated to routed wires, and long nets are estimated with
+the RC of Metal4 and Metal5, on which two thirds of their length was routed (run3).
 
 Reference scene
 ---------------

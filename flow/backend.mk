@@ -9,7 +9,8 @@ SIGNOFF_JOBS ?= 8
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 .PHONY: flow-scan flow-cts flow-groute flow-route flow-eco flow-final flow-gds signoff signoff-checks \
-    check-utilization check-clocks check-latency check-reset check-scan check-topmetal2
+    check-utilization check-clocks check-latency check-reset check-scan check-topmetal2 \
+    power-sources check-power-sources
 
 flow-scan: flow-place
 	@$(STAGE) scan $(FLOW_OUT)/scan.odb \
@@ -77,10 +78,22 @@ check-scan: flow-final
 check-topmetal2: flow-gds
 	$(PYTHON_KLAYOUT) scripts/check_topmetal2.py $(FLOW_OUT)/final.gds
 
+# The feed points in signoff/puffin_ptr_power.toml are generated from the power grid by power-sources.
+# The check writes them again and fails when the committed file no longer matches the grid.
+power-sources: flow-pdn
+	FLOW_DB=$(FLOW_OUT)/pdn.odb SOURCES_TOML=signoff/puffin_ptr_power.toml $(OPENROAD) scripts/power_sources.tcl
+
+check-power-sources: flow-pdn
+	FLOW_DB=$(FLOW_OUT)/pdn.odb SOURCES_TOML=$(FLOW_OUT)/power_sources.toml $(OPENROAD) scripts/power_sources.tcl
+	@diff -q <(tail -n +2 signoff/puffin_ptr_power.toml) <(tail -n +2 $(FLOW_OUT)/power_sources.toml) > /dev/null || \
+	    { echo "FAIL signoff/puffin_ptr_power.toml does not match the power grid of $(FLOW_OUT)/pdn.odb: run make power-sources"; exit 1; }
+	@echo "PASS feed points match the power grid"
+
 # SIGN-OFF
 # Every check runs even after one has failed. A failing project check whose name stands in
 # signoff/pending counts as open, as signoff counts its own pending rows.
-SIGNOFF_CHECKS := check-utilization check-clocks check-latency check-reset check-scan check-topmetal2
+SIGNOFF_CHECKS := check-utilization check-clocks check-latency check-reset check-scan check-topmetal2 \
+    check-power-sources
 
 signoff-checks: flow-gds
 	@failed=; open=; \

@@ -55,6 +55,7 @@ flow-check: flow-place
 	    FLOW_DB=$(FLOW_OUT)/place.odb FLOW_SDC=$$sdc $(OPENROAD) flow/checks.tcl || exit 1; \
 	done
 	FLOW_DB=$(FLOW_OUT)/place.odb $(OPENROAD) scripts/check_floorplan.tcl
+	@$(MAKE) --no-print-directory check-power-sources
 
 flow-ci: flow-check
 

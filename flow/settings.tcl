@@ -44,9 +44,11 @@ set site CoreSite
 set row_height 3.78
 set track_x 0.48
 set track_y 0.42
-# The ring needs 4.5 + 5 + 2 + 5 um outside the core. Margins are whole sites and rows.
-set margin_x [expr {36 * $track_x}]
+# The ring needs 4.5 + 5 + 2 + 5 um outside the core. Margins are whole sites and rows, and the wider
+# west and east margins make the die 1.6 times as wide as it is tall around the frozen core.
+set margin_x [expr {68 * $track_x}]
 set margin_y [expr {5 * $row_height}]
+set die_aspect_ratio 1.6
 set macro_halo 10.0
 set elevation_gap 20.0
 set albedo_channel 60.0
@@ -80,6 +82,13 @@ set port_register_box 70.0
 set sram_tie_fanout 8
 # Routing capacity held back, most on Metal2 where cell pins crowd.
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
+# Nets longer than 300 um were routed two thirds on Metal4 and Metal5 (run3), so placement estimates
+# signal wires with those layers' RC. Repair buffers wires over the length below and keeps a margin
+# under the SDC's slew and capacitance limits for the growth from estimate to route.
+set estimate_layers {Metal4 Metal5}
+set place_max_wire_length 300
+set place_slew_margin 20
+set place_cap_margin 20
 
 # CHECKS
 # Inputs that may go without an input delay, since set_max_delay bounds every path from them.

@@ -2,6 +2,11 @@ source flow/libraries.tcl
 source flow/query.tcl
 read_db $::env(FLOW_DB)
 read_sdc constraints/puffin_ptr_func.sdc
+# Revision B moves only the pixel pins, and its database holds no floorplan of its own.
+set revision [expr {[info exists ::env(REVISION)] ? $::env(REVISION) : "A"}]
+if {$revision ni {A B}} { error "REVISION is $revision, not A or B" }
+set floorplan_db [expr {[info exists ::env(FLOORPLAN_DB)] ? $::env(FLOORPLAN_DB) :
+    [file join [file dirname $::env(FLOW_DB)] floorplan.odb]}]
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set core [$block getCoreArea]
@@ -11,10 +16,27 @@ proc box_area {box} {
     return [expr {[microns [expr {[$box xMax] - [$box xMin]}]] * [microns [expr {[$box yMax] - [$box yMin]}]]}]
 }
 
+# OUTLINE
+# The core is the frozen one and the die is 1.6 times as wide as it is tall.
+set die_width [microns [expr {[$die xMax] - [$die xMin]}]]
+set die_height [microns [expr {[$die yMax] - [$die yMin]}]]
+set core_width [microns [expr {[$core xMax] - [$core xMin]}]]
+set core_height [microns [expr {[$core yMax] - [$core yMin]}]]
+puts [format "outline: die %.2f x %.2f um (%.0f um2, %.4f:1), core %.2f x %.2f um (%.0f um2)" \
+    $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}] \
+    $core_width $core_height [expr {$core_width * $core_height}]]
+if {abs($core_width - $frozen_core_width) > 0.001 || abs($core_height - $frozen_core_height) > 0.001} {
+    lappend failures [format "core %.2f x %.2f um is not the frozen %.2f x %.2f um" $core_width $core_height \
+        $frozen_core_width $frozen_core_height]
+}
+if {abs($die_width / $die_height - $die_aspect_ratio) > 0.005} {
+    lappend failures [format "die aspect ratio %.4f is not %.2f" [expr {$die_width / $die_height}] $die_aspect_ratio]
+}
+
 # UTILIZATION
 # The starting figure counts the cells of the netlist that entered floorplanning, and the macros, over the core.
 set start_db [odb::dbDatabase_create]
-odb::read_db $start_db [file join [file dirname $::env(FLOW_DB)] floorplan.odb]
+odb::read_db $start_db $floorplan_db
 set start_block [[$start_db getChip] getBlock]
 set start_area 0.0
 foreach inst [$start_block getInsts] { set start_area [expr {$start_area + [box_area [$inst getBBox]]}] }
@@ -85,16 +107,38 @@ foreach name [ports_like in_*] {
 set ingress_center [expr {([tcl::mathfunc::min {*}$ingress_y] + [tcl::mathfunc::max {*}$ingress_y]) / 2}]
 if {abs($ingress_center - $middle) > 0.02 * ([$die yMax] - [$die yMin])} { lappend failures "ingress pins are not centred on the west edge" }
 
-set channel_north_bottom [[dict get $macro_boxes u_albedo_bank1] yMax]
-set channel_north_top [[dict get $macro_boxes u_albedo_bank0] yMin]
-foreach name [ports_like pix_*] {
-    set box [pin_box $name]
-    if {[$box xMax] != [$die xMax]} { lappend failures "pixel pin $name is not on the east edge" }
-    if {[$box yMin] < $middle} { lappend failures "pixel pin $name is not on the north half" }
-    if {[$box yMin] < $channel_north_bottom || [$box yMax] > $channel_north_top} {
-        lappend failures "pixel pin $name is not at channel chN"
+if {$revision eq "A"} {
+    set channel_north_bottom [[dict get $macro_boxes u_albedo_bank1] yMax]
+    set channel_north_top [[dict get $macro_boxes u_albedo_bank0] yMin]
+    foreach name [ports_like pix_*] {
+        set box [pin_box $name]
+        if {[$box xMax] != [$die xMax]} { lappend failures "pixel pin $name is not on the east edge" }
+        if {[$box yMin] < $middle} { lappend failures "pixel pin $name is not on the north half" }
+        if {[$box yMin] < $channel_north_bottom || [$box yMax] > $channel_north_top} {
+            lappend failures "pixel pin $name is not at channel chN"
+        }
+    }
+} else {
+    set channel_south_bottom [[dict get $macro_boxes u_albedo_bank3] yMax]
+    set channel_south_top [[dict get $macro_boxes u_albedo_bank2] yMin]
+    foreach name [ports_like pix_*] {
+        set box [pin_box $name]
+        if {[$box xMax] != [$die xMax]} { lappend failures "pixel pin $name is not on the east edge" }
+        if {[$box yMax] > $middle} { lappend failures "pixel pin $name is not on the south half" }
+        if {[$box yMin] < $channel_south_bottom || [$box yMax] > $channel_south_top} {
+            lappend failures "pixel pin $name is not at channel chS"
+        }
+    }
+
+    # Revision B keeps revision A's pin order, pix_data from bit 0 upward and pix_valid last, south to north.
+    set order [lmap entry [lsort -integer -index 1 [lmap name [ports_like pix_*] { list $name [[pin_box $name] yMin] }]] {
+        lindex $entry 0
+    }]
+    if {$order ne [concat [ports_like {pix_data*}] [ports_like pix_valid]]} {
+        lappend failures "pixel pins are not in revision A's order: [lrange $order 0 3] ..."
     }
 }
+puts "pixel pins: revision $revision"
 
 set gap_west [[dict get $macro_boxes u_elev_bank2] xMax]
 set gap_east [[dict get $macro_boxes u_elev_bank3] xMin]

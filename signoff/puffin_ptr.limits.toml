@@ -61,3 +61,22 @@ top_supply_layer = "TopMetal1"
 figure = "lane_cycles_per_pixel"
 value = "bench_cycles_per_pixel * bench_march_lanes"
 max = 96.0                     # one pixel per 48 cycles with two lanes, in proportion for one or three
+
+# OUTLINE
+# Fixed at RTL freeze: the core holds the frozen netlist's cells and the eight macros at 53%, and the
+# die, core and ring, is 1.6 times as wide as it is tall
+[[goal]]
+figure = "core_area_um2"
+min = 3290000.0                # core 2,293.44 x 1,436.40 um
+max = 3300000.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 3440000.0
+max = 3480000.0
+
+[[goal]]
+figure = "die_aspect_ratio"
+value = "die_width_um / die_height_um"
+min = 1.59
+max = 1.61

@@ -74,8 +74,8 @@ reason = "FIFO words are read only once the synchronized write pointer shows the
 
 # POWER
 # The workload's second frame gives the activity. The feed points, in signoff/puffin_ptr_power.toml,
-# are where the chip's TopMetal2 straps cross the block's TopMetal1 straps of the same net; they hold
-# for the frozen outline and are generated again with scripts/power_sources.tcl if the grid changes.
+# are where the chip's TopMetal2 straps cross the block's TopMetal1 straps of the same net. They are
+# written by make power-sources, and make check-power-sources fails when they no longer match the grid.
 [power]
 mode = "func"
 workload = "test=workload"
