@@ -45,11 +45,14 @@ module puffin_tile_writer
   logic push;
   logic pop;
 
+  logic queue_valid;
+  logic stage_load;
+
   assign word_ready = count != 2'd2;
   assign push = word_valid && word_ready;
-  assign write_valid = count != 2'd0;
-  assign pop = write_valid && write_grant;
-  assign busy = write_valid || done;
+  assign queue_valid = count != 2'd0;
+  assign pop = stage_load;
+  assign busy = queue_valid || write_valid || done;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -76,7 +79,7 @@ module puffin_tile_writer
   logic [HEIGHT_W-1:0] word_max;
   logic [HEIGHT_W-1:0] pair_max [2];
 
-  assign gate_enable = push || pop;
+  assign gate_enable = push || stage_load;
 
   puffin_clock_gate u_cg (
     .clk(clk),
@@ -98,7 +101,29 @@ module puffin_tile_writer
     end
   end
 
-  assign write = entry[head];
+  // WRITE STAGE
+  // The head word is registered once more before the arbiter, so that the bus to the banks across
+  // the die starts at a register and not at the queue's head select.
+  logic stage_complete;
+
+  assign stage_load = queue_valid && (!write_valid || write_grant);
+
+  always_ff @(posedge gated_clk) begin
+    if (stage_load) begin
+      write <= entry[head];
+      stage_complete <= entry_complete[head];
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+    end else if (stage_load) begin
+      write_valid <= 1'b1;
+    end else if (write_grant) begin
+      write_valid <= 1'b0;
+    end
+  end
 
   always_ff @(posedge gated_clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -115,7 +140,7 @@ module puffin_tile_writer
     if (!rst_n) begin
       done <= 1'b0;
     end else begin
-      done <= pop && entry_complete[head];
+      done <= write_valid && write_grant && stage_complete;
     end
   end
 
