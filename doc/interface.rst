@@ -498,9 +498,8 @@ assertion and its release take effect on an edge of that domain's clock.
      - configuration, slots, a received frame start, the frame in progress
 
 ``in_ready`` falls on the first ``fabric_clk`` edge of a fabric reset and within three
-``fabric_clk`` edges of the assertion of a core reset, stays low while either reset is asserted,
-and rises only after the core side has left reset, as seen through a synchronizer in the fabric
-domain. Before the first ``fabric_clk`` edge after power-up its value is undefined. Words taken
+``fabric_clk`` edges of the assertion of a core reset, and stays low while either reset is
+asserted. Before the first ``fabric_clk`` edge after power-up its value is undefined. Words taken
 while ``in_ready`` is still high at the start of a core reset are lost. A fabric reset reaches
 the core side within three ``core_clk`` edges: words parsed before then keep their effect (a
 complete frame start among them stays pending), and words not yet parsed are lost. After a core reset, if a packet was open at the
@@ -509,8 +508,41 @@ fabric side accepts and drops words up to and including the next ``in_last``, so
 cut packet is never read as a header. ``pix_valid`` is low while the core is in reset.
 
 Each reset must be held low for at least four ``fabric_clk`` periods and four ``core_clk``
-periods, with both clocks running. The first transfer may be offered in the first cycle after
-release; it is taken once ``in_ready`` rises.
+periods, with both clocks running.
+
+Once both resets are released, ``in_ready`` rises on one fixed ``fabric_clk`` edge, counted in
+two steps from the releases with the numbers in the table below. The ready edge is the first
+rising edge of ``core_clk`` that is at least the stated number of edges after each release.
+``in_ready`` then rises on the first rising edge of ``fabric_clk`` that is at least the third
+after that ready edge and at least the stated number after the ``fabric_rst_n`` release, and it
+is low on every earlier edge. After a core reset alone, for example, ``in_ready`` rises on the
+third ``fabric_clk`` edge after the fifth ``core_clk`` edge that follows the release. The first
+transfer may be offered in the first cycle after release, and it is taken once ``in_ready``
+rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - ``core_clk`` edges after the ``core_rst_n`` release
+     - ``core_clk`` edges after the ``fabric_rst_n`` release
+     - ``fabric_clk`` edges after the ready edge
+     - ``fabric_clk`` edges after the ``fabric_rst_n`` release
+   * - function
+     - 5
+     - 3
+     - 3
+     - 5
+   * - test (``test_mode`` = 1)
+     - 1
+     - 1
+     - 3
+     - 3
+
+An edge counts only if it comes after the release or ready edge that it is counted from. On
+silicon, an edge within the setup and hold window of that event may or may not count. At the
+function-mode frequencies the rise comes more than 50.0 ns and at most 79.2 ns after the later
+release.
 
 In ``test_mode`` the reset synchronizers are bypassed: each domain's reset follows its pin.
 

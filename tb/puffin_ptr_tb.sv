@@ -29,6 +29,12 @@ module puffin_ptr_tb;
   localparam int FRAME_MEASURE = 1;
   localparam int FRAME_END = 7;
 
+  localparam int RISE_NONE = 0;
+  localparam int RISE_LOW = 1;
+  localparam int RISE_EITHER = 2;
+  localparam int RISE_HIGH = 3;
+  localparam int EDGE_COUNT_LIMIT = 1000;
+
   // DEVICE
   logic core_clk = 1'b0;
   logic fabric_clk = 1'b0;
@@ -96,9 +102,6 @@ module puffin_ptr_tb;
   int core_edges_in_reset = 0;          // core edges since core_rst_n fell
   int fabric_edges_in_core_reset = 0;
   int fabric_edges_in_fabric_reset = 0;
-  int core_edges_since_release = 100;
-  int fabric_edges_since_core_out = 100;  // fabric edges since the core side left its last reset
-  longint core_out_ps = 0;
   longint core_reset_fall_ps = -1;
   bit host_abort = 1'b0;
   bit mark_taken = 1'b0;
@@ -107,6 +110,31 @@ module puffin_ptr_tb;
   longint last_accept_ps = 0;
   longint words_taken = 0;
   longint measure_accept_cycle = -1;
+
+  // in_ready rise after a release
+  int ready_after_core_release = 5;      // core edges, test mode 1
+  int ready_after_fabric_release = 3;    // core edges, test mode 1
+  int rise_after_ready = 3;              // fabric edges after the ready edge
+  int rise_after_fabric_release = 5;     // fabric edges, test mode 3
+  int core_edges_since_core_release = 0;
+  int core_edges_since_fabric_release = 0;
+  int fabric_edges_since_fabric_release = 0;
+  int fabric_edges_since_release = 0;    // since the later release
+  int fabric_edges_since_ready = 0;
+  int ready_core_edges = 0;
+  bit rise_pending = 1'b0;
+  bit ready_tied = 1'b0;                 // a fabric edge fell in the time step of the ready edge
+  int rise_expected = RISE_NONE;         // for the value that the last fabric edge registered
+  longint core_release_ps = 0;
+  longint fabric_release_ps = 0;
+  longint release_ps = 0;
+  longint ready_ps = -1;
+  string release_name = "";
+  int rises_checked = 0;
+  int rise_edges_min = 0;
+  int rise_edges_max = 0;
+  longint rise_ps_min = 0;
+  longint rise_ps_max = 0;
 
   // pixel monitor
   int epoch = 0;
@@ -204,6 +232,7 @@ module puffin_ptr_tb;
   // RESETS
   task automatic core_reset_falls();
     core_rst_n = 1'b0;
+    rise_pending = 1'b0;
     core_reset_fall_ps = now_ps();
     core_edges_in_reset = 0;
     fabric_edges_in_core_reset = 0;
@@ -216,14 +245,32 @@ module puffin_ptr_tb;
     end
   endtask
 
-  // The core side leaves a reset two core edges after the pin rises, or at once in test mode.
-  task automatic reset_released();
-    core_edges_since_release = 0;
-    fabric_edges_since_core_out = -1;
-    if (test_mode) begin
-      core_out_ps = now_ps();
-      fabric_edges_since_core_out = 0;
-    end
+  // The rise of in_ready is timed from the later release, once both pins are high.
+  task automatic start_rise_check();
+    if (!core_rst_n || !fabric_rst_n) return;
+    release_name = core_release_ps == fabric_release_ps ? "both resets" :
+                   core_release_ps > fabric_release_ps ? "core_rst_n" : "fabric_rst_n";
+    release_ps = now_ps();
+    rise_pending = 1'b1;
+    ready_ps = -1;
+    ready_tied = 1'b0;
+    fabric_edges_since_release = 0;
+    fabric_edges_since_ready = 0;
+  endtask
+
+  task automatic core_released();
+    core_rst_n = 1'b1;
+    core_release_ps = now_ps();
+    core_edges_since_core_release = 0;
+    start_rise_check();
+  endtask
+
+  task automatic fabric_released();
+    fabric_rst_n = 1'b1;
+    core_edges_since_fabric_release = 0;
+    fabric_edges_since_fabric_release = 0;
+    fabric_release_ps = now_ps();
+    start_rise_check();
   endtask
 
   task automatic apply_reset(input longint reference_ps, input longint delay_ps, input longint core_ps,
@@ -236,6 +283,7 @@ module puffin_ptr_tb;
     mark_complete = mark_taken;
     if (fabric_ps > 0) begin
       fabric_rst_n = 1'b0;
+      rise_pending = 1'b0;
       fabric_edges_in_fabric_reset = 0;
       in_valid = 1'b0;
       host_abort = 1'b1;
@@ -251,16 +299,14 @@ module puffin_ptr_tb;
         if (core_ps > 0) begin
           #(core_ps / 1000.0);
           clear_of_edges();
-          core_rst_n = 1'b1;
-          reset_released();
+          core_released();
         end
       end
       begin
         if (fabric_ps > 0) begin
           #(fabric_ps / 1000.0);
           clear_of_edges();
-          fabric_rst_n = 1'b1;
-          reset_released();
+          fabric_released();
         end
       end
     join
@@ -515,12 +561,14 @@ module puffin_ptr_tb;
   always @(posedge core_clk) begin
     if (core_rst_n) core_edges_in_reset = 0;
     else core_edges_in_reset++;
-    if (core_edges_since_release < 100) begin
-      core_edges_since_release++;
-      if (core_edges_since_release == 2 && !test_mode) begin
-        core_out_ps = core_rise_ps;
-        fabric_edges_since_core_out = 0;
-      end
+    if (core_rst_n && core_edges_since_core_release < EDGE_COUNT_LIMIT) core_edges_since_core_release++;
+    if (fabric_rst_n && core_edges_since_fabric_release < EDGE_COUNT_LIMIT) core_edges_since_fabric_release++;
+    if (rise_pending && ready_ps < 0 && core_edges_since_core_release >= ready_after_core_release &&
+        core_edges_since_fabric_release >= ready_after_fabric_release) begin
+      ready_ps = core_rise_ps;
+      ready_tied = fabric_rise_ps == core_rise_ps;
+      ready_core_edges = core_edges_since_core_release < core_edges_since_fabric_release ?
+                         core_edges_since_core_release : core_edges_since_fabric_release;
     end
     if (armed) begin
       if (!core_rst_n && core_edges_in_reset > 0 && core_sample_valid) begin
@@ -546,15 +594,50 @@ module puffin_ptr_tb;
       // the core reset reaches the fabric side through a two-flop synchronizer
       if (fabric_edges_in_core_reset > 3) fail("in_ready high three fabric edges into a core reset");
       if (fabric_edges_in_fabric_reset > 1) fail("in_ready high during a fabric reset");
-      if (fabric_edges_since_core_out < 2) begin
-        fail($sformatf("in_ready rose %0d fabric edges after the core side left reset, before a synchronizer could see it",
-                       fabric_edges_since_core_out));
+    end
+    if (armed) check_rise();
+    if (fabric_rst_n && fabric_edges_since_fabric_release < EDGE_COUNT_LIMIT) fabric_edges_since_fabric_release++;
+    rise_expected = RISE_NONE;
+    if (rise_pending) begin
+      fabric_edges_since_release++;
+      if (ready_ps == fabric_rise_ps) ready_tied = 1'b1;
+      else if (ready_ps >= 0) fabric_edges_since_ready++;
+      rise_expected = RISE_LOW;
+      if (ready_ps >= 0 && fabric_edges_since_fabric_release >= rise_after_fabric_release) begin
+        // A fabric edge in the time step of the ready edge may or may not see the ready flag.
+        if (fabric_edges_since_ready >= rise_after_ready) rise_expected = RISE_HIGH;
+        else if (ready_tied && fabric_edges_since_ready + 1 >= rise_after_ready) rise_expected = RISE_EITHER;
       end
     end
-    if (fabric_edges_since_core_out >= 0 && fabric_edges_since_core_out < 100 && fabric_rise_ps > core_out_ps) begin
-      fabric_edges_since_core_out++;
-    end
   end
+
+  // The sample is the value that the previous fabric edge registered, so it answers that edge's expectation.
+  task automatic check_rise();
+    longint rise_ps;
+    int edges;
+    if (rise_expected == RISE_NONE) return;
+    edges = fabric_edges_since_release;
+    if (!fabric_sample_ready) begin
+      if (rise_expected == RISE_HIGH) begin
+        fail($sformatf("in_ready still low on fabric edge %0d after the release of %s, ready edge at core edge %0d",
+                       edges, release_name, ready_core_edges));
+      end
+      return;
+    end
+    if (rise_expected == RISE_LOW) begin
+      fail($sformatf("in_ready rose on fabric edge %0d after the release of %s, %s", edges, release_name,
+                     ready_ps < 0 ? "before the ready edge" : $sformatf("%0d fabric edges after the ready edge", fabric_edges_since_ready)));
+    end
+    rise_ps = fabric_rise_ps - 2 * FABRIC_HALF_PS - release_ps;
+    $display("in_ready rose on fabric edge %0d (%0.3f ns) after the release of %s, %0d after the ready edge at core edge %0d",
+             edges, real'(rise_ps) / 1000.0, release_name, fabric_edges_since_ready, ready_core_edges);
+    if (rises_checked == 0 || edges < rise_edges_min) rise_edges_min = edges;
+    if (rises_checked == 0 || edges > rise_edges_max) rise_edges_max = edges;
+    if (rises_checked == 0 || rise_ps < rise_ps_min) rise_ps_min = rise_ps;
+    if (rises_checked == 0 || rise_ps > rise_ps_max) rise_ps_max = rise_ps;
+    rises_checked++;
+    rise_pending = 1'b0;
+  endtask
 
   always @(in_ready) begin
     if (armed && now_ps() != fabric_rise_ps) fail($sformatf("in_ready changed to %0d away from a fabric_clk edge", in_ready));
@@ -589,7 +672,12 @@ module puffin_ptr_tb;
 
     void'($value$plusargs("test=%s", test_name));
     // In test mode each reset follows its pin, so the function runs without the synchronizers.
-    if ($test$plusargs("test_mode")) test_mode = 1'b1;
+    if ($test$plusargs("test_mode")) begin
+      test_mode = 1'b1;
+      ready_after_core_release = 1;
+      ready_after_fabric_release = 1;
+      rise_after_fabric_release = 3;
+    end
     path = {"tests/cases/", test_name, "_commands.hex"};
     $readmemh(path, commands);
     path = {"tests/cases/", test_name, "_frames.hex"};
@@ -616,9 +704,8 @@ module puffin_ptr_tb;
     clear_of_edges();
     if (core_edges_in_reset < 3) fail("first reset saw fewer than three core edges");
     armed = 1'b1;
-    core_rst_n = 1'b1;
-    fabric_rst_n = 1'b1;
-    reset_released();
+    core_released();
+    fabric_released();
     last_progress_ps = now_ps();
 
     run_commands();
@@ -630,11 +717,14 @@ module puffin_ptr_tb;
     end
     repeat (400) @(posedge core_clk);
     if (stall_open) fail("stream hold check never closed");
+    if (rise_pending || rises_checked == 0) fail("the rise of in_ready after the last release was not checked");
     $display("test %s: %0d frames checked, %0d cut by core resets, %0d pixels, %0d words taken",
              test_name, frames_done, frames_cut, pixels_checked, words_taken);
     if (alternative_a + alternative_b > 0) begin
       $display("swept packets: %0d landed, %0d lost in the reset", alternative_a, alternative_b);
     end
+    $display("in_ready rose after %0d releases, on fabric edges %0d to %0d (%0.3f to %0.3f ns) after the later release",
+             rises_checked, rise_edges_min, rise_edges_max, real'(rise_ps_min) / 1000.0, real'(rise_ps_max) / 1000.0);
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
     $finish;
