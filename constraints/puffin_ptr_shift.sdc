@@ -14,6 +14,11 @@ set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -late 1.05 -net_delay
 
+# DESIGN RULES
+# Transitions are held to 15% of the core period, which also keeps every delay lookup below 1.263 ns,
+# the last point of the kit's tables before their coarse step to 2.507 ns.
+set_max_transition 1.25 [current_design]
+
 # MODE
 # Shift mode holds the scan enable and the test mode high, so scan muxes select the chains,
 # clock gates are open and the resets reach the flops from the pins.

@@ -12,6 +12,7 @@ foreach corner {slow fast} {
 }
 read_sdc $sdc
 source $rc_script
+set_wire_rc -signal -layers $estimate_layers
 set block [ord::get_db_block]
 
 proc driver_of {net} {
@@ -48,9 +49,14 @@ proc subtree_root {pins name} {
 
 # SUBTREES
 # The pixel port registers get leaves of their own, so moving them later never loads a shared leaf.
-# The SRAM clock pins get a subtree that is lifted after the build.
+# The SRAM clock pins get a subtree that is lifted after the build. Each bank's output registers get
+# a subtree too: on the shared tree the rows along the far macros came one level deeper, and the
+# albedo bank 3 row was clocked 0.3 ns after the mean (run3, place of run4).
 subtree_root [get_pins $port_register_instance.*/CLK] port_clock
 subtree_root [get_pins $sram_pattern/$sram_clock_pin] sram_clock
+foreach wrapper [dict keys $macro_orientation] {
+  subtree_root [get_pins $wrapper.rdata*/CLK] ${wrapper}_clock
+}
 
 # TREE
 clock_tree_synthesis \

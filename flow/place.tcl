@@ -4,6 +4,7 @@ set out $::env(FLOW_OUT)
 read_db $out/pdn.odb
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers $estimate_layers
 set_routing_layers -signal $signal_layers -clock $signal_layers
 foreach {layer adjustment} $layer_adjustment { set_global_routing_layer_adjustment $layer $adjustment }
 set block [ord::get_db_block]
@@ -228,7 +229,7 @@ puts "SRAM tie cells after grouping: $sram_ties"
 unset_case_analysis [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 buffer_ports -inputs -outputs
-repair_design
+repair_design -max_wire_length $place_max_wire_length -slew_margin $place_slew_margin -cap_margin $place_cap_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -2,6 +2,7 @@ source flow/libraries.tcl
 read_db $::env(FLOW_DB)
 read_sdc $::env(FLOW_SDC)
 source $platform_dir/setRC.tcl
+set_wire_rc -signal -layers $estimate_layers
 set report_name $::env(FLOW_REPORT)
 estimate_parasitics -placement
 

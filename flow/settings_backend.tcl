@@ -31,7 +31,7 @@ set sram_clock_pin A_CLK
 # the south elevation banks clocked up to 0.07 ns after their output registers, which sit near the root.
 set sram_clock_levels 4
 set port_register_instance u_pixel_port
-set slew_margin 50
+set slew_margin 30
 set cap_margin 25
 set max_wire_length 300
 set setup_margin 0.05
@@ -57,7 +57,8 @@ set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 # Modes differ only in case analysis as far as slew, capacitance and fanout go.
 set eco_modes {func 0 shift 1}
 array set eco_cap_scale {slow 1.12 fast 0.88}
-set eco_slew_limit 2.507
+# The SDCs' maximum transition
+set eco_slew_limit 1.25
 set eco_slew_margin 5
 set eco_fanout_limit 8
 set eco_buffer sg13g2_buf_8
