@@ -312,7 +312,7 @@ buffers, which gives the fixed outline:
      - 2,358.72 x 1,474.20 um (3,477,225 um2), with 32.64 um margins west and east and 18.90 um
        margins north and south
    * - Starting utilization
-     - 52.9%
+     - 52.9% at RTL freeze, 53.1% with the tile writer's write stage (run5)
    * - Aspect ratio of the die
      - 1.600
    * - Aspect ratio of the core
