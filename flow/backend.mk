@@ -6,10 +6,13 @@ FLOW_SHIFT_SDC ?= constraints/puffin_ptr_shift.sdc
 BACKEND_COMMON := flow/settings.tcl flow/settings_backend.tcl
 SIGNOFF_FULL_OUT ?= build/signoff_full
 SIGNOFF_JOBS ?= 8
+# Sign-off runs take an hour. The sub-make is named through a variable of its own, so that make -n
+# only prints their recipes.
+SUBMAKE = $(MAKE) --no-print-directory
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 .PHONY: flow-scan flow-cts flow-groute flow-route flow-eco flow-final flow-gds signoff signoff-checks \
-    check-utilization check-clocks check-latency check-reset check-scan check-topmetal2 \
+    check-floorplan check-utilization check-clocks check-latency check-reset check-scan check-topmetal2 \
     power-sources check-power-sources
 
 flow-scan: flow-place
@@ -57,6 +60,9 @@ flow-gds: flow-final
 
 # PROJECT CHECKS
 # Each one fails when it misses its target and when it cannot run.
+check-floorplan: flow-final
+	FLOW_DB=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/check_floorplan.tcl
+
 check-utilization: flow-final
 	FLOORPLAN_DB=$(FLOW_OUT)/floorplan.odb FINAL_DB=$(FLOW_OUT)/final.odb $(OPENROAD) scripts/check_utilization.tcl
 
@@ -92,13 +98,13 @@ check-power-sources: flow-pdn
 # SIGN-OFF
 # Every check runs even after one has failed. A failing project check whose name stands in
 # signoff/pending counts as open, as signoff counts its own pending rows.
-SIGNOFF_CHECKS := check-utilization check-clocks check-latency check-reset check-scan check-topmetal2 \
+SIGNOFF_CHECKS := check-floorplan check-utilization check-clocks check-latency check-reset check-scan check-topmetal2 \
     check-power-sources
 
 signoff-checks: flow-gds
 	@failed=; open=; \
 	for check in $(SIGNOFF_CHECKS); do \
-	    if $(MAKE) --no-print-directory $$check; then continue; fi; \
+	    if $(SUBMAKE) $$check; then continue; fi; \
 	    if grep -Eq "^$${check#check-}([[:space:]]|$$)" signoff/pending 2> /dev/null; then open="$$open $$check"; \
 	    else failed="$$failed $$check"; fi; \
 	done; \
@@ -108,5 +114,5 @@ signoff-checks: flow-gds
 signoff: flow-gds
 	@status=0; \
 	signoff run signoff/puffin_ptr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL_OUT) || status=1; \
-	$(MAKE) --no-print-directory signoff-checks || status=1; \
+	$(SUBMAKE) signoff-checks || status=1; \
 	exit $$status

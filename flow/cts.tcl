@@ -109,6 +109,23 @@ while {$net ne $tap && [llength [$net getITerms]] == 1} {
   set net $next
 }
 
+# EARLY BRANCHES
+# Each branch root in branch_clock_levels gets that many clock buffers in front of it, beside it.
+foreach {pattern levels} $branch_clock_levels {
+  set pins [get_pins $pattern]
+  if {![llength $pins]} { utl::error FLW 208 "No clock branch root matches $pattern" }
+  foreach pin $pins {
+    lassign [pin_location [sta::sta_to_db_pin $pin]] x y
+    set micron [$block getDbUnitsPerMicron]
+    for {set level 0} {$level < $levels} {incr level} {
+      insert_buffer -buffer_cell $cts_root_buffer -load_pins $pin \
+        -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
+        -buffer_name branch_delay -net_name branch_delay
+    }
+    utl::info FLW 209 "$levels clock buffers ahead of [get_full_name $pin]"
+  }
+}
+
 # PROPAGATED CLOCKS
 set ::clock_tree_built 1
 read_sdc $sdc

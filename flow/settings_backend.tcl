@@ -30,6 +30,17 @@ set sram_clock_pin A_CLK
 # The SRAM clock subtree starts this many buffers above the place the tree builder gave it. Two left
 # the south elevation banks clocked up to 0.07 ns after their output registers, which sit near the root.
 set sram_clock_levels 4
+# Clock buffers ahead of the branches that routing left early. The tree is balanced on estimated wires,
+# and after routing the registers behind the clock gates and the elevation banks' output registers came
+# 0.1 to 0.25 ns before the free registers (run5, 0.50 ns spread at the slow corner). One buffer adds
+# about 0.11 ns there.
+set branch_clock_levels {
+  lane*u_cg.u_cell/CLK 2
+  u_shader.u_cg.u_cell/CLK 2
+  u_tile_writer.u_cg.u_cell/CLK 2
+  u_reorder_buffer.u_cg.u_cell/CLK 1
+  u_elev_bank*_clock_root*/A 2
+}
 set port_register_instance u_pixel_port
 set slew_margin 30
 set cap_margin 25
