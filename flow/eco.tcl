@@ -21,8 +21,9 @@ set dbu [$block getDbUnitsPerMicron]
 # VIOLATIONS ON THE ROUTED DATABASE
 source $out/eco_route.tcl
 
-if {![dict size $violators]} {
-  utl::info FLW 401 "No electrical violations, the routed database is passed on unchanged."
+set setup_before [dict get $slack_before slow,setup]
+if {![dict size $violators] && $setup_before >= 0} {
+  utl::info FLW 401 "No electrical violations and no setup miss, the routed database is passed on unchanged."
   file copy -force $out/route.odb $out/eco_edit.odb
   exit
 }
@@ -34,6 +35,10 @@ foreach pin [dict keys $violators] {
   set net [get_full_name [get_nets -of_objects [get_pins $pin]]]
   dict lappend nets $net {*}[dict get $violators $pin]
 }
+
+# EXTRACTED PARASITICS
+# The route's own extraction, so that sizing sees the routed loads of both corners.
+foreach corner {slow fast} { read_spef -corner $corner $out/route_$corner.spef }
 
 # INCREMENTAL EDIT
 remove_fillers
@@ -79,6 +84,28 @@ foreach {net_name kinds} $nets {
   lappend touched_nets $net_name
 }
 
+# SETUP BY SIZING
+# A setup miss left after routing is repaired by sizing alone, so no cell or net is added. Each
+# resized cell is legalized and its nets are rerouted with the new buffers'.
+set resized_cells {}
+if {$setup_before < 0} {
+  foreach inst [$block getInsts] { set old_master([$inst getName]) [[$inst getMaster] getName] }
+  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+    -skip_pin_swap
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists old_master($name)] || $old_master($name) eq [[$inst getMaster] getName]} continue
+    lappend resized_cells $name
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
+        lappend touched_nets [[$iterm getNet] getName]
+      }
+    }
+  }
+  utl::report [format "eco: setup WNS at the slow corner %.3f ns before sizing, %.3f ns estimated after, %d cells resized" \
+    $setup_before [sta::worst_slack -corner slow -max] [llength $resized_cells]]
+}
+
 set new_cells {}
 foreach inst [$block getInsts] {
   if {[info exists old_cells([$inst getName])]} continue
@@ -89,11 +116,12 @@ foreach inst [$block getInsts] {
 }
 utl::report "eco: [llength $new_cells] new cells: $new_cells"
 
-# LEGALIZE THE NEW CELLS ONLY
-# Every other placed cell is locked, so detailed placement moves only the new buffers.
+# LEGALIZE THE NEW AND RESIZED CELLS ONLY
+# Every other placed cell is locked, so detailed placement moves only the new buffers and the
+# resized cells.
 set locked {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells} {
+  if {[$inst getPlacementStatus] eq "PLACED" && [$inst getName] ni $new_cells && [$inst getName] ni $resized_cells} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
