@@ -120,7 +120,7 @@ foreach {pattern levels} $branch_clock_levels {
     for {set level 0} {$level < $levels} {incr level} {
       insert_buffer -buffer_cell $cts_root_buffer -load_pins $pin \
         -location [list [expr {$x / double($micron)}] [expr {$y / double($micron)}]] \
-        -buffer_name branch_delay -net_name branch_delay
+        -buffer_name branch_delay_buffer -net_name branch_delay_net
     }
     utl::info FLW 209 "$levels clock buffers ahead of [get_full_name $pin]"
   }
