@@ -35,18 +35,26 @@ flow-route: flow-groute
 	    flow/route.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/groute.stamp \
 	    -- $(OPENROAD) flow/route.tcl
 
-# The ECO is judged on extracted parasitics before and after the edit. Extraction drops the router's
-# patches, so it never shares a session with routing.
+# The ECO is judged on extracted parasitics before and after each edit. Extraction drops the router's
+# patches, so it never shares a session with routing. A second round buffers the nets that the first
+# round's rerouting pushed over the limit (run6: a 434 um run from an sg13g2_buf_1 went from 1.03 to
+# 1.26 ns), and passes the database on unchanged when there are none.
 flow-eco: flow-route
 	@$(STAGE) eco_before $(FLOW_OUT)/eco_route.tcl \
 	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route.stamp \
 	    -- env ECO_INPUT=route $(OPENROAD) flow/eco_check.tcl
 	@$(STAGE) eco_edit $(FLOW_OUT)/eco_edit.odb \
 	    flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_before.stamp \
-	    -- $(OPENROAD) flow/eco.tcl
-	@$(STAGE) eco $(FLOW_OUT)/eco.odb \
+	    -- env ECO_FROM=route ECO_TO=eco_edit $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco_between $(FLOW_OUT)/eco_eco_edit.tcl \
 	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_edit.stamp \
-	    -- env ECO_INPUT=eco_edit $(OPENROAD) flow/eco_check.tcl
+	    -- env ECO_INPUT=eco_edit ECO_NEXT=1 $(OPENROAD) flow/eco_check.tcl
+	@$(STAGE) eco_edit2 $(FLOW_OUT)/eco_edit2.odb \
+	    flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_between.stamp \
+	    -- env ECO_FROM=eco_edit ECO_TO=eco_edit2 $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco $(FLOW_OUT)/eco.odb \
+	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_edit2.stamp \
+	    -- env ECO_INPUT=eco_edit2 $(OPENROAD) flow/eco_check.tcl
 
 flow-final: flow-eco
 	@$(STAGE) final $(FLOW_OUT)/final.odb \
@@ -111,8 +119,12 @@ signoff-checks: flow-gds
 	echo "project checks open:$${open:- none}, failed:$${failed:- none}"; \
 	test -z "$$failed"
 
+# Revision A first, then revision B, which starts from revision A's routed database. Sign-off
+# compares the committed views with rebuilt ones, so each revision's views are built ahead of it.
 signoff: flow-gds
 	@status=0; \
+	$(SUBMAKE) views-revA || status=1; \
 	signoff run signoff/puffin_ptr.toml -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNOFF_FULL_OUT) || status=1; \
 	$(SUBMAKE) signoff-checks || status=1; \
+	$(SUBMAKE) signoff-revb || status=1; \
 	exit $$status

@@ -1,11 +1,13 @@
 source flow/settings.tcl
 source flow/settings_backend.tcl
 set out $::env(FLOW_OUT)
+set from $::env(ECO_FROM)
+set to $::env(ECO_TO)
 set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : $func_sdc}]
 set_thread_count $thread_count
 
 # READ
-read_db $out/route.odb
+read_db $out/$from.odb
 define_corners slow fast
 foreach corner {slow fast} {
   foreach lib [concat $cell_lib($corner) $macro_lib($corner)] { read_liberty -corner $corner $lib }
@@ -19,12 +21,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 
 # VIOLATIONS ON THE ROUTED DATABASE
-source $out/eco_route.tcl
+source $out/eco_$from.tcl
 
 set setup_before [dict get $slack_before slow,setup]
 if {![dict size $violators] && $setup_before >= 0} {
   utl::info FLW 401 "No electrical violations and no setup miss, the routed database is passed on unchanged."
-  file copy -force $out/route.odb $out/eco_edit.odb
+  file copy -force $out/$from.odb $out/$to.odb
   exit
 }
 
@@ -38,7 +40,7 @@ foreach pin [dict keys $violators] {
 
 # EXTRACTED PARASITICS
 # The route's own extraction, so that sizing sees the routed loads of both corners.
-foreach corner {slow fast} { read_spef -corner $corner $out/route_$corner.spef }
+foreach corner {slow fast} { read_spef -corner $corner $out/${from}_$corner.spef }
 
 # INCREMENTAL EDIT
 remove_fillers
@@ -154,4 +156,4 @@ for {set round 0} {$violations > 0 && $round < $antenna_routed_rounds} {incr rou
 if {$violations > 0} { utl::error FLW 402 "$violations antenna violations remain after the ECO." }
 global_connect
 
-write_db $out/eco_edit.odb
+write_db $out/$to.odb

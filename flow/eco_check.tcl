@@ -71,9 +71,10 @@ foreach corner {slow fast} {
   lappend slack $corner,setup $setup $corner,hold $hold
 }
 
-# BEFORE THE EDIT
-if {$stage eq "route"} {
-  set file [open $out/eco_route.tcl w]
+# BEFORE AN EDIT
+# The routed database and each edit that another round follows hand their violators and slack on.
+if {$stage eq "route" || [info exists ::env(ECO_NEXT)]} {
+  set file [open $out/eco_$stage.tcl w]
   puts $file [list set violators $violators]
   puts $file [list set slack_before $slack]
   close $file
