@@ -36,9 +36,10 @@ flow-route: flow-groute
 	    -- $(OPENROAD) flow/route.tcl
 
 # The ECO is judged on extracted parasitics before and after each edit. Extraction drops the router's
-# patches, so it never shares a session with routing. A second round buffers the nets that the first
-# round's rerouting pushed over the limit (run6: a 434 um run from an sg13g2_buf_1 went from 1.03 to
-# 1.26 ns), and passes the database on unchanged when there are none.
+# patches, so it never shares a session with routing. Later rounds buffer the nets that an earlier
+# round's rerouting pushed over a limit, and pass the database on unchanged when there are none. In
+# run6 the first round's reroute took a 434 um run from an sg13g2_buf_1 from 1.03 to 1.26 ns, and
+# the second round's took an albedo SRAM data pin from 0.59 to 0.61 ns, over its own 0.595 ns limit.
 flow-eco: flow-route
 	@$(STAGE) eco_before $(FLOW_OUT)/eco_route.tcl \
 	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route.stamp \
@@ -52,9 +53,15 @@ flow-eco: flow-route
 	@$(STAGE) eco_edit2 $(FLOW_OUT)/eco_edit2.odb \
 	    flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_between.stamp \
 	    -- env ECO_FROM=eco_edit ECO_TO=eco_edit2 $(OPENROAD) flow/eco.tcl
-	@$(STAGE) eco $(FLOW_OUT)/eco.odb \
+	@$(STAGE) eco_between2 $(FLOW_OUT)/eco_eco_edit2.tcl \
 	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_edit2.stamp \
-	    -- env ECO_INPUT=eco_edit2 $(OPENROAD) flow/eco_check.tcl
+	    -- env ECO_INPUT=eco_edit2 ECO_NEXT=1 $(OPENROAD) flow/eco_check.tcl
+	@$(STAGE) eco_edit3 $(FLOW_OUT)/eco_edit3.odb \
+	    flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_between2.stamp \
+	    -- env ECO_FROM=eco_edit2 ECO_TO=eco_edit3 $(OPENROAD) flow/eco.tcl
+	@$(STAGE) eco $(FLOW_OUT)/eco.odb \
+	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_edit3.stamp \
+	    -- env ECO_INPUT=eco_edit3 $(OPENROAD) flow/eco_check.tcl
 
 flow-final: flow-eco
 	@$(STAGE) final $(FLOW_OUT)/final.odb \
