@@ -48,6 +48,8 @@ perf-model:
 # FLOW
 include flow/flow.mk
 include flow/backend.mk
+include flow/revb.mk
+include flow/views.mk
 
 # PICTURES
 layout-image: flow-gds

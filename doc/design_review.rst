@@ -2,7 +2,8 @@ Design review
 =============
 
 The plan was reviewed against the statement of work before design work started, by working
-concrete cases through it. A second review of the plan added DR-12 to DR-14. Each finding below
+concrete cases through it. A second review of the plan added DR-12 to DR-14, and the review of
+the routed run3 added DR-15 to DR-19. Each finding below
 has its failing case, the fix now in the plan and the interface note, and the test or run that
 covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
 
@@ -102,7 +103,8 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - The port registers sit at mid-height west of the A1/A2 pair, on leaves of their own, in
        reach of both pin positions. Revision B moves pins and rebuffers output nets.
      - ``scripts/check_floorplan.tcl`` holds the port registers beside the A1/A2 pair (place-8);
-       revision B sign-off and its changed instance count (not run yet)
+       revision B's sign-off (``clocks``, ``electrical``, ``frozen``), its changed-instance count and
+       the clock leaf of the port registers at both corners (``runs/revb.rst``)
    * - DR-12
      - No port or packet started a frame. Read as free-running, a frame could start between a new
        camera group and its sun group and tile, rendering a mixed set. Read as "a configuration
@@ -135,3 +137,46 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - Every evaluated position is range-checked, start points included. A ray outside the tile
        steps without requests while it can still enter, and ends as ``left`` only once it cannot.
      - bench run ``test=edges``: camera beside the tile looking into it
+   * - DR-15
+     - The plan registers the tile write bus again before it reaches E1, E3 and the albedo
+       column, but the RTL drove the bus from the queue's head select. In run3 that path missed
+       setup by 0.328 ns at the slow corner (``u_tile_writer.head`` to
+       ``u_albedo_bank2.u_sram/A_ADDR[8]``).
+     - serious
+     - The tile writer has a write stage, the register that drives the bus. The load rate and the
+       frame start rule are unchanged, and a word is written one cycle later.
+     - run5 and run6: every path from the tile writer and the ingress to a macro pin at placement
+       and after routing, and sign-off's setup slack (``runs/run5.rst``, ``runs/run6.rst``); all
+       bench runs, ``test=tiles`` and ``test=packets`` among them
+   * - DR-16
+     - The slew limit was the Liberty default, 2.507 ns at the slow corner. A single
+       ``o21ai_1`` drove a 440 um run at 3.47 ns, and weak drivers took 2.6 ns of the failing
+       path.
+     - serious
+     - Both SDCs limit transitions to 1.25 ns (the plan's design rules). Placement and tree
+       repair estimate long nets with Metal4 and Metal5 RC, and placement buffers wires over
+       300 um.
+     - run5 and run6: signoff ``electrical``, and the number of nets that the ECO stage buffered
+   * - DR-17
+     - Clock skew at the registers rose from 0.287 ns (run1) to 0.436 ns (run3b). It came from
+       register groups against each other, not from the lifted SRAM subtree, whose pins the figure
+       leaves out. The output registers of the far albedo bank were one level deeper and 0.3 ns
+       after the mean. With those fixed, run5 showed the gated branches and the elevation banks'
+       subtrees 0.1 to 0.3 ns early after routing (skew 0.472 ns).
+     - moderate
+     - Each bank's output registers get a clock subtree of their own, and clock buffers sit ahead
+       of the early branches. The SRAM lift stays, since it is intended useful skew.
+     - run5 and run6: signoff ``clocks`` and ``clock_skew_ns``, ``make check-clocks``
+   * - DR-18
+     - ``in_ready`` had no latest time to rise after a reset, so a test-mode bypass stuck off
+       only delayed it and no test could fail.
+     - moderate
+     - ``doc/interface.rst`` gives the rise as a fixed ``fabric_clk`` edge counted from both
+       releases, and the bench checks it at every release.
+     - every bench run; signoff ``mutants`` (the bypass mutant is killed by ``test=edges``)
+   * - DR-19
+     - The kit's extra DRC rules were left out of every run after run1, on an older layout.
+     - moderate
+     - They run once on the final GDS by ``make drc-extra``, sign-off's drc check with the extra
+       rules, outside ``make signoff``.
+     - run6's GDS (``runs/run6.rst``)

@@ -281,9 +281,15 @@ Clock plan
 Each clock has one tree. The core tree enters through the gap between E2 and E3 on the south
 edge. The SRAM clock pins hang on a shallower branch than the bank output registers, so that the
 SRAM read stage gains useful skew, paid for by the address path into the macros, which has
-several nanoseconds of slack. The pixel port registers sit on leaves of their own. The fabric
-tree is small and serves the west ingress region only. Leaf clusters have at most eight sinks,
-because the kit's Liberty limits every fanout to 8.
+several nanoseconds of slack. The pixel port registers sit on leaves of their own, and so do
+each bank's output registers. The fabric tree is small and serves the west ingress region only.
+Leaf clusters have at most eight sinks, because the kit's Liberty limits every fanout to 8.
+
+The tree builder balances on estimated wires, and it reads the long wires of the gated branches
+and of the elevation banks' subtrees slower than routing makes them. In run5 those registers
+arrived 0.1 to 0.3 ns before the free registers at the slow corner, and the registers' arrival
+spread was 0.50 ns. Two clock buffers therefore sit ahead of the lane, shader and tile writer
+gates and of each elevation bank's subtree, and one ahead of the reorder buffer's gate.
 
 Floorplan
 ---------

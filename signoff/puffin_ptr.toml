@@ -81,3 +81,13 @@ mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
+
+# VIEWS
+# make views-revA builds them ahead of sign-off.
+[[rebuilt]]
+committed = "views/revA/puffin_ptr.lef"
+built = "build/views/revA/puffin_ptr.lef"
+
+[[rebuilt]]
+committed = "views/revA/puffin_ptr_*.lib"
+built = "build/views/revA/puffin_ptr_*.lib"

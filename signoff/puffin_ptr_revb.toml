@@ -1,0 +1,122 @@
+include = ["signoff/puffin_ptr.limits.toml", "signoff/puffin_ptr_power.toml", "signoff/puffin_ptr_revb_frozen.toml"]
+name = "puffin_ptr_revb"
+design = "design.json"
+patience = 3
+
+# Revision A's build, which the ECO starts from, and revision B's outputs.
+[vars]
+base = "build/flow"
+revb = "build/revb"
+
+[files]
+synth = "$base/synth.v"
+odb = "$revb/final.odb"
+gds = "$revb/final.gds"
+
+# FROZEN
+# Revision B starts from revision A's final database. Only the pixel pins and the cells that drive them
+# may change: the buffers of each pixel run and the tie cells of the four constant bits. The exceptions
+# are those cells and pins by name, in signoff/puffin_ptr_revb_frozen.toml, which make revb-frozen writes
+# from the ECO's change report and make check-revb-frozen holds to it.
+[frozen]
+start = "$base/final.odb"
+keep = ["clock_tree", "logic", "netlist", "outline", "ports", "pins", "pin_order", "placement"]
+reason = "the change order moves the pixel bus to the south half of the east edge, and each pixel run's buffers and tie cell move with its pin"
+
+# MACROS
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+# STRUCTURE
+[[allow]]
+what = "constant_output"
+names = ["pix_data[12]", "pix_data[13]", "pix_data[14]", "pix_data[15]"]
+reason = "the range field is 16 bits wide, but a range is at most 16 x 255 = 4,080, so its top four bits are always 0"
+
+# MODES
+[[mode]]
+name = "func"
+sdc = ["constraints/puffin_ptr_revb_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/puffin_ptr_revb_shift.sdc"]
+
+# PORT BUDGETS
+# The change order's budgets, tighter than revision A's. Entries after the locked "*" entry must be
+# percentages, and sign-off passed revision A's func SDC against these two, so make revb also holds every
+# ingress input and pixel output of the SDC to 6.25 and 4.1 ns (eco/revb_timing.tcl).
+[[timing.port]]
+name = ["in_valid", "in_last", "in_data*"]
+modes = ["func"]
+input_pct = [0.0, 50.0]        # ingress, 6.25 ns of the 12.5 ns fabric_clk period
+
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+output_pct = [0.0, 49.2]       # pixel bus, 4.1 ns of the 8.333 ns core_clk period (49.2%, 4.0998 ns)
+
+# DECKS
+# The kit's extra rules run on one core and take over an hour at this size; a release leaves them out
+# above 10,000 cells, and so does every run here.
+[decks]
+extra_rules = false
+
+# SCAN
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; the RTL ties scan_out low"
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_ingress_fifo.read_gray", "u_ingress_fifo.write_gray"]
+reason = "Gray-coded FIFO pointers change one bit per transfer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_reset_control.core_ready"]
+reason = "the core side's ready flag is a level that changes only at reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_reset_control.u_core_clear_sync.meta", "u_reset_control.u_fabric_clear_sync.meta"]
+modes = ["func"]
+reason = "a reset that clears flops of the other domain crosses as a level, so both its edges land on that domain's clock"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "fabric_rst_n"]
+modes = ["func"]
+reason = "each reset pin is released through a two-flop synchronizer in its own domain"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_ingress_fifo.storage"]
+to = ["u_ingress_fifo.out_data", "u_ingress_fifo.out_last"]
+reason = "FIFO words are read only once the synchronized write pointer shows them written"
+
+# POWER
+# As for revision A: the workload's second frame gives the activity, and the feed points in
+# signoff/puffin_ptr_power.toml are where the chip's TopMetal2 straps cross the block's TopMetal1 straps.
+[power]
+mode = "func"
+workload = "test=workload"
+from_ns = "workload_start_ns"
+to_ns = "workload_end_ns"
+
+# VIEWS
+# make views-revB builds them ahead of sign-off.
+[[rebuilt]]
+committed = "views/revB/puffin_ptr.lef"
+built = "build/views/revB/puffin_ptr.lef"
+
+[[rebuilt]]
+committed = "views/revB/puffin_ptr_*.lib"
+built = "build/views/revB/puffin_ptr_*.lib"
