@@ -6,7 +6,9 @@ clock buffers ahead of the branches that came early after routing in run5, two a
 lane, shader and tile writer clock gates and of each elevation bank's output register subtree,
 and one ahead of the reorder buffer's gate (``branch_clock_levels``). Three passes were needed
 before the flow reached GDS. Each stopped in the ECO stage, and each fix was committed and pulled
-into the clone, which then resumed from the first stage whose inputs had changed.
+into the clone, which then resumed from the first stage whose inputs had changed. From the clone to
+GDS took 2 hours 26 minutes of wall time on eight threads, with the tree stage and everything
+after it run twice, and the sign-off run 14 minutes.
 
 First pass
 ----------
@@ -64,8 +66,22 @@ at +0.077 ns::
         (at most 0.5952)
 
 The flow times with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow
-platform's copy (revision 0.1.3). In the flow's own timing the final database has setup
-+0.080 ns and fast-corner hold +0.018 ns, so revision A meets both revisions of the library.
+platform's copy (revision 0.1.3). In the flow's own timing, on the ECO stage's last extraction,
+the database has setup +0.080 ns and fast-corner hold +0.018 ns, so revision A meets both
+revisions of the library.
+
+Kit's extra DRC rules
+---------------------
+
+Sign-off leaves the kit's extra rules out above 10,000 cells. ``make drc-extra`` runs sign-off's
+drc check alone with them (``signoff/puffin_ptr_extra_rules.toml``), outside ``make signoff``.
+On run6's GDS it took 45 minutes on four jobs and found no marker::
+
+    PASS  drc          3 of 3 items passed, 2684 s
+    deck | ran 862 KLayout rules; markers in build/signoff_drc_extra/drc
+
+The main rules alone are 590. Revision B's GDS differs from run6's only in the pixel runs and
+was not checked with the extra rules.
 
 Clock skew
 ----------
@@ -158,7 +174,7 @@ Figures
      - 0.519 ns
    * - Static IR drop
      - 0.099% (1.19 mV)
-     - 0.101% (1.22 mV)
+     - 0.101% (1.215 mV)
    * - Power on the workload
      - 91.2 mW
      - 91.4 mW

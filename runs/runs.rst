@@ -193,7 +193,38 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,958,541
+   * - :doc:`run5`
+     - 2026-12-25
+     - fc86744, clean clone
+     - GDS, ECO and full sign-off: 28 checks pass, record fails
+     - +0.174
+     - 0.000
+     - +0.043
+     - 0
+     - 0
+     - 1,972,683
+   * - :doc:`run6`
+     - 2026-12-25
+     - 9a44e7a, clean clone, resumed at 01a98e0, afeb926 and 7bb122e
+     - GDS, three ECO rounds and full sign-off: 28 checks pass, record fails
+     - +0.077
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 1,975,800
+   * - :doc:`revb`
+     - 2026-12-25
+     - revision B's ECO on run6's database
+     - GDS and revision B sign-off
+     - +0.076
+     - 0.000
+     - +0.045
+     - 0
+     - 0
+     - 1,975,800
 
-Rows from be01 on, and run1 and run3, are routed runs. Their WNS and TNS are setup slack at the
-slow corner and their hold is the worst hold slack of the slow and fast corners, from the flow's
-extraction after routing, except for run1 and run3, whose figures are sign-off's own. Their overflow is that of global routing, and DRC counts the detailed router's markers.
+Rows from be01 on, and run1, run3, run5, run6 and revb, are routed runs. Their WNS and TNS are
+setup slack at the slow corner and their hold is the worst hold slack of the slow and fast corners,
+from the flow's extraction after routing, except for run1, run3, run5, run6 and revb, whose
+figures are sign-off's own (the worst over both modes). Their overflow is that of global routing, and DRC counts the detailed router's markers.

@@ -1,0 +1,413 @@
+Puffin-PTR integration notes
+============================
+
+Puffin-PTR is a flat hard block, ``puffin_ptr``, in IHP SG13G2. It takes configuration and terrain
+tiles on a 64-bit ingress stream clocked by ``fabric_clk`` and returns one 32-bit pixel word per
+pixel on ``core_clk``. Its signals are routed on Metal2 to Metal5, its supply grid ends on
+TopMetal1, and TopMetal2 is left to the chip. We deliver two revisions of the same RTL:
+
+- revision A, with the pixel bus on the north half of the east edge;
+- revision B, the floorplan change order, with the pixel bus on the south half of the east edge
+  and the change order's port budgets.
+
+Revision A's figures come from run6 and revision B's from its ECO run on run6's database
+(revb). Pin positions are read from the LEF by ``scripts/check_lef.tcl``, and timing figures
+from the timing models.
+
+Outline and pins
+----------------
+
+The block is a rectangle of 2,358.720 x 1,474.200 um (1.6:1) with its origin at the lower left
+corner. Revision B keeps the outline. Every signal pin is one rectangle 0.2 um wide and 0.8 um
+deep at the die edge, on Metal2 along the south edge and on Metal3 along the west and east edges.
+Positions are pin centres, measured along the edge from the die's south-west corner.
+
+.. list-table:: Pins (run6 and revb)
+   :header-rows: 1
+
+   * - Port
+     - Pins
+     - Layer
+     - Edge
+     - Revision A (um)
+     - Revision B (um)
+   * - ``core_clk``
+     - 1
+     - Metal2
+     - south
+     - 888.960
+     - 888.960
+   * - ``fabric_clk``
+     - 1
+     - Metal2
+     - south
+     - 883.200
+     - 883.200
+   * - ``core_rst_n``
+     - 1
+     - Metal2
+     - south
+     - 887.040
+     - 887.040
+   * - ``fabric_rst_n``
+     - 1
+     - Metal2
+     - south
+     - 885.120
+     - 885.120
+   * - ``in_valid``
+     - 1
+     - Metal3
+     - west
+     - 789.180
+     - 789.180
+   * - ``in_ready``
+     - 1
+     - Metal3
+     - west
+     - 792.540
+     - 792.540
+   * - ``in_data``
+     - 64
+     - Metal3
+     - west
+     - 681.660 to 787.500
+     - 681.660 to 787.500
+   * - ``in_last``
+     - 1
+     - Metal3
+     - west
+     - 790.860
+     - 790.860
+   * - ``pix_valid``
+     - 1
+     - Metal3
+     - east
+     - 1,128.120
+     - 399.840
+   * - ``pix_data``
+     - 32
+     - Metal3
+     - east
+     - 1,074.360 to 1,126.440
+     - 346.080 to 398.160
+   * - ``scan_en``
+     - 1
+     - Metal2
+     - south
+     - 879.360
+     - 879.360
+   * - ``test_mode``
+     - 1
+     - Metal2
+     - south
+     - 881.280
+     - 881.280
+   * - ``scan_in``
+     - 8
+     - Metal2
+     - south
+     - 864.000 to 877.440
+     - 864.000 to 877.440
+   * - ``scan_out``
+     - 8
+     - Metal2
+     - south
+     - 890.880 to 904.320
+     - 890.880 to 904.320
+
+Bus bits are spaced evenly, with bit 0 at the low end of each range. The views list the ports
+in the order of the port table of the interface specification (Puffin-PTR interface, Ports), each
+bus from its highest bit down, with the supply pins last.
+
+Supply pins
+-----------
+
+``VDD`` and ``VSS`` are the block's vertical TopMetal1 straps, given in the LEF as the pins'
+shapes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Straps
+     - Width (um)
+     - Centre of the first (um)
+     - Pitch (um)
+     - Extent in y (um)
+   * - ``VDD``
+     - 30
+     - 2.2
+     - 84.04
+     - 75.6
+     - 2.4 to 1,471.8
+   * - ``VSS``
+     - 31
+     - 2.2
+     - 46.24
+     - 75.6
+     - 2.4 to 1,471.8
+   * - ``VDD`` ring
+     - 2
+     - 5.0
+     - 18.64 and 2,340.08
+     -
+     - 2.4 to 1,471.8
+   * - ``VSS`` ring
+     - 2
+     - 5.0
+     - 25.64 and 2,333.08
+     -
+     - 9.4 to 1,464.8
+
+The SRAMs' ``VDDARRAY!`` pins are joined to ``VDD`` inside the block.
+
+The chip feeds the block from horizontal TopMetal2 straps that drop through TopVia2 wherever they
+cross a TopMetal1 strap of the same net. The block's static IR drop was analysed with the supply
+entering at exactly those crossings, for chip straps 2.2 um wide at a pitch of 75.6 um, with
+``VDD`` straps centred 13.6 um and ``VSS`` straps 51.4 um above the die's south edge. The feed
+points are in ``signoff/puffin_ptr_power.toml``, written from the power grid by
+``scripts/power_sources.tcl``. A chip grid with a larger pitch or other crossings must be
+analysed again. Where a chip strap is wider than 5 um, its TopMetal2 neighbours must keep the
+kit's 5 um spacing (TM2.bR) along runs over 50 um.
+
+The specification allows 3% static drop per rail. The block measured 0.101% (1.215 mV) in
+run6. Revision B keeps every supply shape, and its own figure is in its run record. The chip's
+own drop up to the crossings adds to the block's, so the two levels share the 3%.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Function mode
+     - Shift mode
+     - Setup uncertainty
+     - Hold uncertainty
+   * - ``core_clk``
+     - 8.333 ns (120 MHz)
+     - 40 ns (25 MHz)
+     - 250 ps
+     - 50 ps
+   * - ``fabric_clk``
+     - 12.5 ns (80 MHz)
+     - 40 ns (25 MHz)
+     - 375 ps
+     - 50 ps
+
+The two clocks are asynchronous to each other. Every crossing is inside the block (the ingress
+FIFO and the reset synchronizers), so the chip needs no timing relation between them. Each clock
+has its own tree, entered at its pin on the south edge. The timing models give the insertion
+delay of the rising edge from the pin to the block's clock sinks:
+
+.. list-table:: Clock insertion delay, rising edge (ns)
+   :header-rows: 1
+
+   * - Clock
+     - Revision A, slow
+     - Revision A, fast
+     - Revision B, slow
+     - Revision B, fast
+   * - ``core_clk``
+     - 1.686 to 2.383
+     - 0.767 to 1.110
+     - 1.698 to 2.383
+     - 0.772 to 1.110
+   * - ``fabric_clk``
+     - 0.746 to 0.957
+     - 0.357 to 0.456
+     - 0.746 to 0.957
+     - 0.357 to 0.456
+
+Resets
+------
+
+``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any time, without
+regard to either clock. Each is released inside the block through synchronizers in every domain
+whose flip-flops it clears, so the chip may release them in any order and at any phase.
+
+- Each reset must be held low for at least four ``fabric_clk`` periods and four ``core_clk``
+  periods with both clocks running, which is 50 ns in function mode and 160 ns in shift mode.
+- ``in_ready`` is low while either reset is asserted. After both releases it rises more than
+  50.0 ns and at most 79.2 ns after the later release in function mode.
+- A transfer may be offered in the first cycle after release, and it is taken once ``in_ready``
+  rises.
+- ``pix_valid`` is low while the core is in reset.
+- With ``test_mode`` high the synchronizers are bypassed and each reset follows its pin.
+
+What each reset clears and the exact edge on which ``in_ready`` rises are given in the interface
+specification (Puffin-PTR interface, Resets).
+
+Port budgets
+------------
+
+Port delays count from the mean clock arrival at the block's port registers. In the block's own
+sign-off every input is driven by an ``sg13g2_buf_4`` and every output drives 10 fF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Ports
+     - Clock
+     - Revision A
+     - Revision B
+   * - Ingress inputs
+     - ``in_valid``, ``in_data``, ``in_last``
+     - ``fabric_clk``
+     - input delay 5.0 ns
+     - input delay 6.25 ns
+   * - Ingress output
+     - ``in_ready``
+     - ``fabric_clk``
+     - output delay 5.0 ns
+     - output delay 5.0 ns
+   * - Pixel bus
+     - ``pix_valid``, ``pix_data``
+     - ``core_clk``
+     - output delay 3.3 ns
+     - output delay 4.1 ns
+   * - Scan
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - both
+     - 40% of the period
+     - 40% of the period
+
+In function mode ``scan_en`` and ``test_mode`` must be held at 0. The resets are asynchronous
+and are bounded by one core period from the pin to their synchronizers, without a clocked budget.
+Bits 15:12 of ``pix_data`` are always 0.
+
+The timing models give these boundary figures, measured from the clock pin. Setup and hold are
+the largest over the interface's inputs, and clock-to-output delays are at the smallest load of
+the models' tables (1 fF).
+
+.. list-table:: Boundary timing from the models (ns)
+   :header-rows: 1
+
+   * - Arc
+     - Revision A, slow
+     - Revision A, fast
+     - Revision B, slow
+     - Revision B, fast
+   * - Setup, ``in_valid``, ``in_data``, ``in_last``
+     - 3.208
+     - 1.188
+     - 3.208
+     - 1.188
+   * - Hold, ``in_valid``, ``in_data``, ``in_last``
+     - 0.204
+     - 0.154
+     - 0.204
+     - 0.154
+   * - Clock to ``in_ready``
+     - 1.418 to 1.428
+     - 0.644 to 0.647
+     - 1.418 to 1.428
+     - 0.644 to 0.647
+   * - Clock to ``pix_valid``, ``pix_data``
+     - 3.661 to 4.168
+     - 1.560 to 1.731
+     - 3.777 to 4.280
+     - 1.595 to 1.763
+
+Views
+-----
+
+``make views`` builds both revisions into ``build/views/revA`` and ``build/views/revB``, each from
+its revision's final database and SDCs, and checks each LEF against its database with
+``scripts/check_lef.tcl`` (outline, every pin's layer, edge, half and shapes, the supply pins on
+TopMetal1, the obstructions and the pin order). ``make views-commit`` copies the LEF and the
+timing models into ``views/``. ``make signoff`` and ``make signoff-revb`` build their revision's
+views first, and sign-off holds the committed files to the rebuilt ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Committed
+   * - Layout
+     - ``puffin_ptr.gds``
+     - no
+   * - Netlist without supply pins, cells without logic left out
+     - ``puffin_ptr.v``
+     - no
+   * - Netlist with ``VDD`` and ``VSS`` for chip-level LVS, antenna diodes kept, fill cells left
+       out
+     - ``puffin_ptr_power.v``
+     - no
+   * - Abstract
+     - ``puffin_ptr.lef``
+     - ``views/revA/``, ``views/revB/``
+   * - Timing model, slow corner
+     - ``puffin_ptr_slow_1p08V_125C.lib``
+     - ``views/revA/``, ``views/revB/``
+   * - Timing model, fast corner
+     - ``puffin_ptr_fast_1p32V_m40C.lib``
+     - ``views/revA/``, ``views/revB/``
+   * - Parasitics
+     - ``puffin_ptr_slow.spef``, ``puffin_ptr_fast.spef``
+     - no
+   * - Constraints, function and shift mode
+     - ``puffin_ptr_func.sdc`` and ``puffin_ptr_shift.sdc`` (revision B:
+       ``puffin_ptr_revb_func.sdc`` and ``puffin_ptr_revb_shift.sdc``)
+     - ``constraints/``
+
+The corners are the kit's slow corner (1.08 V, 125 C), used for setup and hold, and its fast
+corner (1.32 V, -40 C, with the SRAMs' -55 C view), used for hold. The parasitics are one
+extraction with the kit's nominal rules, with the capacitance scaled by 1.12 at the slow corner
+and 0.88 at the fast corner in the ``C_UNIT`` line, as in the block's sign-off.
+
+Each timing model is written by OpenSTA's ``write_timing_model`` in a session that loads only its
+own corner, because with both corners loaded the fast model takes the slow clock-to-output
+delays. The session reads the function-mode SDC without its ``set_driving_cell`` line, since the
+writer would otherwise add the port driver to every arc, and keeps its 5% derates. The models
+give setup and hold at the inputs, clock-to-output delay and transition against load at the
+outputs, and the clock insertion as clock tree path arcs. ``VDD`` and ``VSS`` are ``pg_pin``
+groups.
+
+The abstract has one obstruction on each of Metal1 to Metal5 and TopMetal1, over the die from its
+south edge to 1,471.8 um, the top of the highest shape. The signal pins lie at the die edge,
+inside those obstructions, and are reached from outside the die. TopMetal2 carries neither pins
+nor obstructions.
+
+Limits of the views
+-------------------
+
+- The timing models cover function mode. The scan ports keep the arcs that function mode gives
+  them, and shift mode is timed at chip level from the shift SDC and the netlist.
+- The reset inputs carry setup arcs only, taken from their one-period bound. They are
+  asynchronous at the chip.
+- The LEF has no antenna figures, so a chip net across the block's edge can break the antenna
+  rule in the GDS while the chip's own antenna check passes. We recommend an ``sg13g2_antennanp``
+  beside each of the block's inputs and beside each chip gate that the block drives.
+- The SDCs source the sign-off tool's ``sdc.tcl`` for the mean clock arrival at the port
+  registers. The timing models need no such file.
+
+Sign-off status
+---------------
+
+Both revisions are signed off. ``make signoff`` at commit ``3fb3605`` gave SIGNOFF PASS for
+revision A (run6, 30 checks) and for revision B (revb, 31 checks, with ``frozen``), and every
+project check passed on both. Revision A has setup +0.309 ns in function mode and +0.077 ns over
+both modes (a reset recovery path in shift mode), hold +0.048 ns, static IR drop 0.101%, DRC and
+LVS clean. Revision B has setup +0.309 ns in function mode and +0.076 ns over both modes, hold
++0.045 ns, and +1.921 ns on the pixel bus at its 4.1 ns budget. The release run (``signoff run --release`` on both configurations) is recorded in
+the release record.
+
+The following are not part of sign-off:
+
+- The kit's extra DRC rules (``sg13g2_maximal.drc``). ``make drc-extra`` runs sign-off's drc
+  check with them, outside ``make signoff``. On run6's GDS it ran 862 rules and found no marker.
+  Revision B's GDS was not checked with them.
+- Revision B's tighter port budgets. Sign-off accepts them only as percentage entries behind the
+  locked catch-all entry, where they bind no port, so its ``sdc`` check passes revision A's SDC
+  too. The project's ``eco/revb_timing.tcl`` checks the 4.1 ns and 6.25 ns budgets and their
+  slack instead (revision B's run record).
+- Sign-off times the block with the flow platform's copy of the standard-cell Liberty (revision
+  0.1.3), while the flow and the timing models use the kit's (revision 0.1.4). run6 meets timing
+  with both. In the flow's own timing its final database has setup +0.080 ns and hold +0.018 ns
+  at the fast corner, against the sign-off figures above. The boundary arcs of the models come
+  from the kit's files.

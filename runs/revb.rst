@@ -1,0 +1,246 @@
+revb: revision B on run6's database
+===================================
+
+Revision B is the change order's ECO on revision A's routed database. The pixel bus
+(``pix_valid``, ``pix_data[31:0]``) moves to channel chS between A3 and A2 on the south half of
+the east edge, its output budget rises from 3.3 to 4.1 ns, and the ingress input budget rises
+from 5.0 to 6.25 ns. The RTL and revision A's scripts stay as they are. ``eco/revb_edit.tcl``
+edits run6's ``final.odb``, and ``make revb`` writes revision B's database, DEF, netlist, SPEF and
+GDS into ``build/revb/``. Unless marked as run5's, every figure below comes from this run, made
+with::
+
+    make revb
+    make revb-frozen
+
+``build/flow`` held run6's build. ``make revb`` builds revision A first only when the base has no
+GDS, and it never rebuilds an existing base, because revision B and its checks stand on that
+database. The ECO and its scripts are the same as in the earlier run on run5's database. The edit
+took 835 s on four threads, most of it in the router's pin access (5 min 41 s) and detailed
+routing (6 min 47 s).
+
+What the ECO changes
+--------------------
+
+- The 33 pixel pins are placed again on Metal3 at revision A's pitch of 1.68 um and in revision
+  A's order (``pix_data[0]`` to ``pix_data[31]``, then ``pix_valid``, from south to north),
+  centred on chS at y = 373.00 um.
+- Each of the 29 pixel outputs that switch is driven by a run of single-load buffers from the
+  point where its register's net branches. In run6 these are the placement buffers (``place*``),
+  the long-wire buffers of repair (``wire*``) and the port's output buffer (``output*``), four to
+  six a port. In revision A the runs went north through chN. The ECO spreads each run's buffers
+  evenly along a path south beside the albedo column and then east through chS, with the output
+  buffer beside its pin. No run was longer than its buffers cover at the flow's 300 um wire
+  limit, so no buffer was added.
+- The tie cells of the four constant bits (``pix_data[12]`` to ``pix_data[15]``) move beside
+  their pins.
+- No port register moved, because no report called for it. The 29 registers stay on their eight
+  clock leaves and on their scan chains.
+- The ingress inputs were not touched, since the 6.25 ns budget still leaves 1.435 ns at the slow
+  corner.
+
+::
+
+    revb: 33 pixel pins on Metal3 centred at y 373.00 um, between u_albedo_bank3 and u_albedo_bank2
+    revb: pix_data[25], 6 buffers (0 added) over 832 um from u_pixel_port.pix_data\[25\]$_DFFE_PN0P_
+    revb: 166 nets to reroute
+
+Only the moved cells were legalized, with every other cell locked (137 cells, largest
+displacement 8.8 um). The wires of the 166 nets on them were destroyed and rerouted
+incrementally, and the router was clean after four iterations (427, 99, 95 and 0 violations).
+``check_antennas`` then found no violation, so no diode was added. On run5's database the same
+edit had needed one diode on a longer Metal3 run. The fill was placed again.
+
+Changed instances
+-----------------
+
+``eco/revb_edit.tcl`` compares every standard cell and pin with revision A's final database, fill
+aside, writes ``build/revb/revb_changes.txt``, and fails above 5% and on any change that it did
+not make itself::
+
+    revb: changed 137 of 62883 standard cells (0.22%, limit 5%)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change
+     - Cells
+     - Which
+   * - Added
+     - 0
+     -
+   * - Moved
+     - 137
+     - 29 output buffers, 39 placement buffers, 65 wire buffers, 4 tie cells
+   * - Resized
+     - 0
+     -
+   * - Removed
+     - 0
+     -
+   * - Changed in all
+     - 137 of 62,883 (0.22%)
+     - limit 5% (3,144 cells)
+
+Sign-off's ``frozen`` check keeps clock tree, logic, netlist, outline, ports, pins, pin order and
+the placement of every cell except the 137 moved cells and the 33 pins, which are listed by name (170
+entries) in ``signoff/puffin_ptr_revb_frozen.toml``. ``make revb-frozen`` wrote that file from
+this run's change report, and ``make check-revb-frozen`` fails when the committed file no longer
+equals it. The list differs from the one of run5's database only in nine wire buffers
+(``wire22499`` and ``wire22516`` to ``wire22523``), because run6's netlist numbers them
+differently.
+
+The router rerouted 44 nets beyond the 166, found by comparing every net's wiring in revision A's
+and revision B's DEF. Their pins did not move, but the router ripped them up to clear its own
+violations around the new wires. One of them is a clock leaf of the shader
+(``clknet_leaf_103_u_shader.gated_clk``, six registers), whose latency grew by 12 ps at the slow
+corner and 5 ps at the fast one, timed as the port paths below. We did not hold the other wires
+in place.
+
+Port paths
+----------
+
+Worst slack in ns at revision B's budgets, on extracted parasitics scaled to each corner, one
+corner a session (``build/revb/timing_*.txt``). The before column is revision A's database timed
+with revision B's SDC, so against revision A's own budgets its setup slack is 0.8 ns larger on
+the pixel bus and 1.25 ns larger on the ingress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Slow, before
+     - Slow, after
+     - Fast, before
+     - Fast, after
+   * - Pixel outputs, setup (29 ports)
+     - 2.076
+     - 1.966
+     - 3.281
+     - 3.252
+   * - Pixel outputs, hold
+     - 1.191
+     - 1.295
+     - 0.423
+     - 0.453
+   * - Ingress inputs, setup (530 endpoints)
+     - 1.435
+     - 1.435
+     - 4.098
+     - 4.098
+   * - Ingress inputs, hold
+     - 0.502
+     - 0.502
+     - 0.183
+     - 0.183
+
+The worst pixel path after the ECO is ``pix_data[20]``. It takes 2.056 ns from the register's
+clock pin to the pin at the slow corner, through five buffers, against the 4.022 ns that the
+budget leaves.
+
+Pixel clock leaf
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Slow, before
+     - Slow, after
+     - Fast, before
+     - Fast, after
+   * - Latency at the 29 port registers (ns)
+     - 2.737 to 2.743
+     - 2.732 to 2.738
+     - 1.196 to 1.202
+     - 1.194 to 1.200
+   * - Slew at their clock pins (ns)
+     - 0.032
+     - 0.032
+     - 0.015
+     - 0.015
+   * - Wire of the eight leaf nets (fF)
+     - 41.7
+     - 43.9
+     - 32.7
+     - 34.5
+   * - Wire of the largest leaf net (fF)
+     - 8.7
+     - 9.3
+     - 6.9
+     - 7.3
+
+The leaf wires were not rerouted. They gained capacitance from the new pixel runs beside them,
+and the latency still fell by 2 to 5 ps. Every port register is on the same one of its eight
+leaves before and after.
+
+Sign-off
+--------
+
+Revision B's sign-off ran in ``make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=6`` at commit
+``3fb3605``, after revision A's, with revision B's views built first::
+
+    SIGNOFF PASS puffin_ptr_revb: 31 passed; not applicable: levels, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Revision B
+   * - ``frozen`` (clock tree, logic, netlist, outline, ports, pins, pin order, placement)
+     - 0 changes outside the 170 exceptions, every exception matched;
+       ``cells_added=0 cells_removed=0 cells_resized=0 cells_moved=137 nets_rerouted=210``
+   * - ``equiv``
+     - 7,892 of 7,892 registers and 34 of 34 outputs proved equal to revision A's synthesized
+       netlist
+   * - ``rtl``
+     - 8,050 of 8,057 registers proved equal to the RTL, the other 7 without a difference in
+       64 random runs of 20,000 cycles
+   * - Setup, slow corner
+     - +0.309 ns in ``func`` (the ray setup, as in revision A), +0.076 ns over both modes
+   * - Pixel outputs at 4.1 ns, slow corner
+     - +1.921 ns (``u_pixel_port.pix_data[20]`` to ``pix_data[20]``)
+   * - Hold, fast corner
+     - +0.045 ns (+0.048 ns in revision A, the same tile writer path)
+   * - Clock skew, port skew
+     - 0.271 ns, 0.129 ns
+   * - Static IR drop, power
+     - 0.101% (1.215 mV), 91.4 mW
+   * - DRC, LVS
+     - 0 markers, pass
+
+The revision B project checks passed: the exact frozen exceptions, the floorplan and pin sides
+(pixel pins on the south half of the east edge at chS), utilization, the clock tree at both
+corners, the latency bounds, the four-state reset simulation, the scan shift through every chain
+and TopMetal2.
+
+Checks seen to fail
+-------------------
+
+Each check that revision B adds was run on a bad input. These runs were made on run5's database,
+with the same ECO and scripts, and were not repeated on run6's:
+
+- ``eco/revb_timing.tcl`` stopped with FLW-0510 on revision A's ``func`` SDC (99 ports without
+  revision B's budget), and with FLW-0512 on a copy of revision B's SDC with a pixel output
+  delay of 7.0 ns (pixel setup -1.169 ns at the slow corner).
+- ``eco/revb_edit.tcl`` stopped with FLW-0502 at a change limit of 0.1%.
+- ``make check-revb-frozen`` failed on a copy of the committed exceptions without ``place7090``.
+- ``scripts/check_floorplan.tcl`` with ``REVISION=B`` failed on revision A's database (every
+  pixel pin off the south half and off chS, 66 failures) and on a copy of revision B's database
+  with ``pix_data[0]`` and ``pix_data[1]`` swapped (order).
+- Sign-off's ``frozen`` check, run alone with no exceptions, failed on the 33 pins and the 137
+  moved cells.
+
+Open points
+-----------
+
+- ``[[timing.port]]`` entries that follow the locked ``"*"`` entry must be percentages
+  (``signoff validate`` rejects ``input_ns = [0.0, 6.25]`` there), and they do not bind the ports
+  that the locked ``in_*`` and ``pix_*`` entries already name. On run5's database, sign-off's
+  ``sdc`` check passed revision B's configuration with revision A's ``func`` SDC
+  (``input_delay/func`` and ``output_delay/func``, 23 of 23 items). The 4.1 and 6.25 ns budgets
+  are checked by ``eco/revb_timing.tcl`` instead, on the SDC as read.
+- The router rerouted 44 nets whose pins did not move, one clock leaf among them (see above).
+- ``scripts/clock_report.tcl`` reads revision A's ``func`` SDC. The revision B SDC differs only
+  in two port budgets, which the clock report does not use.
+- ``constraints/puffin_ptr_revb_shift.sdc`` equals revision A's, because shift mode gives every
+  port 40% of the 40 ns period and uses neither changed budget.
