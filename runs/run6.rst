@@ -53,17 +53,27 @@ Verdict
     frozen, rebuilt, levels, faults
 
 As in run5, every check of the design passed, and ``record`` failed only on the figures of
-``runs/signoff.csv``, which the release run records. Every project check passed, the floorplan
+``runs/signoff.csv``, which the sign-off of both revisions then recorded
+(``runs/release-1.0.rst``). Every project check passed, the floorplan
 check on the final database among them. The worst setup path at the slow corner in ``func`` is
 the ray setup's at +0.309 ns, and the worst over both modes is a reset recovery path in ``shift``
 at +0.077 ns::
 
     setup/func/slow_1p08V_125C | 0.30917 ns (at least 0),
         u_config.camera[513]$_DFFE_PN0P_/Q to u_ray_setup.dy[0]$_DFFE_PN0P_/D
+    setup/func/fast_1p32V_m40C | 3.9545 ns (at least 0),
+        scan_in[6] to u_elev_bank3.rdata[32]$_DFF_P_/SCD
+    recovery/shift/slow_1p08V_125C | 0.076797 ns (at least 0),
+        core_rst_n to u_reorder_buffer.head_select[12]$_DFFE_PN0P_/RESET_B
+    hold/func/slow_1p08V_125C | 0.12357 ns (at least 0),
+        u_tile_writer.write[0]$_DFFE_PP_/Q to u_elev_bank2.u_sram/A_DIN[0]
     hold/func/fast_1p32V_m40C | 0.047511 ns (at least 0),
         u_tile_writer.write[0]$_DFFE_PP_/Q to u_elev_bank2.u_sram/A_DIN[0]
     slew/func/slow_1p08V_125C | 0 pins over; worst u_albedo_bank2.u_sram/A_DIN[15] 0.5188 ns
         (at most 0.5952)
+    port_skew/func/slow_1p08V_125C/core_clk | 0.034216 ns (at most 0.5)
+    port_skew/func/slow_1p08V_125C/fabric_clk | 0.12892 ns (at most 0.5)
+    drc deck | ran 590 KLayout rules; markers in build/signoff_full/drc (0 markers)
 
 The flow times with the kit's standard-cell Liberty (revision 0.1.4) and sign-off with the flow
 platform's copy (revision 0.1.3). In the flow's own timing, on the ECO stage's last extraction,

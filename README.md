@@ -19,10 +19,11 @@ and scan through the south gap. Revision B moves the pixel pins to the south cha
 
 ## Targets and results
 
-Release 1.0 is main after commit `85fba2a`. Revision A's database is run6's (`runs/run6.rst`), a
-clean clone of `9a44e7a` resumed at `7bb122e`. Revision B is its ECO on that database
-(`runs/revb.rst`). Every figure below comes from `make signoff SIGNOFF_FLAGS=--record` at commit
-`3fb3605` on those databases, and the release run (`runs/release-1.0.rst`) repeated both verdicts.
+Revision A's database is run6's (`runs/run6.rst`), a clean clone of `9a44e7a` resumed at
+`7bb122e`. Revision B is its ECO on that database (`runs/revb.rst`). Every figure below comes
+from `make signoff SIGNOFF_FLAGS=--record` at commit `3fb3605` on those databases. The release
+run, `signoff run --release` on both configurations at `85fba2a`, gave SIGNOFF PASS for both
+(`runs/release-1.0.rst`). Later commits change documents only.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
