@@ -50,7 +50,8 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
        only after the core side's ready flag is seen in the fabric domain.
      - signoff ``crossings`` (passed in run1, ``runs/run1.rst``); bench runs
        ``test=reset_mid`` and ``test=reset_min`` with a transfer offered in the first cycle after
-       each release and a check that ``in_ready`` waits for the core side's release
+       each release and a check that ``in_ready`` waits for the core side's release and rises on
+       the edge that the interface note gives (DR-18)
    * - DR-5
      - A ray at x = 63 requested word column 16, which wrapped to column 0, and at y = 63 the row
        carried into the slot bit.
