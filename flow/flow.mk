@@ -21,6 +21,8 @@ export FLOW_OUT FLOW_SDC
 export TMPDIR := /tmp
 
 OPENROAD := openroad -no_init -exit
+# Synthesis is two Yosys processes: generic synthesis, then mapping from its written design (flow/synth.tcl).
+SYNTH_COMMAND := sh -c 'yosys -c flow/synth.tcl && yosys -c flow/synth_map.tcl'
 STAGE := flow/stage.sh
 OPENROAD_COMMON := flow/settings.tcl flow/libraries.tcl flow/query.tcl
 
@@ -28,8 +30,8 @@ OPENROAD_COMMON := flow/settings.tcl flow/libraries.tcl flow/query.tcl
 
 flow-synth:
 	@RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" $(STAGE) synth $(FLOW_OUT)/synth.v \
-	    flow/synth.tcl flow/settings.tcl flow/scan_flops.v flow/abc.script $(FLOW_DESIGN) $(RTL_FILES) \
-	    -- yosys -c flow/synth.tcl
+	    flow/synth.tcl flow/synth_map.tcl flow/settings.tcl flow/scan_flops.v flow/abc.script $(FLOW_DESIGN) $(RTL_FILES) \
+	    -- $(SYNTH_COMMAND)
 
 flow-floorplan: flow-synth
 	@$(STAGE) floorplan $(FLOW_OUT)/floorplan.odb \
@@ -89,6 +91,6 @@ flow-sizing-%:
 	@FLOW_OUT=$(FLOW_OUT)/sizing/lanes$* \
 	    RTL_FILES="$(subst $(FLOW_PACKAGE),$(FLOW_OUT)/sizing/lanes$*/puffin_pkg.sv,$(RTL_FILES))" \
 	    RTL_INCLUDES="$(RTL_INCLUDES)" $(STAGE) synth $(FLOW_OUT)/sizing/lanes$*/synth.v \
-	    flow/synth.tcl flow/settings.tcl flow/scan_flops.v flow/abc.script \
+	    flow/synth.tcl flow/synth_map.tcl flow/settings.tcl flow/scan_flops.v flow/abc.script \
 	    $(subst $(FLOW_PACKAGE),$(FLOW_OUT)/sizing/lanes$*/puffin_pkg.sv,$(RTL_FILES)) \
-	    -- yosys -c flow/synth.tcl
+	    -- $(SYNTH_COMMAND)

@@ -13,38 +13,9 @@ hierarchy -check -top $top
 # GENERIC SYNTHESIS
 synth -flatten -top $top -run :fine -booth
 synth -top $top -run fine:check -extra-map +/choices/kogge-stone.v
-chformal -remove
-delete t:\$print
 
-# REGISTER NAMES
-# Flops take the names of the registers that they drive, which keeps equivalence matching by name.
-splitnets
-yosys rename -wire t:\$_*DFF*
-opt -purge
-
-# SCAN FLOPS
-# Every flop becomes the scan flop: an active-low clear where the RTL has an asynchronous reset, the clear
-# tied high where it has none. Asynchronous set is legalized into a clear with inverters around it.
-dfflegalize -cell \$_DFF_PN0_ 01 -cell \$_DFF_P_ 01
-techmap -map flow/scan_flops.v
-opt
-
-# LOGIC MAPPING
-setundef -zero
-set constraint_file $out/abc.constr
-set handle [open $constraint_file w]
-puts $handle "set_driving_cell $abc_driver"
-puts $handle "set_load [expr {$abc_load_ff / 1000.0}]"
-close $handle
-set dont_use_args [concat {*}[lmap cell $dont_use { list -dont_use $cell }]]
-abc -script flow/abc.script -liberty $cell_lib(slow) {*}$dont_use_args -constr $constraint_file -D $abc_period_ps
-splitnets
-opt_clean -purge
-hilomap -singleton -hicell {*}$tie_high -locell {*}$tie_low
-insbuf -buf {*}$pass_buffer
-opt_clean -purge
-
-# REPORTS AND NETLIST
-tee -o $out/synth_check.txt check -assert -mapped
-write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
-tee -o $out/synth_stat.txt stat -liberty $cell_lib(slow)
+# The rest of synthesis runs in a second Yosys process (flow/synth_map.tcl) that reads this design back.
+# In one process, the same checkout gave a different netlist in each of three runs, and the first run
+# to differ was splitnets: it orders the new wires by where the old ones lie in memory. Read back from
+# this file, three checkouts at three paths gave the same netlist.
+write_rtlil $out/synth_generic.il
