@@ -402,10 +402,12 @@ The following are not part of sign-off:
 - The kit's extra DRC rules (``sg13g2_maximal.drc``). ``make drc-extra`` runs sign-off's drc
   check with them, outside ``make signoff``. On run6's GDS it ran 862 rules and found no marker.
   Revision B's GDS was not checked with them.
-- Revision B's tighter port budgets. Sign-off accepts them only as percentage entries behind the
-  locked catch-all entry, where they bind no port, so its ``sdc`` check passes revision A's SDC
-  too. The project's ``eco/revb_timing.tcl`` checks the 4.1 ns and 6.25 ns budgets and their
-  slack instead (revision B's run record).
+- Revision B's tighter port budgets. Sign-off 1.6d refuses the 4.1 ns and 6.25 ns entries behind
+  the locked catch-all entry, so its ``sdc`` check stands open for revision B and revision B's
+  verdict is SIGNOFF OPEN, not SIGNOFF PASS. The project's ``eco/revb_timing.tcl`` checks both
+  budgets and the slack of every pixel and ingress path at both corners, and
+  ``scripts/check_revb_sdc.py`` holds revision B's SDCs to revision A's except for the two
+  budgets (revision B's run record).
 - Sign-off times the block with the flow platform's copy of the standard-cell Liberty (revision
   0.1.3), while the flow and the timing models use the kit's (revision 0.1.4). run6 meets timing
   with both. In the flow's own timing its final database has setup +0.080 ns and hold +0.018 ns

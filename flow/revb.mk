@@ -15,7 +15,8 @@ REVB_FROZEN := signoff/puffin_ptr_revb_frozen.toml
 REVB_BASE_STAGE := $(if $(wildcard $(REVB_BASE)/gds.stamp),,flow-gds)
 
 .PHONY: revb revb-frozen signoff-revb signoff-revb-checks check-revb-frozen check-revb-floorplan \
-    check-revb-utilization check-revb-clocks check-revb-latency check-revb-reset check-revb-scan check-revb-topmetal2
+    check-revb-utilization check-revb-clocks check-revb-latency check-revb-reset check-revb-scan check-revb-topmetal2 \
+    check-revb-sdc
 
 # Port paths and the pixel clock leaf are measured on extracted parasitics before and after the edit.
 # Extraction drops the router's patches, so it never shares a session with routing.
@@ -84,10 +85,16 @@ check-revb-scan: revb
 check-revb-topmetal2: revb
 	$(PYTHON_KLAYOUT) scripts/check_topmetal2.py $(REVB_OUT)/final.gds
 
+# Sign-off cannot take revision B's tighter port entries (signoff/pending), so this holds its SDCs to
+# revision A's, which sign-off judges in full, except for the change order's two budgets.
+check-revb-sdc:
+	$(PYTHON) scripts/check_revb_sdc.py constraints/puffin_ptr_func.sdc $(REVB_SDC) \
+	    constraints/puffin_ptr_shift.sdc constraints/puffin_ptr_revb_shift.sdc
+
 # SIGN-OFF
 # As for revision A: every check runs, and a failing one counts as open where signoff/pending names it.
 REVB_CHECKS := check-revb-frozen check-revb-floorplan check-revb-utilization check-revb-clocks check-revb-latency \
-    check-revb-reset check-revb-scan check-revb-topmetal2
+    check-revb-reset check-revb-scan check-revb-topmetal2 check-revb-sdc
 
 signoff-revb-checks: revb
 	@failed=; open=; \

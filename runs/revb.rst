@@ -233,12 +233,20 @@ with the same ECO and scripts, and were not repeated on run6's:
 Open points
 -----------
 
-- ``[[timing.port]]`` entries that follow the locked ``"*"`` entry must be percentages
-  (``signoff validate`` rejects ``input_ns = [0.0, 6.25]`` there), and they do not bind the ports
-  that the locked ``in_*`` and ``pix_*`` entries already name. On run5's database, sign-off's
-  ``sdc`` check passed revision B's configuration with revision A's ``func`` SDC
-  (``input_delay/func`` and ``output_delay/func``, 23 of 23 items). The 4.1 and 6.25 ns budgets
-  are checked by ``eco/revb_timing.tcl`` instead, on the SDC as read.
+- Sign-off cannot bind revision B's tighter port budgets, and its ``sdc`` check stands open in
+  ``signoff/pending`` with a ``tool:`` row. Three arrangements were run with sign-off 1.6d:
+  ``input_ns = [0.0, 6.25]`` and ``output_ns = [0.0, 4.1]`` after the locked limits' ``"*"``
+  entry, and the same entries in a file included ahead of the locked limits, both fail the 9 port
+  items of both modes as "never reached: put its entry ahead of the one that gives input_pct for
+  "*""; entries in percent (50.0% and 49.2%) pass, but they bind no port that the locked ``in_*``
+  and ``pix_*`` entries already name: on run5's database the ``sdc`` check passed them with
+  revision A's ``func`` SDC (23 of 23 items). The configuration now states the budgets in ns, so
+  ``sdc`` fails its 9 port items and revision B's verdict is SIGNOFF OPEN. Two project checks
+  stand in: ``eco/revb_timing.tcl`` fails on a budget other than 4.1 and 6.25 ns or on negative
+  slack at either corner, and ``scripts/check_revb_sdc.py`` (``make check-revb-sdc``) fails
+  unless both SDCs of revision B equal revision A's, which sign-off judges in full, except for the
+  two budgets. The second was seen to fail on a copy of revision B's ``func`` SDC with a setup
+  uncertainty of 0.20 ns, on one with a pixel budget of 4.0 ns, and on a missing file.
 - The router rerouted 44 nets whose pins did not move, one clock leaf among them (see above).
 - ``scripts/clock_report.tcl`` reads revision A's ``func`` SDC. The revision B SDC differs only
   in two port budgets, which the clock report does not use.

@@ -46,18 +46,19 @@ name = "shift"
 sdc = ["constraints/puffin_ptr_revb_shift.sdc"]
 
 # PORT BUDGETS
-# The change order's budgets, tighter than revision A's. Entries after the locked "*" entry must be
-# percentages, and sign-off passed revision A's func SDC against these two, so make revb also holds every
-# ingress input and pixel output of the SDC to 6.25 and 4.1 ns (eco/revb_timing.tcl).
+# The change order's budgets, tighter than revision A's. Sign-off 1.6d refuses both entries as never
+# reached behind the locked "*" entry, so sdc stands open in signoff/pending; make signoff-revb holds every
+# ingress input and pixel output to them on the routed database (eco/revb_timing.tcl), and holds the rest
+# of both SDCs to revision A's (scripts/check_revb_sdc.py).
 [[timing.port]]
 name = ["in_valid", "in_last", "in_data*"]
 modes = ["func"]
-input_pct = [0.0, 50.0]        # ingress, 6.25 ns of the 12.5 ns fabric_clk period
+input_ns = [0.0, 6.25]         # ingress, fabric_clk
 
 [[timing.port]]
 name = ["pix_*"]
 modes = ["func"]
-output_pct = [0.0, 49.2]       # pixel bus, 4.1 ns of the 8.333 ns core_clk period (49.2%, 4.0998 ns)
+output_ns = [0.0, 4.1]         # pixel bus, core_clk
 
 # DECKS
 # The kit's extra rules run on one core and take over an hour at this size; a release leaves them out
