@@ -80,10 +80,28 @@ views-commit:
 
 # KIT EXTRA DRC RULES
 # Sign-off leaves the kit's extra rules out above 10,000 cells, as a release does. This runs only
-# sign-off's drc check, with the extra rules, on revision A's GDS.
+# sign-off's drc check, with the extra rules, on revision A's GDS, and drc-extra-revb on revision B's.
 DRC_EXTRA_OUT ?= build/signoff_drc_extra
 
-.PHONY: drc-extra
+.PHONY: drc-extra drc-extra-revb
 
 drc-extra: flow-gds
 	$(SIGNOFF) run signoff/puffin_ptr_extra_rules.toml -j $(SIGNOFF_JOBS) --only drc --out $(DRC_EXTRA_OUT)
+
+drc-extra-revb: revb
+	$(SIGNOFF) run signoff/puffin_ptr_extra_rules.toml -j $(SIGNOFF_JOBS) --only drc -D flow=$(REVB_OUT) \
+	    --out $(DRC_EXTRA_OUT)_revb
+
+# STRICT ANTENNA DECK
+# The kit's antenna deck passes a gate whose driver joins its wires only through a higher metal. The
+# strict copy that scripts/antenna_strict.sh writes at run time counts a diode only at the layers that
+# already reach it. Outside make signoff, on each revision's GDS; it fails while any gate is marked.
+ANTENNA_STRICT_OUT ?= build/antenna_strict
+
+.PHONY: antenna-strict antenna-strict-revb
+
+antenna-strict: flow-gds
+	scripts/antenna_strict.sh $(FLOW_OUT)/final.gds $(VIEWS_TOP) $(ANTENNA_STRICT_OUT)/revA
+
+antenna-strict-revb: revb
+	scripts/antenna_strict.sh $(REVB_OUT)/final.gds $(VIEWS_TOP) $(ANTENNA_STRICT_OUT)/revB

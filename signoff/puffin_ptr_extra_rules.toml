@@ -4,7 +4,8 @@ design = "design.json"
 patience = 3
 
 # The kit's extra DRC rules on revision A's layout. make drc-extra runs only the drc check of this
-# configuration, outside make signoff.
+# configuration, outside make signoff, and make drc-extra-revb runs it with flow = build/revb, on
+# revision B's layout; the drc check reads only the database and the GDS.
 [vars]
 flow = "build/flow"
 
