@@ -12,6 +12,10 @@ with::
     make revb
     make revb-frozen
 
+run9 repeated the same ECO on its own database from a clean checkout, with the same 137 moved
+cells; its figures and revision B's verdict there (SIGNOFF OPEN on ``sdc``, see the open points
+below) are in ``runs/run9.rst``.
+
 ``build/flow`` held run6's build. ``make revb`` builds revision A first only when the base has no
 GDS, and it never rebuilds an existing base, because revision B and its checks stand on that
 database. The ECO and its scripts are the same as in the earlier run on run5's database. The edit

@@ -98,4 +98,8 @@ Checks outside sign-off
   pins. No
   diode was added, and the item stays open (``signoff/pending``): a diode beside each SRAM input
   whose Metal2 run, with the pin's partial area, comes near the limit is the remedy that the
-  analysis points to, and was not tried.
+  analysis points to; a trial of it on run8's database is in ``runs/run9.rst``.
+
+``scripts/antenna_strict.py``, which reads the deck's report, failed on the report of run6's GDS
+read with another top cell name and on a report cut short, and passed on the trial layout of
+``runs/run9.rst``.

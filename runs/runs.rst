@@ -223,8 +223,38 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,975,800
+   * - :doc:`run7`
+     - 2026-12-25
+     - ca6364b, clean clone
+     - GDS, ECO, views and sign-off of both revisions: every design check passes, rebuilt fails
+     - +0.103
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 1,975,742
+   * - :doc:`run8`
+     - 2026-12-25
+     - 0af0f8f, two clean clones
+     - GDS, ECO and views of both revisions, the same in both clones
+     - +0.314
+     - 0.000
+     - +0.018
+     - 0
+     - 0
+     - 1,975,747
+   * - :doc:`run9`
+     - 2026-12-25
+     - b55c27a, clean clone
+     - GDS, ECO, views and sign-off of both revisions: revision A passes, revision B open on sdc
+     - +0.153
+     - 0.000
+     - +0.048
+     - 0
+     - 0
+     - 1,975,747
 
-Rows from be01 on, and run1, run3, run5, run6 and revb, are routed runs. Their WNS and TNS are
-setup slack at the slow corner and their hold is the worst hold slack of the slow and fast corners,
-from the flow's extraction after routing, except for run1, run3, run5, run6 and revb, whose
-figures are sign-off's own (the worst over both modes). Their overflow is that of global routing, and DRC counts the detailed router's markers.
+Rows from be01 on, every run row and revb are routed runs. Their WNS and TNS are setup slack
+at the slow corner and their hold is the worst hold slack of the slow and fast corners, from the
+flow's extraction after routing (run8: its final stage, ``func`` only), except for run1, run3,
+run5, run6, run7, run9 and revb, whose figures are sign-off's own (the worst over both modes). Their overflow is that of global routing, and DRC counts the detailed router's markers.
