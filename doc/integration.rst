@@ -402,9 +402,9 @@ the tool cannot take its port budgets (below). The release run is in the release
 The following are not part of sign-off:
 
 - The kit's extra DRC rules (``sg13g2_maximal.drc``). ``make drc-extra`` and
-  ``make drc-extra-revb`` run sign-off's drc check with them, outside ``make signoff``. On run6's
-  GDS of each revision they ran 862 rules and found no marker; run9's GDS was not checked with
-  them.
+  ``make drc-extra-revb`` run sign-off's drc check with them, outside ``make signoff``. On run9's
+  GDS of revision A and run6's of revision B they ran 862 rules and found no marker; run9's GDS of
+  revision B was not checked with them.
 - Antennas at SRAM inputs. The strict form of the kit's antenna deck (``make antenna-strict``)
   marks six SRAM inputs of run9's layout at Metal2, cumulative ratios 201.4 to 223.6 against 200,
   which the kit's deck, OpenROAD's check and sign-off pass. A chip-level antenna check with the

@@ -84,8 +84,9 @@ Not run
 -------
 
 - The kit's extra DRC rules are left out of every sign-off above, as a release does above 10,000
-  cells. ``make drc-extra`` and ``make drc-extra-revb`` ran them on run6's GDS of each revision
-  (862 rules, no marker), not on run9's.
+  cells. ``make drc-extra`` ran them on run9's revision A GDS after the release run (862 rules, no
+  marker); ``make drc-extra-revb`` ran them on run6's revision B GDS (862 rules, no marker), not on
+  run9's.
 - The strict antenna deck marks six SRAM inputs of run9's layout (``signoff/pending``,
   ``runs/run9.rst``); no diode was added.
 

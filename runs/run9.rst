@@ -179,8 +179,9 @@ Checks outside sign-off
   the GDS: the strict deck then marked no gate (``PASS antenna: no gate polygon marked``). The
   flow does not do this yet, so the item stays open in ``signoff/pending``. Revision B's GDS
   (run8's) gives the same 12 marks.
-- The kit's extra DRC rules were not run on run9's GDS; they ran on run6's revision A and
-  revision B GDS (``runs/run6.rst``, ``runs/run7.rst``), 862 rules, no marker.
+- The kit's extra DRC rules on run9's revision A GDS (``make drc-extra`` in the same clone after
+  the run, 1,858 s): 862 rules, no marker. Revision B's GDS of run9 was not checked with them; run6's
+  was (``runs/run7.rst``), with no marker.
 
 Time
 ----

@@ -48,7 +48,7 @@ release run, `signoff run --release` on both configurations against them, is in
 | Layers | signals Metal1 to Metal5, grid to TopMetal1, nothing on TopMetal2 | met | met |
 | Clock skew | (review finding DR-17) | 0.270 ns (0.472 ns in run5) | 0.270 ns; the pixel port registers' eight leaf nets carry 44.3 fF of wire against 41.0 fF before the ECO (slow corner), latency 2.735 to 2.742 ns |
 | DRC, LVS | no marker | 0 markers, LVS passes | 0 markers, LVS passes |
-| Kit's extra DRC rules | run once on the final GDS | 862 rules, 0 markers on run6's GDS (`make drc-extra`); not run on run9's | 862 rules, 0 markers on run6's revision B (`make drc-extra-revb`) |
+| Kit's extra DRC rules | run once on the final GDS | 862 rules, 0 markers on run9's GDS (`make drc-extra`) | 862 rules, 0 markers on run6's revision B (`make drc-extra-revb`) |
 | Power | | 91.5 mW on the workload | 91.5 mW |
 | Bench | every run passes | 10 of 10, also on both netlists | 10 of 10 on both netlists |
 | Coverage | 90% lines and branches | 99.4% lines, 98.2% branches | the same RTL |
