@@ -60,6 +60,8 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 2
 set antenna_ratio_margin 20
 set antenna_routed_rounds 3
+# A diode beside an SRAM input must join its net ahead of the long run from the pin (global_route.tcl).
+set sram_diode_distance 40.0
 set detail_route_iterations 64
 # Decap cells break M1.b beside some cells, so only plain fill cells are used.
 set filler_cells {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
