@@ -10,10 +10,10 @@ TopMetal1, and TopMetal2 is left to the chip. We deliver two revisions of the sa
 - revision B, the floorplan change order, with the pixel bus on the south half of the east edge
   and the change order's port budgets.
 
-Revision A's figures come from run9 and revision B's from its ECO in the same run, made by one
+Revision A's figures come from run11 and revision B's from its ECO in the same run, made by one
 ``make signoff`` on a clean checkout. Pin positions are read from the LEF by
-``scripts/check_lef.tcl``; the LEF of each revision is the same as in run6 and the ECO run on
-run6's database (revb).
+``scripts/check_lef.tcl``; the LEF of each revision is the same as in run6, run9 and the ECO run
+on run6's database (revb).
 
 Outline and pins
 ----------------
@@ -23,7 +23,7 @@ corner. Revision B keeps the outline. Every signal pin is one rectangle 0.2 um w
 deep at the die edge, on Metal2 along the south edge and on Metal3 along the west and east edges.
 Positions are pin centres, measured along the edge from the die's south-west corner.
 
-.. list-table:: Pins (run9; the same in run6 and revb)
+.. list-table:: Pins (run11; the same in run6, run9 and revb)
    :header-rows: 1
 
    * - Port
@@ -172,8 +172,8 @@ points are in ``signoff/puffin_ptr_power.toml``, written from the power grid by
 analysed again. Where a chip strap is wider than 5 um, its TopMetal2 neighbours must keep the
 kit's 5 um spacing (TM2.bR) along runs over 50 um.
 
-The specification allows 3% static drop per rail. The block measured 0.101% (1.215 mV) in
-run9. Revision B keeps every supply shape, and its own figure is in its run record. The chip's
+The specification allows 3% static drop per rail. The block measured 0.101% (1.213 mV) in
+run11. Revision B keeps every supply shape, and its own figure is in its run record. The chip's
 own drop up to the crossings adds to the block's, so the two levels share the 3%.
 
 Clocks
@@ -390,26 +390,27 @@ Limits of the views
 Sign-off status
 ---------------
 
-Revision A is signed off; revision B is not. One ``make signoff`` on a clean checkout (run9, at
-commit ``b55c27a``) gave SIGNOFF PASS for revision A (29 checks) and SIGNOFF OPEN for revision B
-(29 checks passed, ``sdc`` open), and every project check passed on both. Revision A has setup
-+0.217 ns in function mode and +0.153 ns over both modes (a reset recovery path in shift mode),
-hold +0.048 ns, static IR drop 0.101%, DRC and LVS clean. Revision B has setup +0.217 ns in
-function mode and +0.148 ns over both modes, hold +0.045 ns, and +1.968 ns on the pixel bus at
-its 4.1 ns budget in sign-off's timing. Revision B's open item is sign-off's, not the design's:
-the tool cannot take its port budgets (below). The release run is in the release record.
+Revision A is signed off; revision B is not. One ``make signoff`` on a clean checkout (run11,
+at commit ``29314a6``, with revision B's sign-off repeated at ``6dffdd9`` after a correction to its
+list of frozen exceptions) gave SIGNOFF PASS for revision A (29 checks) and SIGNOFF OPEN for revision B (29 checks passed, ``sdc`` open), and
+every project check passed on both. Revision A has setup +0.244 ns in function mode and +0.035 ns
+over both modes (a reset recovery path in shift mode), hold +0.023 ns, static IR drop 0.101%, DRC
+and LVS clean. Revision B has setup +0.244 ns in
+function mode and +0.034 ns over both modes, hold +0.023 ns, and +1.987 ns on the pixel bus at
+its 4.1 ns budget in sign-off's timing. Revision B's open item is sign-off's, not the design's: the tool
+cannot take its port budgets (below). The release run is in the release record.
 
 The following are not part of sign-off:
 
 - The kit's extra DRC rules (``sg13g2_maximal.drc``). ``make drc-extra`` and
   ``make drc-extra-revb`` run sign-off's drc check with them, outside ``make signoff``. On run9's
-  GDS of revision A and run6's of revision B they ran 862 rules and found no marker; run9's GDS of
-  revision B was not checked with them.
-- Antennas at SRAM inputs. The strict form of the kit's antenna deck (``make antenna-strict``)
-  marks six SRAM inputs of run9's layout at Metal2, cumulative ratios 201.4 to 223.6 against 200,
-  which the kit's deck, OpenROAD's check and sign-off pass. A chip-level antenna check with the
-  stricter reading would mark them. Diodes beside ten SRAM inputs, these six among them, cleared
-  every mark in a trial on a copy of the database; the flow does not place them yet.
+  GDS of revision A and run6's of revision B they ran 862 rules and found no marker; run11's GDS,
+  with the SRAM input diodes, was not checked with them.
+- Antennas at SRAM inputs. OpenROAD's antenna check and sign-off leave out the SRAM pins' partial
+  metal area, so the flow puts an ``sg13g2_antennanp`` beside each of the 480 SRAM inputs that
+  logic drives. The strict form of the kit's antenna deck (``make antenna-strict``,
+  ``make antenna-strict-revb``), which counts a diode only at the layers that already reach it,
+  marks no gate on run11's GDS of either revision.
 - Revision B's tighter port budgets. Sign-off 1.6d refuses the 4.1 ns and 6.25 ns entries behind
   the locked catch-all entry, so its ``sdc`` check stands open for revision B and revision B's
   verdict is SIGNOFF OPEN, not SIGNOFF PASS. The project's ``eco/revb_timing.tcl`` checks both
@@ -417,7 +418,9 @@ The following are not part of sign-off:
   ``scripts/check_revb_sdc.py`` holds revision B's SDCs to revision A's except for the two
   budgets (revision B's run record).
 - Sign-off times the block with the flow platform's copy of the standard-cell Liberty (revision
-  0.1.3), while the flow and the timing models use the kit's (revision 0.1.4). run9 meets timing
-  with both. In the flow's own timing its final database has setup +0.314 ns in function mode and
-  hold +0.018 ns at the fast corner, against the sign-off figures above. The boundary arcs of the models come
-  from the kit's files.
+  0.1.3), while the flow and the timing models use the kit's (revision 0.1.4). In the flow's own
+  timing (the kit's Liberty, one nominal extraction) run11's final database has setup +0.332 ns
+  in function mode and misses hold at the fast corner by 3 ps on two scan inputs
+  (``u_config.sun[79]/SCD`` and ``u_config.staging[1][41]/SCD``), which sign-off passes at
+  +0.023 ns. A flat chip-level timing with the kit's Liberty may show those two. The boundary
+  arcs of the models come from the kit's files.

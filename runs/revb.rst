@@ -14,7 +14,10 @@ with::
 
 run9 repeated the same ECO on its own database from a clean checkout, with the same 137 moved
 cells; its figures and revision B's verdict there (SIGNOFF OPEN on ``sdc``, see the open points
-below) are in ``runs/run9.rst``.
+below) are in ``runs/run9.rst``. run11 repeated it on the database with the SRAM input diodes,
+where the antenna repair had also put a diode on two pixel runs: the ECO moved the same 137 cells
+and removed those two diodes with the old routes (139 of 63,027 changed), and its figures are in
+``runs/run11.rst``.
 
 ``build/flow`` held run6's build. ``make revb`` builds revision A first only when the base has no
 GDS, and it never rebuilds an existing base, because revision B and its checks stand on that

@@ -253,8 +253,28 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,975,747
+   * - :doc:`run10`
+     - 2026-12-26
+     - 9e276d8 with 702257e's diodes, from run9's placement
+     - GDS, ECO, views and sign-off of both revisions: the strict antenna deck marks nothing
+     - +0.035
+     - 0.000
+     - +0.023
+     - 0
+     - 0
+     - 1,972,910
+   * - :doc:`run11`
+     - 2026-12-26
+     - 29314a6, clean clone
+     - GDS, ECO, views and sign-off of both revisions: revision A passes, revision B open on sdc
+     - +0.035
+     - 0.000
+     - +0.023
+     - 0
+     - 0
+     - 1,972,910
 
 Rows from be01 on, every run row and revb are routed runs. Their WNS and TNS are setup slack
 at the slow corner and their hold is the worst hold slack of the slow and fast corners, from the
 flow's extraction after routing (run8: its final stage, ``func`` only), except for run1, run3,
-run5, run6, run7, run9 and revb, whose figures are sign-off's own (the worst over both modes). Their overflow is that of global routing, and DRC counts the detailed router's markers.
+run5, run6, run7, run9, run10, run11 and revb, whose figures are sign-off's own (the worst over both modes). Their overflow is that of global routing, and DRC counts the detailed router's markers.
