@@ -183,5 +183,6 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - moderate
      - They run once on the final GDS by ``make drc-extra``, sign-off's drc check with the extra
        rules, outside ``make signoff``.
-     - run6's and run9's GDS of revision A (``runs/run6.rst``, ``runs/run9.rst``) and run6's of
-       revision B (``make drc-extra-revb``, ``runs/run7.rst``)
+     - run6's, run9's and run11's GDS of revision A (``runs/run6.rst``, ``runs/run9.rst``,
+       ``runs/run11.rst``), and run6's and run11's of revision B (``make drc-extra-revb``,
+       ``runs/run7.rst``, ``runs/run11.rst``)

@@ -403,9 +403,8 @@ cannot take its port budgets (below). The release run is in the release record.
 The following are not part of sign-off:
 
 - The kit's extra DRC rules (``sg13g2_maximal.drc``). ``make drc-extra`` and
-  ``make drc-extra-revb`` run sign-off's drc check with them, outside ``make signoff``. On run9's
-  GDS of revision A and run6's of revision B they ran 862 rules and found no marker; run11's GDS,
-  with the SRAM input diodes, was not checked with them.
+  ``make drc-extra-revb`` run sign-off's drc check with them, outside ``make signoff``. On run11's
+  GDS of each revision they ran 862 rules and found no marker.
 - Antennas at SRAM inputs. OpenROAD's antenna check and sign-off leave out the SRAM pins' partial
   metal area, so the flow puts an ``sg13g2_antennanp`` beside each of the 480 SRAM inputs that
   logic drives. The strict form of the kit's antenna deck (``make antenna-strict``,

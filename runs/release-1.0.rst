@@ -95,8 +95,8 @@ Not run
 -------
 
 - The kit's extra DRC rules are left out of every sign-off above, as a release does above 10,000
-  cells. ``make drc-extra`` ran them on run9's revision A GDS (862 rules, no
-  marker) and ``make drc-extra-revb`` on run6's revision B GDS (862 rules, no marker); not on run11's.
+  cells. ``make drc-extra`` and ``make drc-extra-revb`` ran them on run11's GDS of
+  each revision after the release run: 862 rules, no marker on either.
 - The strict antenna deck is outside sign-off; ``make antenna-strict`` and
   ``make antenna-strict-revb`` ran it on run11's GDS of each revision after the run.
 

@@ -189,7 +189,10 @@ In the same clone, beside the run once each GDS was written, or after it:
 
 - ``make antenna-strict``: no gate polygon marked on revision A's GDS (31 rules, 1,033 s).
 - ``make antenna-strict-revb``: no gate polygon marked on revision B's GDS (31 rules, 1,071 s).
-- ``make drc-extra`` and ``make drc-extra-revb``: not finished on run11's GDS.
+- ``make drc-extra`` and ``make drc-extra-revb`` with ``SIGNOFF_JOBS=14``, side by side after the
+  release runs: 862 rules and no marker on either revision's GDS (2,431 s and 2,460 s). A first
+  attempt at ``SIGNOFF_JOBS=2`` ran the deck in one process on one thread and had not ended after
+  88 minutes; it was stopped.
 
 Time
 ----

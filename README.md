@@ -51,7 +51,7 @@ both configurations against them, is in `runs/release-1.0.rst`.
 | Clock skew | (review finding DR-17) | 0.249 ns (0.472 ns in run5) | 0.250 ns; the pixel port registers' eight leaf nets carry 41.1 fF of wire against 38.6 fF before the ECO (slow corner), latency 2.790 to 2.799 ns |
 | Antennas | kit's rules | sign-off `antenna` passes; the kit's deck in its strict form marks no gate (`make antenna-strict`) | the same (`make antenna-strict-revb`) |
 | DRC, LVS | no marker | 0 markers, LVS passes | 0 markers, LVS passes |
-| Kit's extra DRC rules | run once on the final GDS | 862 rules, 0 markers on run9's GDS (`make drc-extra`), before the SRAM input diodes; run11's GDS not yet checked | 862 rules, 0 markers on run6's revision B (`make drc-extra-revb`); run11's not yet checked |
+| Kit's extra DRC rules | run once on the final GDS | 862 rules, 0 markers on run11's GDS (`make drc-extra`) | 862 rules, 0 markers on run11's GDS (`make drc-extra-revb`) |
 | Power | | 91.3 mW on the workload | 91.3 mW |
 | Bench | every run passes | 10 of 10, also on both netlists | 10 of 10 on both netlists |
 | Coverage | 90% lines and branches | 99.4% lines, 98.2% branches | the same RTL |
