@@ -16,7 +16,7 @@ REVB_BASE_STAGE := $(if $(wildcard $(REVB_BASE)/gds.stamp),,flow-gds)
 
 .PHONY: revb revb-frozen signoff-revb signoff-revb-checks check-revb-frozen check-revb-floorplan \
     check-revb-utilization check-revb-clocks check-revb-latency check-revb-reset check-revb-scan check-revb-topmetal2 \
-    check-revb-sdc
+    check-revb-sdc check-revb-clock-wires
 
 # Port paths and the pixel clock leaf are measured on extracted parasitics before and after the edit.
 # Extraction drops the router's patches, so it never shares a session with routing.
@@ -91,10 +91,16 @@ check-revb-sdc:
 	$(PYTHON) scripts/check_revb_sdc.py constraints/puffin_ptr_func.sdc $(REVB_SDC) \
 	    constraints/puffin_ptr_shift.sdc constraints/puffin_ptr_revb_shift.sdc
 
+# The change order freezes the clock buffers and their connections, and the incremental route can still
+# rip up a clock wire beside the new runs. Sign-off's frozen check passes such a net, so every clock net's
+# wiring is compared with revision A's DEF.
+check-revb-clock-wires: revb
+	$(PYTHON) scripts/compare_def_wiring.py --check-clocks $(REVB_BASE)/final.def $(REVB_OUT)/final.def
+
 # SIGN-OFF
 # As for revision A: every check runs, and a failing one counts as open where signoff/pending names it.
 REVB_CHECKS := check-revb-frozen check-revb-floorplan check-revb-utilization check-revb-clocks check-revb-latency \
-    check-revb-reset check-revb-scan check-revb-topmetal2 check-revb-sdc
+    check-revb-reset check-revb-scan check-revb-topmetal2 check-revb-sdc check-revb-clock-wires
 
 signoff-revb-checks: revb
 	@failed=; open=; \

@@ -237,6 +237,102 @@ with the same ECO and scripts, and were not repeated on run6's:
 - Sign-off's ``frozen`` check, run alone with no exceptions, failed on the 33 pins and the 137
   moved cells.
 
+Wiring outside the change, release 1.0
+--------------------------------------
+
+The change order freezes the clock buffers and their connections, and a clock wire that the
+ECO's reroute moves breaks that freeze although sign-off's ``frozen`` check passes it. We compared
+the wiring of every net in revision A's and revision B's final DEF of run11 (release 1.0) with
+``scripts/compare_def_wiring.py``, which reads the COMPONENTS, PINS and NETS sections of both.
+For every net it compares the connections and the routing shapes (wire segments with their end
+points, vias and patches), whatever order the DEF writes them in. A net is counted as changed by
+the ECO when its connections changed or one of its cells or ports moved or changed master. A net
+whose wiring changed although none of its pins moved is collateral.
+
+A clock net is one that the DEF marks ``+ USE CLOCK``. In run11 these are 1,694 nets in both
+revisions: the nets of ``core_clk`` and ``fabric_clk``, the output of every clock buffer (the
+tree, the branch delay buffers, the subtree roots and the SRAM subtree) and the outputs of the
+four clock gates. The script also counts as clock nets any net on a ``CLK``, ``GCLK`` or
+``A_CLK`` pin and any net that a buffer, inverter or delay cell drives from a clock net. In
+run11 these rules find no net that the DEF leaves unmarked.
+
+.. list-table:: Nets of run11's revision B against revision A
+   :header-rows: 1
+
+   * - Class
+     - Nets
+     - Clock
+     - Signal
+   * - Rewired, with pins moved or reconnected
+     - 166
+     - 0
+     - 166
+   * - Rewired, no pin moved (collateral)
+     - 37
+     - 1
+     - 36
+   * - Pins moved or reconnected, same wiring
+     - 0
+     - 0
+     - 0
+   * - In one revision only
+     - 0
+     - 0
+     - 0
+   * - Unchanged
+     - 62,781
+     - 1,693
+     - 61,088
+
+The 166 nets match the edit's own count (``revb: 166 nets to reroute``), and the 203
+rewired nets in all equal sign-off's ``nets_rerouted`` figure for run11's revision B. The one
+collateral clock net is the shader leaf ``clknet_leaf_103_u_shader.gated_clk`` (six registers),
+the same leaf as on run6's database. Its Metal3 branch east of x = 1,838 um moved from
+y = 597.24 um to 595.98 um (4 of its 26 shapes removed, 7 added). We did not time that leaf again
+on run11. The 36 collateral signal nets are listed in ``runs/revb_wiring_release-1.0.txt`` with
+the extent of each change. Every change lies within 0.5 um of a shape that the ECO's own nets
+gained, between x = 1,758 and 2,186 um and y = 224 and 792 um, which points to the router's
+clean-up around the new pixel runs. run6's database gave 44 collateral nets and run9's 39, each
+with the same clock leaf.
+
+``make check-revb-clock-wires`` runs the script with ``--check-clocks`` on
+``$(REVB_BASE)/final.def`` and ``$(REVB_OUT)/final.def``. It fails on a clock net whose wiring or
+connections changed, on a clock net of one revision that the other lacks, and on a missing or
+unreadable DEF, an unparsed statement, a section whose count does not match its header and an
+empty NETS section. We ran it in a clone whose ``build/flow`` and ``build/revb`` were run11's,
+with ``make -o revb`` so that no stage ran, and on copies in ``/tmp``. Each run took about 17 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Revision B input
+     - Result
+   * - run11's revision B (release 1.0)
+     - FAIL, ``clknet_leaf_103_u_shader.gated_clk`` rerouted
+   * - run9's revision B against run9's revision A
+     - FAIL, the same leaf
+   * - Revision A's DEF itself
+     - PASS, 1,694 clock nets
+   * - Revision A's DEF with every net's shapes shuffled and half of the two-point segments
+       reversed (61,991 nets written differently)
+     - PASS, no net of any class changed
+   * - Revision A's DEF with one Metal2 segment of ``clknet_leaf_7_u_shader.gated_clk`` moved by
+       0.48 um
+     - FAIL, 1 of 39 shapes removed, 1 added
+   * - Revision A's DEF with ``clknet_leaf_5_core_clk_regs`` renamed
+     - FAIL, missing from B and a new clock net in B
+   * - Revision A's DEF with one ``NEW`` misspelt, with an empty NETS section, cut off at 20 MB,
+       and a missing file
+     - FAIL (exit 2) on each
+
+::
+
+    FAIL clock net clknet_leaf_103_u_shader.gated_clk was rerouted: 4 of 26 shapes removed, 7 added at (1838.30 591.78 1847.04 599.34) um
+    FAIL 1 of 1694 clock nets differ between build/flow/final.def and build/revb/final.def
+
+The check is one of the revision B project checks, and it stands open in ``signoff/pending``
+until the reroute keeps every clock wire of revision A.
+
 Open points
 -----------
 
@@ -255,6 +351,8 @@ Open points
   two budgets. The second was seen to fail on a copy of revision B's ``func`` SDC with a setup
   uncertainty of 0.20 ns, on one with a pixel budget of 4.0 ns, and on a missing file.
 - The router rerouted 44 nets whose pins did not move, one clock leaf among them (see above).
+- ``make check-revb-clock-wires`` fails on release 1.0's revision B, whose reroute moved the
+  shader clock leaf ``clknet_leaf_103_u_shader.gated_clk`` (see above).
 - ``scripts/clock_report.tcl`` reads revision A's ``func`` SDC. The revision B SDC differs only
   in two port budgets, which the clock report does not use.
 - ``constraints/puffin_ptr_revb_shift.sdc`` equals revision A's, because shift mode gives every
