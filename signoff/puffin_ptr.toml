@@ -1,4 +1,4 @@
-include = ["signoff/puffin_ptr.limits.toml", "signoff/puffin_ptr_power.toml"]
+include = ["signoff/puffin_ptr.limits.toml", "signoff/puffin_ptr_power.toml", "signoff/puffin_ptr_corners.toml"]
 design = "design.json"
 patience = 3
 

@@ -1,4 +1,4 @@
-include = ["signoff/puffin_ptr.limits.toml", "signoff/puffin_ptr_power.toml", "signoff/puffin_ptr_revb_frozen.toml"]
+include = ["signoff/puffin_ptr.limits.toml", "signoff/puffin_ptr_power.toml", "signoff/puffin_ptr_corners.toml", "signoff/puffin_ptr_revb_frozen.toml"]
 name = "puffin_ptr_revb"
 design = "design.json"
 patience = 3
