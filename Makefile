@@ -50,6 +50,7 @@ include flow/flow.mk
 include flow/backend.mk
 include flow/revb.mk
 include flow/views.mk
+include flow/timing.mk
 
 # PICTURES
 layout-image: flow-gds

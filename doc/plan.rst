@@ -420,6 +420,119 @@ own, tighter Liberty limit (0.595 ns at the slow corner). Placement and tree rep
 below the limit for the growth from estimated to routed wires, and long nets are estimated with
 the RC of Metal4 and Metal5, on which two thirds of their length was routed (run3).
 
+Cell libraries
+--------------
+
+The flow times the block with the kit's standard-cell Liberty, revision 0.1.4
+(``$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib``), at the slow (1.08 V, 125 C) and fast
+(1.32 V, -40 C) corners. Release 1.0 was signed off on the flow platform's copy of that Liberty,
+which is revision 0.1.3 (``$FLOW_HOME/platforms/ihp-sg13g2/lib``). Release 1.1 signs off on
+0.1.4, so the flow and sign-off read the same standard cells.
+
+The SRAM models are the same in both, although sign-off reads them from other places:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Flow
+     - Sign-off
+   * - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - the kit's view (``libs.ref/sg13g2_sram/lib``), fast corner at 1.32 V, -55 C
+     - a copy of the flow platform's view that sign-off writes at run time
+   * - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - the kit's view, fast corner at 1.32 V, -55 C
+     - the kit's view
+
+The platform's 512x64 view differs from the kit's in one line at each corner: the
+``max_capacitance`` of ``A_DOUT`` is written as the string ``"6.4e-14"``, where the kit has
+``0.064`` (pF). Sign-off's copy carries ``0.064`` and is otherwise the kit's file byte for byte
+at the slow, typical and fast corners, so both read the same model. The platform has no 512x32
+view.
+
+``make liberty-compare`` (``scripts/liberty_compare.py``) reads 0.1.3 against 0.1.4 at the slow,
+typical and fast corners. What changed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 0.1.3 to 0.1.4
+   * - Cells
+     - 84 at each corner, none added or removed
+   * - Units, default limits, operating conditions, table templates
+     - unchanged
+   * - Pin limits (``max_transition``, ``max_capacitance``, ``max_fanout``)
+     - unchanged
+   * - Delay and transition tables
+     - changed in ``a21oi_1``, ``a21oi_2``, ``a22oi_1``, ``nand4_1``, ``nor4_2`` and ``o21ai_1``:
+       delay by at most 4.2 ps at slow and 1.5 ps at fast, transition by at most 15 ps at the
+       largest slew and load
+   * - Flop tables
+     - changed in ``dfrbpq_1``, ``dfrbpq_2``, ``sdfrbp_1`` and ``sdfrbp_2``, none of which the
+       design uses: clock-to-Q by at most 2.5 ps, setup, hold, recovery and removal by at most
+       3 ps
+   * - Pin capacitance ranges
+     - 394 of 412 ``rise_capacitance_range`` and ``fall_capacitance_range`` entries become true
+       ranges, where 0.1.3 gave the pin capacitance twice
+   * - Pin capacitance
+     - 58 to 69 values per corner, by at most 0.31 fF
+   * - Power
+     - 17% to 20% of the internal power tables, leakage by under 0.02%
+   * - Other
+     - footprint names, flop functions rewritten (``RESET_B'`` as ``!RESET_B``), ``sdf_edges`` and
+       ``sdf_cond`` text, without effect on timing
+
+The cells that set the block's critical timing keep every table:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cell
+     - Use
+     - Tables
+     - Capacitance range, slow
+     - Capacitance range, fast
+   * - ``sdfrbpq_1``, ``sdfrbpq_2``
+     - every flop
+     - clock-to-Q, setup and hold at ``D``, ``SCD`` and ``SCE``, recovery and removal at
+       ``RESET_B`` unchanged
+     - ``CLK`` -7.8/+6.5%, ``D`` -11.6/+8.5%, ``SCD`` -11.0/+8.1%, ``SCE`` -7.6/+10.9%,
+       ``RESET_B`` -5.4/+3.6%
+     - ``CLK`` -9.5/+8.5%, ``D`` -13.4/+10.0%, ``SCD`` -12.8/+9.7%, ``SCE`` -15.4/+12.9%,
+       ``RESET_B`` -7.2/+5.5%
+   * - ``buf_4``, ``buf_8``, ``buf_16``
+     - clock tree, long wires
+     - unchanged
+     - ``A`` -6.1 to -7.9/+6.2 to +7.2%
+     - ``A`` -9.2 to -9.9/+8.4 to +12.0%
+   * - ``buf_1``, ``buf_2``
+     - fanout and reset trees
+     - unchanged
+     - ``A`` -8.8/+7.3%
+     - ``A`` -10.5/+9.5%
+   * - ``dlygate4sd3_1``
+     - hold repair
+     - unchanged
+     - ``A`` -4.6/+5.1%
+     - ``A`` -8.1/+9.2%
+   * - ``slgcp_1``
+     - clock gates
+     - unchanged
+     - ``CLK`` -10.1/+11.4%, ``GATE`` -13.2/+64.6%
+     - ``CLK`` -15.1/+14.8%, ``GATE`` -8.3/+55.2%
+
+The ranges are given against each pin's rise or fall capacitance, which 0.1.4 keeps for these
+cells, and where a row names several cells it gives the widest ends among them. The timer
+takes the low end of a range on early paths and the high end on late ones. With 0.1.4 every late
+path therefore drives about 7% more pin load and every early path about 9% less at the slow
+corner, a little more at the fast corner, and the launch
+and capture clocks of one check no longer see the same loads in the clock tree. On run11's
+revision A database this costs 0.212 ns of setup in ``func`` at the slow corner, 0.039 ns of
+hold at the fast corner and 0.060 ns of recovery in ``shift`` at the slow corner, against the
+same parasitics on 0.1.3 (``runs/release-1.1-before.rst``). The flow has timed with 0.1.4 from
+the start, so its own figures already carry this.
+
 Reference scene
 ---------------
 

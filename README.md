@@ -136,6 +136,8 @@ through placement with its checks and `signoff run --early` on the placed databa
 | `make signoff` | both revisions to GDS, their views, `signoff run` on each configuration and the project's own checks on each |
 | `make drc-extra`, `make drc-extra-revb` | the kit's extra DRC rules on revision A's or revision B's GDS, outside `make signoff` |
 | `make antenna-strict`, `make antenna-strict-revb` | the strict form of the kit's antenna deck on revision A's or revision B's GDS, outside `make signoff` (about 17 minutes on one core); fails while a gate is marked |
+| `make liberty-compare` | the flow platform's standard-cell Liberty (revision 0.1.3) against the kit's (0.1.4) at the slow, typical and fast corners |
+| `make timing-split` | sign-off's worst endpoints timed under each step from the flow's own timing to sign-off's, after `make signoff` |
 
 `build/` holds every result and is never committed. The views of each revision are the GDS, the
 netlist without and with supply pins, the LEF abstract, Liberty timing models at the slow and
