@@ -275,6 +275,36 @@ follows ``scan_en``, and ``A_MEN`` is held low while ``scan_en`` is high. The mo
 Clock gates (``sg13g2_slgcp_1`` in ``puffin_clock_gate``) sit one in each lane, in the shader, in
 the reorder buffer and in the tile writer.
 
+The core reset reaches its 2,100 loads through a planned buffer tree, built after global
+placement like a clock tree but without balancing. The loads are split in halves along the longer
+side until each group holds at most eight, a buffer sits at the centre of each group, and the
+buffers are grouped the same way up to one ``sg13g2_buf_16`` beside the test-mode bypass mux:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Buffers
+     - Cell
+   * - root, beside the mux
+     - 1
+     - ``sg13g2_buf_16``
+   * - 3
+     - 5
+     - ``sg13g2_buf_8``
+   * - 2
+     - 33
+     - ``sg13g2_buf_8``
+   * - 1, at most eight loads each
+     - 263
+     - ``sg13g2_buf_4``
+
+The resizer then adds repeaters where a tree wire runs over 300 um, so the deepest load sits
+behind ten buffers. Left to the resizer alone, the net became chains of up to twelve
+``sg13g2_buf_1`` and ``sg13g2_buf_2``, and its shift-mode recovery path from ``core_rst_n``
+used all but 0.035 ns of the 8.333 ns bound (run11). The fabric reset has 21 loads and keeps the
+resizer's buffers.
+
 Clock plan
 ----------
 
@@ -532,6 +562,37 @@ revision A database this costs 0.212 ns of setup in ``func`` at the slow corner,
 hold at the fast corner and 0.060 ns of recovery in ``shift`` at the slow corner, against the
 same parasitics on 0.1.3 (``runs/release-1.1-before.rst``). The flow has timed with 0.1.4 from
 the start, so its own figures already carry this.
+
+Timing margins
+--------------
+
+Placement, the clock tree stage and global routing repair on estimated wires, with 0.05 ns of
+setup and 0.08 ns of hold margin. The ECO stage and the final report time the routed database
+on extracted parasitics as sign-off does: the kit's nominal rules, with each corner's
+capacitance scaled by 1.12 (slow) or 0.88 (fast), both modes, both corners. On run11's database
+the flow's slack on that extraction equalled sign-off's on every worst endpoint but the shift-mode
+recovery path, which sign-off reads 0.015 ns worse, because its session takes the reset budget
+from another mean clock arrival (``runs/release-1.1-before.rst``). The ECO's margins follow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Flow to sign-off
+     - ECO margin
+     - Reason
+   * - Setup and recovery
+     - 0 to -0.015 ns
+     - 0.02 ns
+     - the recovery path's 0.015 ns and the 5 ps that rerouting may cost a neighbouring net
+   * - Hold and removal
+     - 0
+     - 0.025 ns
+     - no difference to cover, so the margin holds sign-off's hold at release 1.0's +0.023 ns
+
+Before the ECO stage repaired hold, the gap between global routing's estimate and sign-off was
+0.096 ns at the fast corner (run11, +0.080 ns after repair against -0.016 ns), more than the
+0.08 ns margin of the earlier stages. Hold closes on the routed database.
 
 Reference scene
 ---------------

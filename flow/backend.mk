@@ -4,6 +4,7 @@
 
 FLOW_SHIFT_SDC ?= constraints/puffin_ptr_shift.sdc
 BACKEND_COMMON := flow/settings.tcl flow/settings_backend.tcl
+ECO_SETTINGS := flow/settings_eco.tcl flow/extract.tcl
 SIGNOFF_FULL_OUT ?= build/signoff_full
 SIGNOFF_JOBS ?= 8
 # Sign-off runs take an hour. The sub-make is named through a variable of its own, so that make -n
@@ -12,8 +13,8 @@ SUBMAKE = $(MAKE) --no-print-directory
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 .PHONY: flow-scan flow-cts flow-groute flow-route flow-eco flow-final flow-gds signoff signoff-checks \
-    check-floorplan check-utilization check-clocks check-latency check-reset check-scan check-topmetal2 \
-    power-sources check-power-sources
+    check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-scan \
+    check-topmetal2 power-sources check-power-sources
 
 flow-scan: flow-place
 	@$(STAGE) scan $(FLOW_OUT)/scan.odb \
@@ -42,30 +43,30 @@ flow-route: flow-groute
 # the second round's took an albedo SRAM data pin from 0.59 to 0.61 ns, over its own 0.595 ns limit.
 flow-eco: flow-route
 	@$(STAGE) eco_before $(FLOW_OUT)/eco_route.tcl \
-	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/route.stamp \
+	    flow/eco_check.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/route.stamp \
 	    -- env ECO_INPUT=route $(OPENROAD) flow/eco_check.tcl
 	@$(STAGE) eco_edit $(FLOW_OUT)/eco_edit.odb \
-	    flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_before.stamp \
+	    flow/eco.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_before.stamp \
 	    -- env ECO_FROM=route ECO_TO=eco_edit $(OPENROAD) flow/eco.tcl
 	@$(STAGE) eco_between $(FLOW_OUT)/eco_eco_edit.tcl \
-	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_edit.stamp \
+	    flow/eco_check.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_edit.stamp \
 	    -- env ECO_INPUT=eco_edit ECO_NEXT=1 $(OPENROAD) flow/eco_check.tcl
 	@$(STAGE) eco_edit2 $(FLOW_OUT)/eco_edit2.odb \
-	    flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_between.stamp \
+	    flow/eco.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_between.stamp \
 	    -- env ECO_FROM=eco_edit ECO_TO=eco_edit2 $(OPENROAD) flow/eco.tcl
 	@$(STAGE) eco_between2 $(FLOW_OUT)/eco_eco_edit2.tcl \
-	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_edit2.stamp \
+	    flow/eco_check.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_edit2.stamp \
 	    -- env ECO_INPUT=eco_edit2 ECO_NEXT=1 $(OPENROAD) flow/eco_check.tcl
 	@$(STAGE) eco_edit3 $(FLOW_OUT)/eco_edit3.odb \
-	    flow/eco.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_between2.stamp \
+	    flow/eco.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_between2.stamp \
 	    -- env ECO_FROM=eco_edit2 ECO_TO=eco_edit3 $(OPENROAD) flow/eco.tcl
 	@$(STAGE) eco $(FLOW_OUT)/eco.odb \
-	    flow/eco_check.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco_edit3.stamp \
+	    flow/eco_check.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_edit3.stamp \
 	    -- env ECO_INPUT=eco_edit3 $(OPENROAD) flow/eco_check.tcl
 
 flow-final: flow-eco
 	@$(STAGE) final $(FLOW_OUT)/final.odb \
-	    flow/finish.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco.stamp \
+	    flow/finish.tcl flow/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_OUT)/eco.stamp \
 	    -- $(OPENROAD) flow/finish.tcl
 
 flow-gds: flow-final
@@ -86,6 +87,11 @@ check-clocks: flow-final
 	    FLOW_DB=$(FLOW_OUT)/final.odb FLOW_SPEF=$(FLOW_OUT)/final.spef CORNER=$$corner \
 	        $(OPENROAD) scripts/clock_report.tcl || exit 1; \
 	done
+
+# The flow's own timing on its final extraction: no negative setup or hold slack in either mode at
+# either corner, so that the flow and sign-off agree in sign.
+check-flow-timing: flow-final
+	$(PYTHON) scripts/check_flow_timing.py $(FLOW_OUT)/final_timing.txt
 
 check-latency: flow-synth
 	FLOW_NETLIST=$(FLOW_OUT)/synth.v sta -no_init -exit scripts/latency_report.tcl
@@ -113,7 +119,7 @@ check-power-sources: flow-pdn
 # SIGN-OFF
 # Every check runs even after one has failed. A failing project check whose name stands in
 # signoff/pending counts as open, as signoff counts its own pending rows.
-SIGNOFF_CHECKS := check-floorplan check-utilization check-clocks check-latency check-reset check-scan check-topmetal2 \
+SIGNOFF_CHECKS := check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-scan check-topmetal2 \
     check-power-sources
 
 signoff-checks: flow-gds

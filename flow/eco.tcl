@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings_backend.tcl
+source flow/settings_eco.tcl
 set out $::env(FLOW_OUT)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
@@ -23,9 +24,14 @@ set dbu [$block getDbUnitsPerMicron]
 # VIOLATIONS ON THE ROUTED DATABASE
 source $out/eco_$from.tcl
 
-set setup_before [dict get $slack_before slow,setup]
-if {![dict size $violators] && $setup_before >= 0} {
-  utl::info FLW 401 "No electrical violations and no setup miss, the routed database is passed on unchanged."
+set setup_before [dict get $slack_before func,slow,setup]
+set worst {setup 1.0 hold 1.0}
+dict for {check value} $slack_before {
+  set kind [lindex [split $check ,] 2]
+  if {$value < [dict get $worst $kind]} { dict set worst $kind $value }
+}
+if {![dict size $violators] && [dict get $worst setup] >= $eco_margin(setup) && [dict get $worst hold] >= $eco_margin(hold)} {
+  utl::info FLW 401 "No electrical violations, and setup and hold above their margins: the routed database is passed on unchanged."
   file copy -force $out/$from.odb $out/$to.odb
   exit
 }
@@ -90,9 +96,9 @@ foreach {net_name kinds} $nets {
 # A setup miss left after routing is repaired by sizing alone, so no cell or net is added. Each
 # resized cell is legalized and its nets are rerouted with the new buffers'.
 set resized_cells {}
-if {$setup_before < 0} {
+if {[dict get $worst setup] < $eco_margin(setup)} {
   foreach inst [$block getInsts] { set old_master([$inst getName]) [[$inst getMaster] getName] }
-  repair_timing -setup -setup_margin $setup_margin -skip_buffering -skip_buffer_removal -skip_gate_cloning \
+  repair_timing -setup -setup_margin $eco_margin(setup) -skip_buffering -skip_buffer_removal -skip_gate_cloning \
     -skip_pin_swap
   foreach inst [$block getInsts] {
     set name [$inst getName]
@@ -106,6 +112,19 @@ if {$setup_before < 0} {
   }
   utl::report [format "eco: setup WNS at the slow corner %.3f ns before sizing, %.3f ns estimated after, %d cells resized" \
     $setup_before [sta::worst_slack -corner slow -max] [llength $resized_cells]]
+}
+
+# HOLD
+# Both modes at both corners, on the extracted parasitics. The shift SDC brings the scan paths, and the
+# functional one is read again after it.
+if {[dict get $worst hold] < $eco_margin(hold)} {
+  foreach mode_sdc [list $sdc $shift_sdc] {
+    read_sdc $mode_sdc
+    repair_timing -hold -hold_margin $eco_margin(hold) -setup_margin $eco_margin(setup)
+  }
+  read_sdc $sdc
+  utl::report [format "eco: hold WNS %.3f ns before repair, %.3f ns estimated after in the functional mode" \
+    [dict get $worst hold] [sta::worst_slack -min]]
 }
 
 set new_cells {}

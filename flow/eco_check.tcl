@@ -1,5 +1,6 @@
 source flow/settings.tcl
 source flow/settings_backend.tcl
+source flow/settings_eco.tcl
 set out $::env(FLOW_OUT)
 set sdc [expr {[info exists ::env(FLOW_SDC)] ? $::env(FLOW_SDC) : $func_sdc}]
 set stage $::env(ECO_INPUT)
@@ -17,18 +18,9 @@ set_propagated_clock [all_clocks]
 source $rc_script
 
 # EXTRACTION
-# Sign-off scales one nominal extraction by the C_UNIT line of each corner's SPEF, and so do we.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $out/${stage}_nominal.spef
-set file [open $out/${stage}_nominal.spef]
-set spef [read $file]
-close $file
-foreach corner {slow fast} {
-  set file [open $out/${stage}_$corner.spef w]
-  puts -nonewline $file [regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $eco_cap_scale($corner) PF"]
-  close $file
-  read_spef -corner $corner $out/${stage}_$corner.spef
-}
+set spef_prefix $out/$stage
+source flow/extract.tcl
+foreach corner {slow fast} { read_spef -corner $corner $out/${stage}_$corner.spef }
 
 # ELECTRICAL VIOLATORS OF BOTH MODES
 # The slew limit is tightened by the margin. Antenna diodes are left out of the fanout, as sign-off
@@ -62,14 +54,22 @@ foreach {pin kinds} $violators {
 }
 utl::report [format "%s: violating pins slew %d capacitance %d fanout %d" $stage \
   [dict get $counts slew] [dict get $counts capacitance] [dict get $counts fanout]]
+
+# SLACK OF BOTH MODES
+# Setup includes recovery and hold includes removal. The shift SDC differs from the functional one only in
+# periods, budgets and case analysis, so it is read on top of it and the functional one again after it.
 set slack {}
-foreach corner {slow fast} {
-  set setup [sta::worst_slack -corner $corner -max]
-  set hold [sta::worst_slack -corner $corner -min]
-  utl::report [format "%s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $stage $corner \
-    $setup [sta::total_negative_slack -corner $corner -max] $hold [sta::total_negative_slack -corner $corner -min]]
-  lappend slack $corner,setup $setup $corner,hold $hold
+foreach {mode mode_sdc} [list func $sdc shift $shift_sdc] {
+  read_sdc $mode_sdc
+  foreach corner {slow fast} {
+    set setup [sta::worst_slack -corner $corner -max]
+    set hold [sta::worst_slack -corner $corner -min]
+    utl::report [format "%s %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $stage $mode $corner \
+      $setup [sta::total_negative_slack -corner $corner -max] $hold [sta::total_negative_slack -corner $corner -min]]
+    lappend slack $mode,$corner,setup $setup $mode,$corner,hold $hold
+  }
 }
+read_sdc $sdc
 
 # BEFORE AN EDIT
 # The routed database and each edit that another round follows hand their violators and slack on.
@@ -82,15 +82,16 @@ if {$stage eq "route" || [info exists ::env(ECO_NEXT)]} {
 }
 
 # AFTER THE EDIT
+# An edit may spend slack that stays positive, such as setup slack on a path that gained a hold buffer.
 set remaining [dict size $violators]
 source $out/eco_route.tcl
 set failed [expr {$remaining > 0}]
 foreach {check before} $slack_before {
   set after [dict get $slack $check]
-  if {$after < $before - $eco_slack_tolerance} {
+  if {$after < 0 || ($after < $before - $eco_slack_tolerance && $after < $eco_margin([lindex [split $check ,] 2]))} {
     utl::warn FLW 403 [format "%s slack went from %.3f to %.3f ns" $check $before $after]
     set failed 1
   }
 }
-if {$failed} { utl::error FLW 404 "The ECO left $remaining violating pins or lost slack." }
+if {$failed} { utl::error FLW 404 "The ECO left $remaining violating pins, negative slack or lost slack." }
 file copy -force $out/$stage.odb $out/eco.odb

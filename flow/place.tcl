@@ -167,6 +167,81 @@ global_placement -timing_driven -routability_driven -density $place_density
 foreach net $high_fanout_nets { $net setDoNotTouch 0 }
 write_db $out/global_place.odb
 
+# CORE RESET TREE
+# The core reset leaves its test-mode bypass mux through a planned buffer tree, built like a clock tree
+# but not balanced. Left to repair_design it became chains of up to 12 small buffers, whose shift-mode
+# recovery path from core_rst_n used 8.3 of its 8.333 ns (run11). The loads are split in halves along
+# the longer side until a group holds at most eight, each group gets a buffer at its centre, and the
+# buffers are grouped the same way, level by level, up to one root buffer beside the mux.
+set reset_net_name core_reset_n
+set reset_fanout 8
+set reset_leaf_buffer sg13g2_buf_4
+set reset_trunk_buffer sg13g2_buf_8
+set reset_root_buffer sg13g2_buf_16
+
+proc split_group {items size} {
+    set count [expr {int(ceil([llength $items] / double($size)))}]
+    if {$count <= 1} { return [list $items] }
+    set xs [lsort -integer [lmap item $items { lindex $item 0 }]]
+    set ys [lsort -integer [lmap item $items { lindex $item 1 }]]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+    set sorted [lsort -integer -index $axis $items]
+    set cut [expr {int(round([llength $items] * double($count / 2) / $count))}]
+    return [concat [split_group [lrange $sorted 0 [expr {$cut - 1}]] $size] [split_group [lrange $sorted $cut end] $size]]
+}
+
+proc reset_buffer {master_name name x y} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set inst [odb::dbInst_create $block $master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$inst findITerm X] connect $net
+    $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+set reset_net [$block findNet $reset_net_name]
+if {$reset_net eq "NULL"} { error "no net $reset_net_name" }
+set reset_driver ""
+set items {}
+foreach iterm [$reset_net getITerms] {
+    lassign [$iterm getAvgXY] found x y
+    if {[$iterm isOutputSignal]} { set reset_driver [list $x $y]; continue }
+    lappend items [list $x $y $iterm]
+}
+if {$reset_driver eq ""} { error "$reset_net_name has no driver" }
+set level 0
+set level_counts {}
+while {[llength $items] > $reset_fanout} {
+    incr level
+    set buffer_master [expr {$level == 1 ? $reset_leaf_buffer : $reset_trunk_buffer}]
+    set next {}
+    set index 0
+    foreach group [split_group $items $reset_fanout] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+        set buffer [reset_buffer $buffer_master reset_tree_${level}_[incr index] $x $y]
+        set buffer_net [[$buffer findITerm X] getNet]
+        foreach item $group {
+            set iterm [lindex $item 2]
+            $iterm disconnect
+            $iterm connect $buffer_net
+        }
+        lappend next [list $x $y [$buffer findITerm A]]
+    }
+    lappend level_counts $index
+    set items $next
+}
+set root [reset_buffer $reset_root_buffer reset_tree_root {*}$reset_driver]
+[$root findITerm A] connect $reset_net
+foreach item $items {
+    set iterm [lindex $item 2]
+    $iterm disconnect
+    $iterm connect [[$root findITerm X] getNet]
+}
+puts "Core reset tree: root and [llength $level_counts] levels of [join [lreverse $level_counts] {, }] buffers"
+
 # TIE CELLS
 # Flops without a reset hold their clear high from a tie cell, so the high tie would otherwise have thousands
 # of loads. The resizer gives every load a tie cell of its own beside it and ignores -max_fanout.

@@ -36,7 +36,7 @@ views-build:
 
 # Netlists, abstract and parasitics
 	@FLOW_OUT=$(VIEWS_OUT) VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) $(STAGE) views $(VIEWS_OUT)/raw/$(VIEWS_TOP).lef \
-	    flow/views.tcl $(BACKEND_COMMON) $(VIEWS_DB)/final.odb \
+	    flow/views.tcl flow/extract.tcl $(BACKEND_COMMON) $(VIEWS_DB)/final.odb \
 	    -- $(OPENROAD) flow/views.tcl
 
 # Timing models, one corner a session, from the functional SDC without its driving cell

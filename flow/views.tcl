@@ -32,17 +32,5 @@ write_verilog -include_pwr_gnd -remove_cells $fill $raw/${top}_power.v
 write_abstract_lef -bloat_occupied_layers $raw/$top.lef
 
 # PARASITICS
-# The kit's rules are nominal. Each corner scales the extracted capacitance as sign-off does, by the
-# C_UNIT line of its SPEF.
-extract_parasitics -ext_model_file $rcx_rules
-write_spef $raw/${top}_nominal.spef
-set file [open $raw/${top}_nominal.spef]
-set spef [read $file]
-close $file
-foreach corner {slow fast} {
-  set count [regsub -line {^\*C_UNIT 1 PF$} $spef "*C_UNIT $eco_cap_scale($corner) PF" scaled]
-  if {$count != 1} { error "no C_UNIT line in the extracted SPEF" }
-  set file [open $::env(VIEWS_OUT)/${top}_$corner.spef w]
-  puts -nonewline $file $scaled
-  close $file
-}
+set spef_prefix $::env(VIEWS_OUT)/$top
+source flow/extract.tcl

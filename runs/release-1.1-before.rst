@@ -1,3 +1,86 @@
+release-1.1, before: release 1.0's databases signed off on Liberty 0.1.4
+=========================================================================
+
+Release 1.1 signs off both revisions on the kit's standard-cell Liberty, revision 0.1.4, at
+every corner (``signoff/puffin_ptr_corners.toml``). Release 1.0 was signed off on the flow
+platform's copy, revision 0.1.3, while its flow, its repairs and its timing models used 0.1.4. As
+the starting point we ran sign-off with the new corner entries on release 1.0's databases,
+unchanged and with no flow run: run11's ``build/flow`` and ``build/revb`` (commit ``1bbfeb8``),
+``signoff run signoff/puffin_ptr.toml -j 7`` and ``signoff run signoff/puffin_ptr_revb.toml -j 7``
+side by side, 15 and 17 minutes.
+
+Verdicts
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Configuration
+     - Release 1.0, Liberty 0.1.3
+     - Liberty 0.1.4
+   * - ``puffin_ptr`` (revision A)
+     - SIGNOFF PASS, 29 passed
+     - SIGNOFF FAIL, 29 passed; failed: slack
+   * - ``puffin_ptr_revb`` (revision B)
+     - SIGNOFF OPEN, 29 passed; open: sdc
+     - SIGNOFF FAIL, 29 passed; failed: slack; open: sdc
+
+Every other check passed on both revisions, ``corners`` among them (12 of 12), with the note that
+the kit's extraction rules are nominal and that sign-off takes maximum and minimum RC as their
+capacitance times 1.12 and 0.88. The slack failures, the same three items on both revisions::
+
+    fail hold/func/fast_1p32V_m40C: -0.015664 ns (at least 0), lane[0].u_lane.s7_context[134]$_DFF_P_/Q
+         to u_config.sun[79]$_DFFE_PN0P_/SCD; 7 of 16255 endpoints miss, by 0.04685 ns in all
+    fail recovery/shift/slow_1p08V_125C: -0.024547 ns (at least 0), core_rst_n
+         to u_reorder_buffer.head_select[12]$_DFFE_PN0P_/RESET_B; 8 of 2125 endpoints miss, by 0.1853 ns in all
+    fail hold/shift/fast_1p32V_m40C: -0.015672 ns (at least 0), lane[0].u_lane.s7_context[134]$_DFF_P_/Q
+         to u_config.sun[79]$_DFFE_PN0P_/SCD; 7 of 15774 endpoints miss, by 0.04688 ns in all
+
+Revision B's recovery miss is -0.026376 ns on the same path (8 endpoints, 0.1999 ns in all).
+
+.. list-table:: Sign-off figures on the same databases
+   :header-rows: 1
+
+   * - Figure
+     - A, 0.1.3
+     - A, 0.1.4
+     - B, 0.1.3
+     - B, 0.1.4
+   * - Setup, ``func``, slow
+     - +0.244 ns
+     - +0.032 ns
+     - +0.244 ns
+     - +0.032 ns
+   * - Setup and recovery over both modes
+     - +0.035 ns
+     - -0.025 ns
+     - +0.034 ns
+     - -0.026 ns
+   * - Hold
+     - +0.023 ns
+     - -0.016 ns
+     - +0.023 ns
+     - -0.016 ns
+   * - Clock skew
+     - 0.249 ns
+     - 0.249 ns
+     - 0.250 ns
+     - 0.250 ns
+   * - Power on the workload
+     - 91.31 mW
+     - 92.09 mW
+     - 91.31 mW
+     - 92.09 mW
+
+The hold misses are scan paths, a flop's ``Q`` straight into the next flop's ``SCD`` with 2 ps of
+wire. The launching flop hangs on the first lane's gated branch, whose clock reaches it at
+1.016 ns at the fast corner, and the capturing flop on a free register leaf at 1.231 ns. The
+0.151 ns from clock to ``SCD`` falls 0.016 ns short of that 0.215 ns skew plus the 0.05 ns
+uncertainty and the flop's hold time (-0.098 ns). The recovery miss is the test-mode reset bypass: 2.78 ns of reference clock arrival,
+then 5.24 ns from the pin through the bypass mux and a chain of twelve ``sg13g2_buf_1`` and
+``sg13g2_buf_2`` to the reorder buffer's reset pins, where the last leaf's 0.38 ns slew raises the
+recovery time to 0.34 ns.
+
 Flow and sign-off
 -----------------
 
@@ -190,16 +273,18 @@ Margins. The flow repairs hold on global-routing estimates at nominal capacitanc
 repair ended at +0.080 ns at the fast corner, the margin, and the worst endpoint,
 ``sun[79]/SCD``, came out at -0.003 ns on the nominal extraction and -0.016 ns at sign-off. The
 repair's view is therefore 0.096 ns optimistic there: 0.083 ns from the estimate to the routed
-extraction and 0.013 ns from the fast corner's capacitance. ``hold_margin`` should be 0.12 ns
-while hold is repaired on those estimates, which would have left about +0.024 ns at sign-off on
-this database, the floor that release 1.0 passed with. Setup is different because the ECO stage already times the routed
-database on the scaled extraction, and there the flow's figures are sign-off's (``route slow:
-setup WNS 0.032``, ``route fast: hold WNS -0.016`` in run11's ECO log). Between that view and
-sign-off only the session remains, -0.015 ns on the reset path from ``core_rst_n``, so a
-``setup_margin`` of 0.05 ns is enough if it is applied on the scaled extraction in both modes.
-Held against the nominal extraction, as in the final report, the margin would have to cover the
-slow corner's 0.30 to 0.32 ns as well. The ECO check loads only the ``func`` SDC today, which is
-why the recovery miss in ``shift`` was not seen before sign-off.
+extraction and 0.013 ns from the fast corner's capacitance. A ``hold_margin`` of 0.12 ns on those
+estimates would have left about +0.024 ns at sign-off on this database. On the scaled extraction
+of the routed database, which the ECO stage already read, the flow's figures are sign-off's
+(``route slow: setup WNS 0.032``, ``route fast: hold WNS -0.016`` in run11's ECO log), and only
+the session remains, -0.015 ns on the reset path from ``core_rst_n``. The ECO stage, however,
+loaded only the ``func`` SDC, so it never saw the recovery path in ``shift``, and it did not
+repair hold.
+
+We therefore close hold where the flow's view is sign-off's: the ECO stage now repairs hold as
+well as setup and slew, in both modes at both corners, on that extraction, and the final report
+reads the same extraction. Its margins, 0.02 ns of setup and 0.025 ns of hold, are derived from
+these differences in ``doc/plan.rst``. The earlier stages keep their margins.
 
 Not checked: revision B, the typical corner, endpoints other than the five above, and the
 global-routing figures, which come from run11's logs and were not timed again.
