@@ -12,7 +12,7 @@ SIGNOFF_JOBS ?= 8
 SUBMAKE = $(MAKE) --no-print-directory
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
-.PHONY: flow-scan flow-cts flow-groute flow-route flow-eco flow-final flow-gds signoff signoff-checks \
+.PHONY: flow-scan flow-cts flow-groute flow-route flow-eco flow-final flow-final-timing flow-gds signoff signoff-checks \
     check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-scan \
     check-topmetal2 power-sources check-power-sources
 
@@ -66,8 +66,14 @@ flow-eco: flow-route
 
 flow-final: flow-eco
 	@$(STAGE) final $(FLOW_OUT)/final.odb \
-	    flow/finish.tcl flow/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_OUT)/eco.stamp \
+	    flow/finish.tcl flow/extract.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/eco.stamp \
 	    -- $(OPENROAD) flow/finish.tcl
+
+# The flow's own final timing, both modes at both corners on the scaled extraction.
+flow-final-timing: flow-final
+	@FLOW_SHIFT_SDC=$(FLOW_SHIFT_SDC) $(STAGE) final_timing $(FLOW_OUT)/final_timing.txt \
+	    flow/final_timing.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_SHIFT_SDC) $(FLOW_OUT)/final.stamp \
+	    -- $(OPENROAD) flow/final_timing.tcl
 
 flow-gds: flow-final
 	@$(STAGE) gds $(FLOW_OUT)/final.gds \
@@ -90,7 +96,7 @@ check-clocks: flow-final
 
 # The flow's own timing on its final extraction: no negative setup or hold slack in either mode at
 # either corner, so that the flow and sign-off agree in sign.
-check-flow-timing: flow-final
+check-flow-timing: flow-final-timing
 	$(PYTHON) scripts/check_flow_timing.py $(FLOW_OUT)/final_timing.txt
 
 check-latency: flow-synth

@@ -32,27 +32,10 @@ foreach inst [$block getInsts] {
 }
 write_verilog -remove_cells [lsort -unique $physical] $out/final.v
 
-# EXTRACTED TIMING
-# Each corner reads its own scaled extraction, and both modes are reported. Setup includes recovery and
-# hold includes removal.
+# PARASITICS
+# One nominal extraction, and each corner's copy scaled as sign-off scales it. flow/final_timing.tcl
+# reads them.
 set spef_prefix $out/final
 source flow/extract.tcl
 file copy -force $out/final_nominal.spef $out/final.spef
-foreach corner {slow fast} { read_spef -corner $corner $out/final_$corner.spef }
-set report [open $out/final_timing.txt w]
-foreach {mode mode_sdc} [list func $sdc shift $shift_sdc] {
-  read_sdc $mode_sdc
-  foreach corner {slow fast} {
-    set line [format "final %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $mode $corner \
-      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
-      [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
-    utl::report $line
-    puts $report $line
-  }
-  report_checks -path_delay max -corner slow -digits 3 > $out/final_paths_$mode.txt
-  report_checks -path_delay min -corner fast -digits 3 >> $out/final_paths_$mode.txt
-}
-close $report
-read_sdc $sdc
-report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
