@@ -313,6 +313,16 @@ the models' tables (1 fF).
      - 3.777 to 4.280
      - 1.595 to 1.763
 
+These arcs include the block's clock insertion delay. A chip's timer takes an input's required
+time as the clock pin's edge plus the period less the setup, and an output's arrival as the clock
+pin's edge plus the clock-to-output delay. The budgets above count from the mean clock arrival at
+the port registers, which the models do not give. ``make views-boundary`` compares one revision's
+models with its sign-off at both corners, with each budget placed where sign-off places it, and
+lists the model's slack beside sign-off's for every port group and check. The models are
+optimistic, by 0.08 to 0.24 ns at the slow corner and 0.01 to 0.15 ns at the fast corner for
+run11's views against sign-off on Liberty 0.1.4 (``runs/views_boundary_release-1.0.rst``),
+because they carry no on-chip variation (see Views).
+
 Views
 -----
 
@@ -364,10 +374,11 @@ and 0.88 at the fast corner in the ``C_UNIT`` line, as in the block's sign-off.
 Each timing model is written by OpenSTA's ``write_timing_model`` in a session that loads only its
 own corner, because with both corners loaded the fast model takes the slow clock-to-output
 delays. The session reads the function-mode SDC without its ``set_driving_cell`` line, since the
-writer would otherwise add the port driver to every arc, and keeps its 5% derates. The models
-give setup and hold at the inputs, clock-to-output delay and transition against load at the
-outputs, and the clock insertion as clock tree path arcs. ``VDD`` and ``VSS`` are ``pg_pin``
-groups.
+writer would otherwise add the port driver to every arc. The writer leaves out the SDC's 5% early
+and late derates: a model written from the SDC without them is the same file. The models give
+setup and hold at the inputs, clock-to-output delay and transition against load at the outputs,
+and the clock insertion as clock tree path arcs, all without on-chip variation. ``VDD`` and
+``VSS`` are ``pg_pin`` groups.
 
 The abstract has one obstruction on each of Metal1 to Metal5 and TopMetal1, over the die from its
 south edge to 1,471.8 um, the top of the highest shape. The signal pins lie at the die edge,
@@ -381,6 +392,9 @@ Limits of the views
   them, and shift mode is timed at chip level from the shift SDC and the netlist.
 - The reset inputs carry setup arcs only, taken from their one-period bound. They are
   asynchronous at the chip.
+- The arcs have no on-chip variation, so the chip's timing must add it. Each output has one
+  clock-to-output table, which a chip's timer also takes as the early delay, so an output's hold
+  slack at the chip is larger than in the block's sign-off.
 - The LEF has no antenna figures, so a chip net across the block's edge can break the antenna
   rule in the GDS while the chip's own antenna check passes. We recommend an ``sg13g2_antennanp``
   beside each of the block's inputs and beside each chip gate that the block drives.

@@ -78,6 +78,21 @@ views-commit:
 	    done; \
 	done
 
+# BOUNDARY TIMING OF THE MODELS
+# views-boundary holds one revision's timing models to its sign-off's port timing at both corners and
+# writes the tables to BOUNDARY_OUT/views_boundary.rst. The sign-off folder must hold that revision's run.
+BOUNDARY_REVISION ?= revA
+BOUNDARY_VIEWS ?= build/views/$(BOUNDARY_REVISION)
+BOUNDARY_SIGNOFF ?= $(if $(filter revB,$(BOUNDARY_REVISION)),$(REVB_SIGNOFF_OUT),$(SIGNOFF_FULL_OUT))
+BOUNDARY_OUT ?= build/views_boundary/$(BOUNDARY_REVISION)
+BOUNDARY_THREADS ?= 2
+
+.PHONY: views-boundary
+
+views-boundary:
+	$(PYTHON) scripts/views_boundary.py --views $(BOUNDARY_VIEWS) --signoff $(BOUNDARY_SIGNOFF) \
+	    --revision $(BOUNDARY_REVISION) --out $(BOUNDARY_OUT) --threads $(BOUNDARY_THREADS)
+
 # KIT EXTRA DRC RULES
 # Sign-off leaves the kit's extra rules out above 10,000 cells, as a release does. This runs only
 # sign-off's drc check, with the extra rules, on revision A's GDS, and drc-extra-revb on revision B's.

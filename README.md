@@ -133,6 +133,7 @@ through placement with its checks and `signoff run --early` on the placed databa
 | `make revb` | revision B's ECO on revision A's database, in `build/revb/` |
 | `make views` | hand-off views of both revisions in `build/views/revA` and `build/views/revB` |
 | `make views-commit` | copies the rebuilt LEF and Liberty into `views/` |
+| `make views-boundary` | one revision's timing models against its sign-off's port timing at both corners (`BOUNDARY_VIEWS`, `BOUNDARY_SIGNOFF`, `BOUNDARY_REVISION`) |
 | `make signoff` | both revisions to GDS, their views, `signoff run` on each configuration and the project's own checks on each |
 | `make drc-extra`, `make drc-extra-revb` | the kit's extra DRC rules on revision A's or revision B's GDS, outside `make signoff` |
 | `make antenna-strict`, `make antenna-strict-revb` | the strict form of the kit's antenna deck on revision A's or revision B's GDS, outside `make signoff` (about 17 minutes on one core); fails while a gate is marked |
