@@ -201,7 +201,8 @@ Clocks
 The two clocks are asynchronous to each other. Every crossing is inside the block (the ingress
 FIFO and the reset synchronizers), so the chip needs no timing relation between them. Each clock
 has its own tree, entered at its pin on the south edge. The timing models give the insertion
-delay of the rising edge from the pin to the block's clock sinks:
+delay of the rising edge from the pin to the block's clock sinks, early and late, with the 5%
+derates (models written from run11's databases):
 
 .. list-table:: Clock insertion delay, rising edge (ns)
    :header-rows: 1
@@ -212,15 +213,15 @@ delay of the rising edge from the pin to the block's clock sinks:
      - Revision B, slow
      - Revision B, fast
    * - ``core_clk``
-     - 1.686 to 2.383
-     - 0.767 to 1.110
-     - 1.698 to 2.383
-     - 0.772 to 1.110
+     - 1.631 to 2.519
+     - 0.749 to 1.195
+     - 1.642 to 2.532
+     - 0.753 to 1.195
    * - ``fabric_clk``
-     - 0.746 to 0.957
-     - 0.357 to 0.456
-     - 0.746 to 0.957
-     - 0.357 to 0.456
+     - 0.702 to 1.000
+     - 0.334 to 0.475
+     - 0.702 to 1.000
+     - 0.334 to 0.475
 
 Resets
 ------
@@ -282,7 +283,8 @@ Bits 15:12 of ``pix_data`` are always 0.
 
 The timing models give these boundary figures, measured from the clock pin. Setup and hold are
 the largest over the interface's inputs, and clock-to-output delays are at the smallest load of
-the models' tables (1 fF).
+the models' tables (1 fF). The models are those written from run11's databases with the 5%
+derates.
 
 .. list-table:: Boundary timing from the models (ns)
    :header-rows: 1
@@ -293,35 +295,37 @@ the models' tables (1 fF).
      - Revision B, slow
      - Revision B, fast
    * - Setup, ``in_valid``, ``in_data``, ``in_last``
-     - 3.208
-     - 1.188
-     - 3.208
-     - 1.188
+     - 3.445
+     - 1.286
+     - 3.445
+     - 1.286
    * - Hold, ``in_valid``, ``in_data``, ``in_last``
-     - 0.204
-     - 0.154
-     - 0.204
-     - 0.154
+     - 0.257
+     - 0.177
+     - 0.257
+     - 0.177
    * - Clock to ``in_ready``
-     - 1.418 to 1.428
-     - 0.644 to 0.647
-     - 1.418 to 1.428
-     - 0.644 to 0.647
+     - 1.463 to 1.471
+     - 0.661 to 0.663
+     - 1.463 to 1.471
+     - 0.661 to 0.663
    * - Clock to ``pix_valid``, ``pix_data``
-     - 3.661 to 4.168
-     - 1.560 to 1.731
-     - 3.777 to 4.280
-     - 1.595 to 1.763
+     - 3.879 to 4.488
+     - 1.654 to 1.856
+     - 3.913 to 4.415
+     - 1.665 to 1.833
 
 These arcs include the block's clock insertion delay. A chip's timer takes an input's required
 time as the clock pin's edge plus the period less the setup, and an output's arrival as the clock
 pin's edge plus the clock-to-output delay. The budgets above count from the mean clock arrival at
 the port registers, which the models do not give. ``make views-boundary`` compares one revision's
 models with its sign-off at both corners, with each budget placed where sign-off places it, and
-lists the model's slack beside sign-off's for every port group and check. The models are
-optimistic, by 0.08 to 0.24 ns at the slow corner and 0.01 to 0.15 ns at the fast corner for
-run11's views against sign-off on Liberty 0.1.4 (``runs/views_boundary_release-1.0.rst``),
-because they carry no on-chip variation (see Views).
+lists the model's slack beside sign-off's for every port group and check. For models written
+from run11's databases, against sign-off on Liberty 0.1.4, the model's slack is within -0.029 to
++0.047 ns of sign-off's in every setup check and at the inputs' hold, at both corners
+(``runs/views_boundary_release-1.0.rst``). What remains comes from the SDC's driving cell at the
+ports, which the models replace with an ideal edge (see Limits of the views). Release 1.0's
+models, which had no on-chip variation, were optimistic by 0.08 to 0.24 ns at the slow corner.
 
 Views
 -----
@@ -374,11 +378,30 @@ and 0.88 at the fast corner in the ``C_UNIT`` line, as in the block's sign-off.
 Each timing model is written by OpenSTA's ``write_timing_model`` in a session that loads only its
 own corner, because with both corners loaded the fast model takes the slow clock-to-output
 delays. The session reads the function-mode SDC without its ``set_driving_cell`` line, since the
-writer would otherwise add the port driver to every arc. The writer leaves out the SDC's 5% early
-and late derates: a model written from the SDC without them is the same file. The models give
-setup and hold at the inputs, clock-to-output delay and transition against load at the outputs,
-and the clock insertion as clock tree path arcs, all without on-chip variation. ``VDD`` and
-``VSS`` are ``pg_pin`` groups.
+writer would otherwise add the port driver to every arc. The models give setup and hold at the
+inputs, clock-to-output delay and transition against load at the outputs, and the clock insertion
+as clock tree path arcs. ``VDD`` and ``VSS`` are ``pg_pin`` groups.
+
+The models carry the SDC's 5% derates (0.95 early, 1.05 late, on cell and net delays), although
+the writer itself drops every ``set_timing_derate``. ``flow/views_timing.tcl`` therefore annotates
+every cell and net arc with its own early delay times 0.95 and its late delay times 1.05, removes
+the derates, and fails unless every port's setup and hold slack and the worst slacks are then
+those of the derated timing within 0.1 ps. Timing checks keep their library values, as the
+derates leave them. The writer then sees the derated delays, so setup, hold and the clock
+insertion are exact. Its clock-to-output tables need two corrections, which the script makes and
+fails where it cannot match a table to its output:
+
+- the writer places the output's arrival at the capacitance of the output's own net (4.2 fF at
+  ``pix_data[5]`` at the slow corner) without the SDC's 10 fF load, so each table is moved to
+  give that arrival at 10 fF (by up to 0.032 ns at the slow corner);
+- the writer takes the driving cell's change in delay with load without the derate, so that
+  change is scaled by 1.05.
+
+Against the same timer on the same layout and conditions, the models' setup and hold arcs and
+their clock-to-output delays at 10 fF agree within 0.1 ps. With other output loads (set before
+the parasitics are read) the clock-to-output tables agree within 2 ps from 1 to 50 fF and fall
+below the timer at heavier loads, by up to 0.011 ns at 300 fF at the slow corner and 0.013 ns at
+the fast corner.
 
 The abstract has one obstruction on each of Metal1 to Metal5 and TopMetal1, over the die from its
 south edge to 1,471.8 um, the top of the highest shape. The signal pins lie at the die edge,
@@ -392,9 +415,17 @@ Limits of the views
   them, and shift mode is timed at chip level from the shift SDC and the netlist.
 - The reset inputs carry setup arcs only, taken from their one-period bound. They are
   asynchronous at the chip.
-- The arcs have no on-chip variation, so the chip's timing must add it. Each output has one
-  clock-to-output table, which a chip's timer also takes as the early delay, so an output's hold
-  slack at the chip is larger than in the block's sign-off.
+- The arcs carry the block's 5% derates, so the chip's timing must not derate them again. A
+  chip-level derate is set back to 1.0 on the block's instance.
+- Each output has one clock-to-output table, the late one, which a chip's timer also takes as
+  the early delay. An output's hold slack at the chip is therefore larger than in the block's
+  sign-off, by 0.095 to 0.131 ns on ``in_ready`` and 0.183 to 0.403 ns on the pixel bus for
+  run11's databases. Output hold is to be taken from the block's sign-off.
+- Every arc is taken at an ideal edge at the port. Sign-off drives each input with an
+  ``sg13g2_buf_4``, whose slow edge at the clock pins delays the first clock buffers. At the slow
+  corner the port registers' clock arrives 0.037 to 0.045 ns later in sign-off than in the models,
+  beyond the driving cell's own delay. A chip clock with a slow edge at the block's pins has the
+  same effect, which the models cannot show.
 - The LEF has no antenna figures, so a chip net across the block's edge can break the antenna
   rule in the GDS while the chip's own antenna check passes. We recommend an ``sg13g2_antennanp``
   beside each of the block's inputs and beside each chip gate that the block drives.

@@ -10,6 +10,7 @@ VIEWS_OUT ?= build/views/revA
 VIEWS_PIXEL_HALF ?= north
 VIEWS_LIBS := slow_1p08V_125C fast_1p32V_m40C
 VIEWS_MODEL_SDC := $(VIEWS_OUT)/raw/$(notdir $(VIEWS_FUNC_SDC:.sdc=_model.sdc))
+VIEWS_TIMING_THREADS ?= 4
 REVB_OUT ?= build/revb
 
 .PHONY: views views-revA views-revB views-build views-commit check-lef
@@ -39,11 +40,13 @@ views-build:
 	    flow/views.tcl $(BACKEND_COMMON) $(VIEWS_DB)/final.odb \
 	    -- $(OPENROAD) flow/views.tcl
 
-# Timing models, one corner a session, from the functional SDC without its driving cell
+# Timing models, one corner a session, from the functional SDC without its driving cell and with its
+# derates carried into the delays
 	sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_FUNC_SDC) > $(VIEWS_MODEL_SDC)
 	@for lib in $(VIEWS_LIBS); do \
 	    corner=$${lib%%_*}; \
 	    FLOW_OUT=$(VIEWS_OUT) VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_MODEL_SDC) \
+	        VIEWS_TIMING_THREADS=$(VIEWS_TIMING_THREADS) \
 	        $(STAGE) views_$$corner $(VIEWS_OUT)/raw/$(VIEWS_TOP)_$$lib.lib \
 	        flow/views_timing.tcl flow/settings.tcl $(VIEWS_MODEL_SDC) $(VIEWS_OUT)/$(VIEWS_TOP)_$$corner.spef \
 	        $(VIEWS_DB)/final.odb \

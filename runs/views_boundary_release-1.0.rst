@@ -11,6 +11,10 @@ off again with the kit's standard-cell Liberty (revision 0.1.4) as the first ste
     make views-boundary BOUNDARY_REVISION=revB BOUNDARY_VIEWS=<run11>/build/views/revB \
         BOUNDARY_SIGNOFF=<revision B's sign-off folder>
 
+These models were optimistic in every check, because ``write_timing_model`` drops the SDC's
+derates. The flow now carries the derates into the delays, and the section on that fix compares
+the models that it writes from the same databases.
+
 The models and this sign-off start from the same inputs: the same databases, the same Liberty
 (0.1.4) and the same parasitics. The views' SPEF of each corner is sign-off's after the header
 lines, because both extract with the kit's rules and scale ``C_UNIT`` by 1.12 and 0.88.
@@ -385,9 +389,216 @@ to 0.13 ns on ``fabric_clk`` and 0.44 ns on ``core_clk`` at the slow corner.
 Liberty 0.1.4 is not a cause here, since the models and this sign-off both use it. Against
 release 1.0's sign-off on the flow platform's 0.1.3 the comparison was not run.
 
+Derates carried into the models
+-------------------------------
+
+``flow/views_timing.tcl`` now reads the SDC's four ``set_timing_derate`` lines, annotates every
+cell and net arc with its early delay times 0.95 and its late delay times 1.05, removes the
+derates, and stops unless every port's setup and hold slack and the design's worst slacks are as
+in the derated timing within 0.1 ps. ``write_timing_model`` then sees the derated delays. After
+writing, each clock-to-output table is moved so that it gives the output's arrival at the SDC's
+10 fF, since the writer places that arrival at the output net's own capacitance (4.2 fF at
+``pix_data[5]``), and the part of the table that changes with load is scaled by 1.05. The
+session stops when a table cannot be matched to its output.
+
+We wrote both revisions' models from run11's final databases in a clone whose ``build/flow``
+and ``build/revb`` held run11's ``final.odb`` and ``final.gds``, with run11's views copied into
+``build/views``. The netlists, LEF and SPEF stage was up to date, so only the two timing sessions
+of each revision ran, 35 to 51 s each on two threads::
+
+    make views-build VIEWS_DB=build/flow VIEWS_OUT=build/views/revA \
+        VIEWS_FUNC_SDC=constraints/puffin_ptr_func.sdc VIEWS_SHIFT_SDC=constraints/puffin_ptr_shift.sdc \
+        VIEWS_PIXEL_HALF=north VIEWS_TIMING_THREADS=2
+    make views-boundary BOUNDARY_REVISION=revA BOUNDARY_SIGNOFF=<revision A's sign-off folder>
+
+and the same for revision B with its SDCs, ``build/revb`` and the south half. The session's log
+at the slow corner of revision A::
+
+    derates 0.95 0.95 early, 1.05 1.05 late
+    annotated 609810 arcs, 250 slacks as derated
+    worst slack max 0.03
+    worst slack min 0.10
+    clock-to-output tables: 76 moved by up to 0.0313 ns, slopes scaled by 1.05
+
+``check_lef`` passed on both revisions. The sign-off side is the same as above, and the timer
+session again agreed with every slack that sign-off lists. The model's slack less sign-off's,
+before and after:
+
+.. list-table:: Model slack less sign-off slack, slow_1p08V_125C (ns)
+   :header-rows: 1
+   :widths: 30 10 15 15 15 15
+
+   * - Ports
+     - Check
+     - Revision A, before
+     - Revision A, after
+     - Revision B, before
+     - Revision B, after
+   * - ``in_valid``, ``in_last``, ``in_data``
+     - setup
+     - +0.242
+     - +0.013
+     - +0.242
+     - +0.013
+   * - ``in_valid``, ``in_last``, ``in_data``
+     - hold
+     - +0.112
+     - +0.047
+     - +0.112
+     - +0.047
+   * - ``in_ready``
+     - setup
+     - +0.095
+     - +0.045
+     - +0.095
+     - +0.045
+   * - ``in_ready``
+     - hold
+     - +0.079
+     - +0.131
+     - +0.079
+     - +0.131
+   * - ``pix_valid``, ``pix_data``
+     - setup
+     - +0.231
+     - +0.041
+     - +0.224
+     - +0.041
+   * - ``pix_valid``, ``pix_data``
+     - hold
+     - +0.240
+     - +0.403
+     - +0.234
+     - +0.397
+
+.. list-table:: Model slack less sign-off slack, fast_1p32V_m40C (ns)
+   :header-rows: 1
+   :widths: 30 10 15 15 15 15
+
+   * - Ports
+     - Check
+     - Revision A, before
+     - Revision A, after
+     - Revision B, before
+     - Revision B, after
+   * - ``in_valid``, ``in_last``, ``in_data``
+     - setup
+     - +0.125
+     - +0.031
+     - +0.125
+     - +0.031
+   * - ``in_valid``, ``in_last``, ``in_data``
+     - hold
+     - +0.019
+     - -0.011
+     - +0.019
+     - -0.011
+   * - ``in_ready``
+     - setup
+     - +0.006
+     - -0.015
+     - +0.006
+     - -0.015
+   * - ``in_ready``
+     - hold
+     - +0.073
+     - +0.095
+     - +0.073
+     - +0.095
+   * - ``pix_valid``, ``pix_data``
+     - setup
+     - +0.091
+     - +0.014
+     - +0.045
+     - -0.029
+   * - ``pix_valid``, ``pix_data``
+     - hold
+     - +0.115
+     - +0.183
+     - +0.153
+     - +0.221
+
+The new models' arcs at the slow corner are setup 0.077 to 3.445 ns and hold -0.110 to 0.257 ns
+at the ingress inputs, and clock to output at 10 fF 1.501 to 1.515 ns on ``in_ready`` and 3.917
+to 4.532 ns on the pixel bus (revision A).
+
+What remains
+------------
+
+The models now match the timer on their own conditions. In a separate session on the views'
+inputs (layout, Liberty, SPEF and the models' SDC with its derates, ideal edges at the ports) with
+every ingress and output budget set to zero, the setup and hold arcs of all 66 ingress inputs and
+the clock-to-output delays of ``in_ready`` and the pixel bus at 10 fF agree with the revision A
+models within 0.1 ps at both corners. With output loads of 1, 5, 50, 200 and 300 fF, each set
+before the parasitics are read, the clock-to-output tables agree within 2 ps up to 50 fF and are
+up to 0.011 ns (slow) and 0.013 ns (fast) below the timer at 300 fF.
+
+Setup and the inputs' hold still differ from sign-off by -0.029 to +0.047 ns, because sign-off
+drives every input with the SDC's ``sg13g2_buf_4`` while the models take an ideal edge. The
+buffer's slow edge at the clock pins delays the first clock buffers beyond the buffer's own
+delay, which the comparison already removes. The same session, with and without the driving cell
+on the two clock ports, puts sign-off's reference registers later than the models do:
+
+.. list-table:: Arrival at the reference register from the clock pin (ns, early and late)
+   :header-rows: 1
+   :widths: 14 12 24 24
+
+   * - Corner
+     - Clock
+     - Ideal edge, as the models
+     - Sign-off less the driving cell
+   * - slow
+     - ``fabric_clk``
+     - 0.821, 0.931
+     - 0.863, 0.976
+   * - slow
+     - ``core_clk``
+     - 2.169, 2.457
+     - 2.206, 2.498
+   * - fast
+     - ``fabric_clk``
+     - 0.388, 0.444
+     - 0.376, 0.429
+   * - fast
+     - ``core_clk``
+     - 0.987, 1.122
+     - 1.003, 1.140
+
+At the slow corner the late figures account for the output setup rows (0.045 ns against +0.045 on
+``in_ready``, 0.041 ns against +0.041 on the pixel bus) and for the inputs' hold row (0.045 ns
+against +0.047). In the inputs' setup the early clock makes the model pessimistic by 0.042 ns,
+and the ideal edge at the data pins makes it optimistic, which leaves +0.013 ns.
+
+Output hold is now further from sign-off, by 0.095 to 0.403 ns. Each output has one
+clock-to-output table, which now carries the late derate, and the comparison, like a chip's
+timer, takes it also as the early delay, where sign-off uses the early derate. The integration
+notes say that output hold is to be taken from the block's sign-off.
+
+Checks seen failing
+-------------------
+
+Each check of the new session was run once on a bad SDC at the slow corner of revision A:
+
+- a late cell derate with ``-data`` stops the session with ``views: the model cannot carry
+  'set_timing_derate -late 1.05 -cell_delay -data'``;
+- the four derates moved into a file that the SDC sources, which the session cannot see, stop it
+  with ``views: the annotated delays do not give the derated slacks`` and a list of ports (for
+  example ``scan_out[0] max: derated 6.188249, annotated 6.232858``);
+- outputs loaded with 0.5 pF, beyond the tables' 0.3 pF, stop it with ``views: the cell_rise
+  table of in_ready has no load points around 0.4999999980020986 pF``.
+
+The two timing sessions of revision A were run a second time and wrote the same Liberty files,
+byte for byte.
+
 Not checked
 -----------
 
 - Shift mode, the scan ports and the resets.
-- The models' tables at loads other than 10 fF and at input slews other than the ideal edge.
+- The models' arcs at clock and data slews other than the ideal edge.
+- The checks on a table's move (over 0.1 ns) and on outputs clocked by more than one clock edge,
+  which were not seen failing.
+- A chip-level timer reading the models with its own derate set to 1.0 on the block's instance.
+- The committed ``views/`` files, which still hold release 1.0's models. Sign-off's comparison of
+  the committed views with the rebuilt ones fails until they are refreshed with
+  ``make views-commit`` from a release build.
 - Release 1.1's views, which ``make views-boundary`` must check again once they are built.

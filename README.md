@@ -101,6 +101,10 @@ Known weaknesses:
   the flow's ECO stage does not repair hold. The timing models in `views/` use the kit's Liberty.
 - Revision B's reroute also rerouted some nets whose pins did not move, one clock leaf net among
   them (`runs/revb.rst`).
+- The timing models that `make views` writes carry the 5% derates, but each output has one
+  clock-to-output table, the late one, so a chip's timer sees the outputs' hold 0.10 to 0.40 ns
+  larger than sign-off does (`runs/views_boundary_release-1.0.rst`). Output hold is taken from
+  the block's sign-off.
 - The control mutant that survives takes a hit verdict's range as well as a miss's; the entry
   then receives the same value twice, which no port can show (`tb/README.rst`).
 - Every flop without a reset needs a tie cell on its clear pin (about 6,100), because the kit's
