@@ -284,7 +284,8 @@ Bits 15:12 of ``pix_data`` are always 0.
 The timing models give these boundary figures, measured from the clock pin. Setup and hold are
 the largest over the interface's inputs, and clock-to-output delays are at the smallest load of
 the models' tables (1 fF). The models are those written from run11's databases with the 5%
-derates.
+derates. The slow model's clock-to-output delays are the late ones, for setup, and the fast
+model's are the early ones, for hold.
 
 .. list-table:: Boundary timing from the models (ns)
    :header-rows: 1
@@ -306,14 +307,14 @@ derates.
      - 0.177
    * - Clock to ``in_ready``
      - 1.463 to 1.471
-     - 0.661 to 0.663
+     - 0.579
      - 1.463 to 1.471
-     - 0.661 to 0.663
+     - 0.579
    * - Clock to ``pix_valid``, ``pix_data``
      - 3.879 to 4.488
-     - 1.654 to 1.856
+     - 1.459 to 1.641
      - 3.913 to 4.415
-     - 1.665 to 1.833
+     - 1.470 to 1.619
 
 These arcs include the block's clock insertion delay. A chip's timer takes an input's required
 time as the clock pin's edge plus the period less the setup, and an output's arrival as the clock
@@ -321,11 +322,12 @@ pin's edge plus the clock-to-output delay. The budgets above count from the mean
 the port registers, which the models do not give. ``make views-boundary`` compares one revision's
 models with its sign-off at both corners, with each budget placed where sign-off places it, and
 lists the model's slack beside sign-off's for every port group and check. For models written
-from run11's databases, against sign-off on Liberty 0.1.4, the model's slack is within -0.029 to
-+0.047 ns of sign-off's in every setup check and at the inputs' hold, at both corners
-(``runs/views_boundary_release-1.0.rst``). What remains comes from the SDC's driving cell at the
-ports, which the models replace with an ideal edge (see Limits of the views). Release 1.0's
-models, which had no on-chip variation, were optimistic by 0.08 to 0.24 ns at the slow corner.
+from run11's databases, against sign-off on Liberty 0.1.4, the model's slack is within -0.013 to
++0.047 ns of sign-off's in every setup check with the slow model, in every hold check with the
+fast model, and at the inputs at both corners (``runs/views_boundary_release-1.0.rst``). What
+remains comes from the SDC's driving cell at the ports, which the models replace with an ideal
+edge (see Limits of the views). Release 1.0's models, which had no on-chip variation, were
+optimistic by 0.08 to 0.24 ns at the slow corner.
 
 Views
 -----
@@ -370,10 +372,11 @@ views first, and sign-off holds the committed files to the rebuilt ones.
        ``puffin_ptr_revb_func.sdc`` and ``puffin_ptr_revb_shift.sdc``)
      - ``constraints/``
 
-The corners are the kit's slow corner (1.08 V, 125 C), used for setup and hold, and its fast
-corner (1.32 V, -40 C, with the SRAMs' -55 C view), used for hold. The parasitics are one
-extraction with the kit's nominal rules, with the capacitance scaled by 1.12 at the slow corner
-and 0.88 at the fast corner in the ``C_UNIT`` line, as in the block's sign-off.
+The corners are the kit's slow corner (1.08 V, 125 C) and its fast corner (1.32 V, -40 C, with
+the SRAMs' -55 C view). The chip's setup is timed with the slow model and its hold with the fast
+model. The parasitics are one extraction with the kit's nominal rules, with the capacitance
+scaled by 1.12 at the slow corner and 0.88 at the fast corner in the ``C_UNIT`` line, as in the
+block's sign-off.
 
 Each timing model is written by OpenSTA's ``write_timing_model`` in a session that loads only its
 own corner, because with both corners loaded the fast model takes the slow clock-to-output
@@ -388,20 +391,21 @@ every cell and net arc with its own early delay times 0.95 and its late delay ti
 the derates, and fails unless every port's setup and hold slack and the worst slacks are then
 those of the derated timing within 0.1 ps. Timing checks keep their library values, as the
 derates leave them. The writer then sees the derated delays, so setup, hold and the clock
-insertion are exact. Its clock-to-output tables need two corrections, which the script makes and
-fails where it cannot match a table to its output:
+insertion are exact. Its clock-to-output tables need three corrections, which the script makes
+and fails where it cannot match a table to its output:
 
 - the writer places the output's arrival at the capacitance of the output's own net (4.2 fF at
   ``pix_data[5]`` at the slow corner) without the SDC's 10 fF load, so each table is moved to
   give that arrival at 10 fF (by up to 0.032 ns at the slow corner);
+- the writer gives only the late arrival, which a chip's timer also takes for hold, so the fast
+  model's tables are set to the early arrival (0.08 to 0.23 ns lower);
 - the writer takes the driving cell's change in delay with load without the derate, so that
-  change is scaled by 1.05.
+  change is scaled by 1.05 in the slow model and 0.95 in the fast model.
 
 Against the same timer on the same layout and conditions, the models' setup and hold arcs and
 their clock-to-output delays at 10 fF agree within 0.1 ps. With other output loads (set before
 the parasitics are read) the clock-to-output tables agree within 2 ps from 1 to 50 fF and fall
-below the timer at heavier loads, by up to 0.011 ns at 300 fF at the slow corner and 0.013 ns at
-the fast corner.
+below the timer at heavier loads, by up to 0.011 ns at 300 fF in both models.
 
 The abstract has one obstruction on each of Metal1 to Metal5 and TopMetal1, over the die from its
 south edge to 1,471.8 um, the top of the highest shape. The signal pins lie at the die edge,
@@ -417,10 +421,12 @@ Limits of the views
   asynchronous at the chip.
 - The arcs carry the block's 5% derates, so the chip's timing must not derate them again. A
   chip-level derate is set back to 1.0 on the block's instance.
-- Each output has one clock-to-output table, the late one, which a chip's timer also takes as
-  the early delay. An output's hold slack at the chip is therefore larger than in the block's
-  sign-off, by 0.095 to 0.131 ns on ``in_ready`` and 0.183 to 0.403 ns on the pixel bus for
-  run11's databases. Output hold is to be taken from the block's sign-off.
+- Each output has one clock-to-output table, which a chip's timer takes for both setup and hold.
+  The slow model's tables carry the late arrival and the fast model's the early one, so the slow
+  model is for setup only and the fast model for hold only. Output hold taken with the slow model
+  is larger than in the block's sign-off by 0.131 ns on ``in_ready`` and 0.397 to 0.403 ns on
+  the pixel bus, and output setup taken with the fast model by 0.071 to 0.231 ns (run11's
+  databases). Output hold at the slow corner is to be taken from the block's sign-off.
 - Every arc is taken at an ideal edge at the port. Sign-off drives each input with an
   ``sg13g2_buf_4``, whose slow edge at the clock pins delays the first clock buffers. At the slow
   corner the port registers' clock arrives 0.037 to 0.045 ns later in sign-off than in the models,

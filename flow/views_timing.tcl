@@ -97,8 +97,10 @@ foreach port [get_ports -filter "direction == output"] {
   set name [get_full_name $port]
   set vertex [lindex [[sta::get_port_pin $port] vertices] 0]
   foreach edge {rise fall} {
-    set path [sta::vertex_worst_arrival_path_rf $vertex $edge max]
-    if {$path ne "NULL"} { dict set arrivals "$name $edge" [expr {[$path arrival] * 1e9}] }
+    foreach side {min max} {
+      set path [sta::vertex_worst_arrival_path_rf $vertex $edge $side]
+      if {$path ne "NULL"} { dict set arrivals "$name $edge $side" [expr {[$path arrival] * 1e9}] }
+    }
   }
   dict set loads $name [expr {([sta::port_ext_pin_cap $port max] + [sta::port_ext_wire_cap $port max]) * 1e12}]
 }
@@ -109,18 +111,21 @@ set model $::env(VIEWS_OUT)/raw/${top}_${corner}_$condition.lib
 write_timing_model -library_name ${top}_${corner}_$condition -cell_name $top $model.tmp
 
 # CLOCK TO OUTPUT
-# The writer builds each table from the output's arrival plus its driving cell's change in delay with
-# load, but places the arrival at the capacitance of the output's own net, without the SDC's load, and
-# takes that change without the late derate. Each table is moved to give the arrival at the SDC's load,
-# and its change with load is scaled by the late cell factor. A move of over 0.1 ns would mean that
-# the arrival belongs to another arc.
+# The writer builds each table from the output's late arrival plus its driving cell's change in delay
+# with load, but places the arrival at the capacitance of the output's own net, without the SDC's load,
+# and takes that change without the derate. A chip's timer uses the one table for setup and hold, and
+# times hold with the fast model, so the fast tables carry the early arrival and the slow ones the late.
+# Each table is moved to give that arrival at the SDC's load, and its change with load is scaled by
+# the cell factor of the same side. A table more than 0.1 ns from the late arrival at that load
+# belongs to another arc.
 set file [open $model.tmp]
 set lines [split [read $file] \n]
 close $file
 if {[lsearch -regexp $lines {^\s*capacitive_load_unit\s*\(1,\s*pF\)}] < 0 || [lsearch -regexp $lines {^\s*time_unit\s*:\s*"1ns"}] < 0} {
   error "views: the model is not in ns and pF"
 }
-set late [dict get $derate late,cell]
+set side [dict get {slow max fast min} $corner]
+set factor [dict get $derate [dict get {max late min early} $side],cell]
 set pin ""
 set type ""
 set table ""
@@ -145,8 +150,11 @@ foreach line $lines {
   if {[regexp {^\s*index_[23]} $line]} { error "views: the $table table of $pin is not a table against load" }
   if {[regexp {^(\s*values\(")([^"]+)("\).*)$} $line -> head text tail]} {
     set key "$pin [string range $table 5 end]"
-    if {![dict exists $arrivals $key]} { error "views: no arrival at $pin for its $table table" }
-    set arrival [dict get $arrivals $key]
+    if {![dict exists $arrivals "$key max"] || ![dict exists $arrivals "$key $side"]} {
+      error "views: no arrival at $pin for its $table table"
+    }
+    set late [dict get $arrivals "$key max"]
+    set arrival [dict get $arrivals "$key $side"]
     set load [dict get $loads $pin]
     set values [split $text ,]
     if {[llength $points] < 2 || [llength $points] != [llength $values] || $load < [lindex $points 0] ||
@@ -157,11 +165,12 @@ foreach line $lines {
     while {[lindex $points $at+1] < $load} { incr at }
     set fraction [expr {($load - [lindex $points $at]) / ([lindex $points $at+1] - [lindex $points $at])}]
     set anchor [expr {[lindex $values $at] + $fraction * ([lindex $values $at+1] - [lindex $values $at])}]
-    if {abs($anchor - $arrival) > 0.1} {
-      error "views: the $table table of $pin gives $anchor ns at $load pF against the arrival $arrival ns"
+    if {abs($anchor - $late) > 0.1} {
+      error "views: the $table table of $pin gives $anchor ns at $load pF against the late arrival $late ns"
     }
+    if {$arrival > $late} { error "views: $pin has an early arrival of $arrival ns after its late $late ns" }
     set largest [expr {max($largest, abs($anchor - $arrival))}]
-    set values [lmap value $values { format %.5f [expr {$arrival + $late * ($value - $anchor)}] }]
+    set values [lmap value $values { format %.5f [expr {$arrival + $factor * ($value - $anchor)}] }]
     set line $head[join $values ,]$tail
     incr scaled
   }
@@ -177,4 +186,5 @@ set file [open $model w]
 puts -nonewline $file [join $result \n]
 close $file
 file delete $model.tmp
-puts [format "clock-to-output tables: %d moved by up to %.4f ns, slopes scaled by %s" $scaled $largest $late]
+puts [format "clock-to-output tables: %d set to the %s arrival, moved by up to %.4f ns, slopes scaled by %s" \
+  $scaled [dict get {max late min early} $side] $largest $factor]

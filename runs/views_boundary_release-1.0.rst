@@ -13,7 +13,8 @@ off again with the kit's standard-cell Liberty (revision 0.1.4) as the first ste
 
 These models were optimistic in every check, because ``write_timing_model`` drops the SDC's
 derates. The flow now carries the derates into the delays, and the section on that fix compares
-the models that it writes from the same databases.
+the models that it writes from the same databases. A second fix gives the fast model's outputs
+their early clock-to-output delay, for the outputs' hold.
 
 The models and this sign-off start from the same inputs: the same databases, the same Liberty
 (0.1.4) and the same parasitics. The views' SPEF of each corner is sign-off's after the header
@@ -522,6 +523,88 @@ The new models' arcs at the slow corner are setup 0.077 to 3.445 ns and hold -0.
 at the ingress inputs, and clock to output at 10 fF 1.501 to 1.515 ns on ``in_ready`` and 3.917
 to 4.532 ns on the pixel bus (revision A).
 
+Early clock-to-output tables in the fast model
+----------------------------------------------
+
+A chip's timer takes the one clock-to-output table of an output for both its setup and its hold
+check. A chip team times setup with the slow model and hold with the fast one, so
+``flow/views_timing.tcl`` now sets the fast model's tables to the output's early arrival at 10 fF
+(derated by 0.95) and scales their change with load by 0.95. The slow model keeps the late
+arrival and 1.05. The writer's table is still matched to the late arrival within 0.1 ns before it
+is moved, and the session stops if an early arrival lies after its late one.
+
+The setup and hold arcs of the inputs were left as the writer gives them. The writer takes each
+setup arc from the late data and early clock paths and each hold arc from the early data and late
+clock paths, so both already stand for their own check, and the inputs' hold differs from
+sign-off by -0.011 ns at the fast corner. The clock insertion arcs are per clock, with an early
+and a late arc each, and were left as they are.
+
+Both revisions' timing sessions were run again on run11's databases as before, two threads each,
+and ``make views-boundary`` again against the same sign-off folders. The slow models came out the
+same as before, byte for byte. The fast models differ only in the 76 clock-to-output tables. The
+fast sessions logged::
+
+    clock-to-output tables: 76 set to the early arrival, moved by up to 0.2326 ns, slopes scaled by 0.95
+
+(0.2330 ns in revision B), where the move now also includes the difference between the late and
+the early arrival. The timer session on sign-off's inputs agreed again with the 111 and 124 port
+slacks that sign-off lists. At 10 fF the fast model now gives 0.593 to 0.596 ns to ``in_ready``
+and 1.473 to 1.657 ns to the pixel bus in revision A, against 0.677 to 0.681 and 1.669 to 1.874 ns
+before. The model's slack less sign-off's at the fast corner, before (late tables) and after
+(early tables):
+
+.. list-table:: Model slack less sign-off slack, fast_1p32V_m40C, early tables (ns)
+   :header-rows: 1
+   :widths: 30 10 15 15 15 15
+
+   * - Ports
+     - Check
+     - Revision A, before
+     - Revision A, after
+     - Revision B, before
+     - Revision B, after
+   * - ``in_valid``, ``in_last``, ``in_data``
+     - setup
+     - +0.031
+     - +0.031
+     - +0.031
+     - +0.031
+   * - ``in_valid``, ``in_last``, ``in_data``
+     - hold
+     - -0.011
+     - -0.011
+     - -0.011
+     - -0.011
+   * - ``in_ready``
+     - setup
+     - -0.015
+     - +0.071
+     - -0.015
+     - +0.071
+   * - ``in_ready``
+     - hold
+     - +0.095
+     - +0.012
+     - +0.095
+     - +0.012
+   * - ``pix_valid``, ``pix_data``
+     - setup
+     - +0.014
+     - +0.231
+     - -0.029
+     - +0.187
+   * - ``pix_valid``, ``pix_data``
+     - hold
+     - +0.183
+     - -0.013
+     - +0.221
+     - +0.025
+
+The slow corner is unchanged (the "after" columns of the slow-corner table in the previous
+section). The fast model's output setup is now optimistic by 0.071 to 0.231 ns, so it is not to
+be used for setup. Sign-off has 3.263 ns or more of setup slack on these outputs at the fast
+corner, against 1.985 ns or more at the slow corner.
+
 What remains
 ------------
 
@@ -531,11 +614,15 @@ every ingress and output budget set to zero, the setup and hold arcs of all 66 i
 the clock-to-output delays of ``in_ready`` and the pixel bus at 10 fF agree with the revision A
 models within 0.1 ps at both corners. With output loads of 1, 5, 50, 200 and 300 fF, each set
 before the parasitics are read, the clock-to-output tables agree within 2 ps up to 50 fF and are
-up to 0.011 ns (slow) and 0.013 ns (fast) below the timer at 300 fF.
+up to 0.011 ns (slow) and 0.013 ns (fast) below the timer at 300 fF. A like session for the fast
+model's early tables of revision A, at 1, 10, 50 and 300 fF and with the output loads also in the
+SDC, agrees with the timer's early arrival within 0.3 ps up to 50 fF and falls 0.011 ns below it
+at 300 fF.
 
-Setup and the inputs' hold still differ from sign-off by -0.029 to +0.047 ns, because sign-off
-drives every input with the SDC's ``sg13g2_buf_4`` while the models take an ideal edge. The
-buffer's slow edge at the clock pins delays the first clock buffers beyond the buffer's own
+Every check that a model is used for (setup with the slow model, hold with the fast one) and the
+inputs' setup and hold at both corners differ from sign-off by -0.013 to +0.047 ns, because
+sign-off drives every input with the SDC's ``sg13g2_buf_4`` while the models take an ideal edge.
+The buffer's slow edge at the clock pins delays the first clock buffers beyond the buffer's own
 delay, which the comparison already removes. The same session, with and without the driving cell
 on the two clock ports, puts sign-off's reference registers later than the models do:
 
@@ -567,12 +654,16 @@ on the two clock ports, puts sign-off's reference registers later than the model
 At the slow corner the late figures account for the output setup rows (0.045 ns against +0.045 on
 ``in_ready``, 0.041 ns against +0.041 on the pixel bus) and for the inputs' hold row (0.045 ns
 against +0.047). In the inputs' setup the early clock makes the model pessimistic by 0.042 ns,
-and the ideal edge at the data pins makes it optimistic, which leaves +0.013 ns.
+and the ideal edge at the data pins makes it optimistic, which leaves +0.013 ns. At the fast
+corner the early figures account for the output hold rows (0.012 ns against +0.012 on
+``in_ready``, -0.016 ns against -0.013 on the pixel bus in revision A).
 
-Output hold is now further from sign-off, by 0.095 to 0.403 ns. Each output has one
-clock-to-output table, which now carries the late derate, and the comparison, like a chip's
-timer, takes it also as the early delay, where sign-off uses the early derate. The integration
-notes say that output hold is to be taken from the block's sign-off.
+Two checks stay apart from sign-off, and neither is one that its model is used for. Output hold
+with the slow model, whose tables carry the late arrival, is 0.131 ns larger than in sign-off on
+``in_ready`` and 0.397 to 0.403 ns larger on the pixel bus. Output setup with the fast model,
+whose tables carry the early arrival, is 0.071 to 0.231 ns larger. The integration notes say
+which model is for which check, and that output hold at the slow corner is taken from the
+block's sign-off.
 
 Checks seen failing
 -------------------
@@ -587,6 +678,10 @@ Each check of the new session was run once on a bad SDC at the slow corner of re
 - outputs loaded with 0.5 pF, beyond the tables' 0.3 pF, stop it with ``views: the cell_rise
   table of in_ready has no load points around 0.4999999980020986 pF``.
 
+At the fast corner of revision A, an early cell derate of 1.2 (above the late 1.05) stops the
+session with ``views: in_ready has an early arrival of 0.7353896380735137 ns after its late
+0.6810579877836176 ns``.
+
 The two timing sessions of revision A were run a second time and wrote the same Liberty files,
 byte for byte.
 
@@ -598,6 +693,7 @@ Not checked
 - The checks on a table's move (over 0.1 ns) and on outputs clocked by more than one clock edge,
   which were not seen failing.
 - A chip-level timer reading the models with its own derate set to 1.0 on the block's instance.
+- The early tables of the fast model of revision B at loads other than 10 fF.
 - The committed ``views/`` files, which still hold release 1.0's models. Sign-off's comparison of
   the committed views with the rebuilt ones fails until they are refreshed with
   ``make views-commit`` from a release build.

@@ -101,10 +101,11 @@ Known weaknesses:
   the flow's ECO stage does not repair hold. The timing models in `views/` use the kit's Liberty.
 - Revision B's reroute also rerouted some nets whose pins did not move, one clock leaf net among
   them (`runs/revb.rst`).
-- The timing models that `make views` writes carry the 5% derates, but each output has one
-  clock-to-output table, the late one, so a chip's timer sees the outputs' hold 0.10 to 0.40 ns
-  larger than sign-off does (`runs/views_boundary_release-1.0.rst`). Output hold is taken from
-  the block's sign-off.
+- Each output of a timing model has one clock-to-output table, the late arrival in the slow model
+  and the early one in the fast model, so the slow model is for setup only and the fast model for
+  hold only. Output hold taken with the slow model is 0.13 to 0.40 ns larger than sign-off's
+  (`runs/views_boundary_release-1.0.rst`), so output hold at the slow corner is taken from the
+  block's sign-off.
 - The control mutant that survives takes a hit verdict's range as well as a miss's; the entry
   then receives the same value twice, which no port can show (`tb/README.rst`).
 - Every flop without a reset needs a tie cell on its clear pin (about 6,100), because the kit's
