@@ -10,6 +10,7 @@ VIEWS_OUT ?= build/views/revA
 VIEWS_PIXEL_HALF ?= north
 VIEWS_LIBS := slow_1p08V_125C fast_1p32V_m40C
 VIEWS_MODEL_SDC := $(VIEWS_OUT)/raw/$(notdir $(VIEWS_FUNC_SDC:.sdc=_model.sdc))
+VIEWS_TIMING_THREADS ?= 4
 REVB_OUT ?= build/revb
 
 .PHONY: views views-revA views-revB views-build views-commit check-lef
@@ -39,11 +40,13 @@ views-build:
 	    flow/views.tcl flow/extract.tcl $(BACKEND_COMMON) $(VIEWS_DB)/final.odb \
 	    -- $(OPENROAD) flow/views.tcl
 
-# Timing models, one corner a session, from the functional SDC without its driving cell
+# Timing models, one corner a session, from the functional SDC without its driving cell and with its
+# derates carried into the delays
 	sed '/^[[:space:]]*set_driving_cell/d' $(VIEWS_FUNC_SDC) > $(VIEWS_MODEL_SDC)
 	@for lib in $(VIEWS_LIBS); do \
 	    corner=$${lib%%_*}; \
 	    FLOW_OUT=$(VIEWS_OUT) VIEWS_DB=$(VIEWS_DB) VIEWS_OUT=$(VIEWS_OUT) VIEWS_CORNER=$$corner VIEWS_SDC=$(VIEWS_MODEL_SDC) \
+	        VIEWS_TIMING_THREADS=$(VIEWS_TIMING_THREADS) \
 	        $(STAGE) views_$$corner $(VIEWS_OUT)/raw/$(VIEWS_TOP)_$$lib.lib \
 	        flow/views_timing.tcl flow/settings.tcl $(VIEWS_MODEL_SDC) $(VIEWS_OUT)/$(VIEWS_TOP)_$$corner.spef \
 	        $(VIEWS_DB)/final.odb \
@@ -77,6 +80,21 @@ views-commit:
 	        cp build/views/$$revision/$$file views/$$revision/$$file || exit 1; \
 	    done; \
 	done
+
+# BOUNDARY TIMING OF THE MODELS
+# views-boundary holds one revision's timing models to its sign-off's port timing at both corners and
+# writes the tables to BOUNDARY_OUT/views_boundary.rst. The sign-off folder must hold that revision's run.
+BOUNDARY_REVISION ?= revA
+BOUNDARY_VIEWS ?= build/views/$(BOUNDARY_REVISION)
+BOUNDARY_SIGNOFF ?= $(if $(filter revB,$(BOUNDARY_REVISION)),$(REVB_SIGNOFF_OUT),$(SIGNOFF_FULL_OUT))
+BOUNDARY_OUT ?= build/views_boundary/$(BOUNDARY_REVISION)
+BOUNDARY_THREADS ?= 2
+
+.PHONY: views-boundary
+
+views-boundary:
+	$(PYTHON) scripts/views_boundary.py --views $(BOUNDARY_VIEWS) --signoff $(BOUNDARY_SIGNOFF) \
+	    --revision $(BOUNDARY_REVISION) --out $(BOUNDARY_OUT) --threads $(BOUNDARY_THREADS)
 
 # KIT EXTRA DRC RULES
 # Sign-off leaves the kit's extra rules out above 10,000 cells, as a release does. This runs only

@@ -101,6 +101,11 @@ Known weaknesses:
   the flow's ECO stage does not repair hold. The timing models in `views/` use the kit's Liberty.
 - Revision B's reroute also rerouted some nets whose pins did not move, one clock leaf net among
   them (`runs/revb.rst`).
+- Each output of a timing model has one clock-to-output table, the late arrival in the slow model
+  and the early one in the fast model, so the slow model is for setup only and the fast model for
+  hold only. Output hold taken with the slow model is 0.13 to 0.40 ns larger than sign-off's
+  (`runs/views_boundary_release-1.0.rst`), so output hold at the slow corner is taken from the
+  block's sign-off.
 - The control mutant that survives takes a hit verdict's range as well as a miss's; the entry
   then receives the same value twice, which no port can show (`tb/README.rst`).
 - Every flop without a reset needs a tie cell on its clear pin (about 6,100), because the kit's
@@ -133,6 +138,7 @@ through placement with its checks and `signoff run --early` on the placed databa
 | `make revb` | revision B's ECO on revision A's database, in `build/revb/` |
 | `make views` | hand-off views of both revisions in `build/views/revA` and `build/views/revB` |
 | `make views-commit` | copies the rebuilt LEF and Liberty into `views/` |
+| `make views-boundary` | one revision's timing models against its sign-off's port timing at both corners (`BOUNDARY_VIEWS`, `BOUNDARY_SIGNOFF`, `BOUNDARY_REVISION`) |
 | `make signoff` | both revisions to GDS, their views, `signoff run` on each configuration and the project's own checks on each |
 | `make drc-extra`, `make drc-extra-revb` | the kit's extra DRC rules on revision A's or revision B's GDS, outside `make signoff` |
 | `make antenna-strict`, `make antenna-strict-revb` | the strict form of the kit's antenna deck on revision A's or revision B's GDS, outside `make signoff` (about 17 minutes on one core); fails while a gate is marked |
