@@ -5,6 +5,7 @@
 REVB_OUT ?= build/revb
 REVB_BASE ?= $(FLOW_OUT)
 REVB_SDC := constraints/puffin_ptr_revb_func.sdc
+REVB_SHIFT_SDC := constraints/puffin_ptr_revb_shift.sdc
 REVB_CONFIG := signoff/puffin_ptr_revb.toml
 REVB_SIGNOFF_OUT ?= build/signoff_revb
 ECO_COMMON := flow/settings.tcl flow/settings_backend.tcl eco/settings.tcl
@@ -14,9 +15,17 @@ REVB_FROZEN := signoff/puffin_ptr_revb_frozen.toml
 # revision B and its checks stand on that database even after revision A's scripts have moved on.
 REVB_BASE_STAGE := $(if $(wildcard $(REVB_BASE)/gds.stamp),,flow-gds)
 
+# The reroute holds every other wire as special wiring. A round that leaves markers releases the held
+# signal nets that they name and ends without its DEF, and the next round starts again from the patched
+# DEF. eco/revb_route.tcl stops with an error after its last round.
+REVB_ROUTE_ROUNDS = for round in 0 1 2 3 4 5 6 7 8 9; do \
+    REVB_ROUTE_ROUND=$$round $(OPENROAD) eco/revb_route.tcl || exit 1; \
+    test -f $(REVB_OUT)/revb_route.def && exit 0; \
+    done; exit 1
+
 .PHONY: revb revb-frozen signoff-revb signoff-revb-checks check-revb-frozen check-revb-floorplan \
     check-revb-utilization check-revb-clocks check-revb-latency check-revb-reset check-revb-scan check-revb-topmetal2 \
-    check-revb-sdc check-revb-clock-wires
+    check-revb-sdc check-revb-clock-wires check-revb-flow-timing
 
 # Port paths and the pixel clock leaf are measured on extracted parasitics before and after the edit.
 # Extraction drops the router's patches, so it never shares a session with routing.
@@ -28,11 +37,23 @@ revb: $(REVB_BASE_STAGE)
 	        REVB_SPEF=$(REVB_BASE)/final.spef $(OPENROAD) eco/revb_timing.tcl || exit 1; \
 	done
 	@$(REVB_ENV) $(STAGE) revb_edit $(REVB_OUT)/revb_edit.odb \
-	    eco/revb_edit.tcl flow/query.tcl $(ECO_COMMON) $(REVB_SDC) $(REVB_BASE)/final.odb \
+	    eco/revb_edit.tcl eco/wire_shapes.tcl flow/query.tcl $(ECO_COMMON) $(REVB_SDC) $(REVB_BASE)/final.odb \
 	    -- $(OPENROAD) eco/revb_edit.tcl
+	@$(REVB_ENV) $(STAGE) revb_route $(REVB_OUT)/revb_route.def \
+	    eco/revb_route.tcl eco/wire_shapes.tcl $(ECO_COMMON) $(REVB_OUT)/revb_edit.stamp $(REVB_OUT)/revb_edit.def \
+	    $(REVB_OUT)/revb_nets.txt \
+	    -- sh -c '$(REVB_ROUTE_ROUNDS)'
+	@$(REVB_ENV) $(STAGE) revb_splice $(REVB_OUT)/revb_spliced.def \
+	    eco/revb_splice.py $(REVB_OUT)/revb_route.stamp $(REVB_OUT)/revb_edit.def $(REVB_OUT)/revb_routed_nets.txt \
+	    -- $(PYTHON) eco/revb_splice.py $(REVB_OUT)/revb_edit.def $(REVB_OUT)/revb_route.def \
+	    $(REVB_OUT)/revb_routed_nets.txt $(REVB_OUT)/revb_spliced.def
 	@$(REVB_ENV) $(STAGE) revb_final $(REVB_OUT)/final.odb \
-	    eco/revb_finish.tcl $(ECO_COMMON) $(REVB_SDC) $(REVB_OUT)/revb_edit.stamp \
+	    eco/revb_finish.tcl flow/extract.tcl $(ECO_COMMON) $(REVB_SDC) $(REVB_OUT)/revb_edit.stamp \
+	    $(REVB_OUT)/revb_splice.stamp \
 	    -- $(OPENROAD) eco/revb_finish.tcl
+	@$(REVB_ENV) FLOW_SHIFT_SDC=$(REVB_SHIFT_SDC) $(STAGE) revb_final_timing $(REVB_OUT)/final_timing.txt \
+	    flow/final_timing.tcl $(BACKEND_COMMON) $(REVB_SDC) $(REVB_SHIFT_SDC) $(REVB_OUT)/revb_final.stamp \
+	    -- $(OPENROAD) flow/final_timing.tcl
 	@for corner in slow fast; do \
 	    $(REVB_ENV) $(STAGE) revb_after_$$corner $(REVB_OUT)/timing_after_$$corner.txt \
 	        eco/revb_timing.tcl $(ECO_COMMON) $(REVB_SDC) $(REVB_OUT)/revb_final.stamp \
@@ -94,13 +115,16 @@ check-revb-sdc:
 # The change order freezes the clock buffers and their connections, and the incremental route can still
 # rip up a clock wire beside the new runs. Sign-off's frozen check passes such a net, so every clock net's
 # wiring is compared with revision A's DEF.
+check-revb-flow-timing: revb
+	$(PYTHON) scripts/check_flow_timing.py $(REVB_OUT)/final_timing.txt
+
 check-revb-clock-wires: revb
 	$(PYTHON) scripts/compare_def_wiring.py --check-clocks $(REVB_BASE)/final.def $(REVB_OUT)/final.def
 
 # SIGN-OFF
 # As for revision A: every check runs, and a failing one counts as open where signoff/pending names it.
 REVB_CHECKS := check-revb-frozen check-revb-floorplan check-revb-utilization check-revb-clocks check-revb-latency \
-    check-revb-reset check-revb-scan check-revb-topmetal2 check-revb-sdc check-revb-clock-wires
+    check-revb-reset check-revb-scan check-revb-topmetal2 check-revb-sdc check-revb-clock-wires check-revb-flow-timing
 
 signoff-revb-checks: revb
 	@failed=; open=; \
