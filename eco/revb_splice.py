@@ -55,7 +55,7 @@ def section(text, keyword):
 
 def main():
     if len(sys.argv) != 5:
-        fail(__doc__.strip().splitlines()[2])
+        fail("usage: revb_splice.py PATCHED_DEF ROUTED_DEF NET_LIST SPLICED_DEF")
     patched_path, routed_path, list_path, spliced_path = sys.argv[1:]
     with open(list_path) as file:
         listed = [line.strip() for line in file if line.strip()]
