@@ -41,13 +41,8 @@ proc pin_shapes {term} {
 set base_pins {}
 foreach term [$block getBTerms] { dict set base_pins [$term getName] [pin_shapes $term] }
 
-# INCREMENTAL EDIT
+# EDIT
 remove_fillers
-set_routing_layers -signal $signal_layers_route -clock $signal_layers_route
-foreach {layer adjustment} $route_layer_adjustment {
-  set_global_routing_layer_adjustment $layer $adjustment
-}
-global_route -start_incremental
 
 # PIXEL PINS
 # The pins keep revision A's layer, pitch and order from south to north, centred on channel chS.
@@ -187,24 +182,8 @@ foreach net $run_nets {
   }
 }
 
-# LEGALIZE THE MOVED AND NEW CELLS ONLY
+# NETS TO REROUTE
 set changed [concat $moved $added]
-set locked {}
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $changed} {
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-  }
-}
-detailed_placement
-foreach inst $locked { $inst setPlacementStatus PLACED }
-check_placement -verbose
-
-# FILL
-filler_placement $filler_cells
-check_placement -verbose
-
-# REROUTE
 set touched $run_nets
 foreach inst $changed {
   foreach iterm [$inst getITerms] {
@@ -214,22 +193,130 @@ foreach inst $changed {
 }
 set touched [lsort -unique $touched]
 foreach net $touched {
+  if {[$net getSigType] eq "CLOCK"} { utl::error FLW 504 "The edit touches clock net [$net getName]" }
+}
+
+# LEGALIZE THE MOVED AND NEW CELLS ONLY
+proc legalize {cells} {
+  set locked {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $cells} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  detailed_placement
+  foreach inst $locked { $inst setPlacementStatus PLACED }
+}
+legalize $changed
+
+# PINS UNDER HELD WIRES
+# Every wire outside the touched nets keeps its place when they are rerouted. A moved cell with a pin
+# under another net's Metal2, or within Metal2 spacing of it, could be reached only through that wire,
+# so the cell is placed again with a blockage over the wire where it stood. Blockages are removed after
+# the last round.
+source eco/wire_shapes.tcl
+set access_layer [[ord::get_db_tech] findLayer Metal2]
+set pin_margin [$access_layer getSpacing]
+set tile [expr {10 * $dbu}]
+set touched_names [dict create {*}[concat {*}[lmap net $touched { list [$net getName] 1 }]]]
+set held_boxes [dict create]
+proc hold_box {box name} {
+  global held_boxes tile
+  lassign $box x1 y1 x2 y2
+  for {set i [expr {$x1 / $tile}]} {$i <= $x2 / $tile} {incr i} {
+    for {set j [expr {$y1 / $tile}]} {$j <= $y2 / $tile} {incr j} {
+      dict lappend held_boxes "$i $j" [list $x1 $y1 $x2 $y2 $name]
+    }
+  }
+}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL" || [dict exists $touched_names [$net getName]]} continue
+  foreach shape [wire_shapes [$net getWire]] {
+    lassign $shape kind object x y
+    if {$kind eq "layer"} {
+      if {$object eq $access_layer} { hold_box [lrange $shape 2 5] [$net getName] }
+      continue
+    }
+    foreach box [$object getBoxes] {
+      if {[$box getTechLayer] ne $access_layer} continue
+      hold_box [list [expr {$x + [$box xMin]}] [expr {$y + [$box yMin]}] [expr {$x + [$box xMax]}] \
+        [expr {$y + [$box yMax]}]] [$net getName]
+    }
+  }
+}
+
+# Pairs of a cell and a held box that comes within spacing of one of its signal pins.
+proc pin_conflicts {cells} {
+  global held_boxes tile pin_margin
+  set conflicts {}
+  foreach inst $cells {
+    foreach iterm [$inst getITerms] {
+      if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} continue
+      set pin [$iterm getBBox]
+      set x1 [expr {[$pin xMin] - $pin_margin}]
+      set y1 [expr {[$pin yMin] - $pin_margin}]
+      set x2 [expr {[$pin xMax] + $pin_margin}]
+      set y2 [expr {[$pin yMax] + $pin_margin}]
+      for {set i [expr {$x1 / $tile}]} {$i <= $x2 / $tile} {incr i} {
+        for {set j [expr {$y1 / $tile}]} {$j <= $y2 / $tile} {incr j} {
+          if {![dict exists $held_boxes "$i $j"]} continue
+          foreach box [dict get $held_boxes "$i $j"] {
+            lassign $box bx1 by1 bx2 by2
+            if {$bx1 < $x2 && $bx2 > $x1 && $by1 < $y2 && $by2 > $y1} { lappend conflicts [list $inst $box] }
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $conflicts]
+}
+
+set blockages {}
+set replaced {}
+set placement_rounds 6
+for {set round 0} {$round < $placement_rounds} {incr round} {
+  set conflicts [pin_conflicts $changed]
+  if {![llength $conflicts]} break
+  set cells {}
+  foreach conflict $conflicts {
+    lassign $conflict inst box
+    lassign $box bx1 by1 bx2 by2
+    set cell [$inst getBBox]
+    set x1 [expr {max([$cell xMin], $bx1 - $pin_margin)}]
+    set x2 [expr {min([$cell xMax], $bx2 + $pin_margin)}]
+    if {$x2 > $x1} { lappend blockages [odb::dbBlockage_create $block $x1 [$cell yMin] $x2 [$cell yMax]] }
+    lappend cells $inst
+  }
+  set cells [lsort -unique $cells]
+  lappend replaced {*}$cells
+  utl::report "revb: round $round places [llength $cells] moved cells again, away from held Metal2 over their pins"
+  legalize $cells
+}
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+set conflicts [pin_conflicts $changed]
+utl::report [format "revb: %d moved cells placed again away from held wires, %d pins still near one" \
+  [llength [lsort -unique $replaced]] [llength $conflicts]]
+foreach conflict $conflicts {
+  lassign $conflict inst box
+  utl::report "revb: a pin of [$inst getName] lies near held Metal2 of [lindex $box 4]"
+}
+check_placement -verbose
+
+# FILL
+filler_placement $filler_cells
+check_placement -verbose
+
+# WIRES OF THE TOUCHED NETS
+# Only these wires are destroyed here. eco/revb_route.tcl routes the nets in a session of its own, with
+# every other wire held as it is.
+foreach net $touched {
   if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
+set list [open $out/revb_nets.txt w]
+puts $list [join [lsort [lmap net $touched { $net getName }]] \n]
+close $list
 utl::report "revb: [llength $touched] nets to reroute"
-global_route -end_incremental -congestion_report_file $out/revb_congestion.rpt
-detailed_route -output_drc $out/revb_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
-
-# ANTENNAS
-set violations [check_antennas -report_file $out/revb_antenna.rpt]
-for {set round 0} {$violations > 0 && $round < $antenna_routed_rounds} {incr round} {
-  remove_fillers
-  repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
-  filler_placement $filler_cells
-  detailed_route -output_drc $out/revb_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
-  set violations [check_antennas -report_file $out/revb_antenna.rpt]
-}
-if {$violations > 0} { utl::error FLW 501 "$violations antenna violations remain after the revision B edit." }
 global_connect
 
 # CHANGED INSTANCES
@@ -279,7 +366,7 @@ puts $report "diodes [llength $diodes] [lsort -dictionary $diodes]"
 puts $report "pins [llength $moved_pins] [lsort -dictionary $moved_pins]"
 
 # Every change must be one that the edit made: the run buffers and tie cells that it moved, the buffers
-# that it added, the diodes that it removed, the diodes of antenna repair and the pixel pins.
+# that it added, the diodes that it removed and the pixel pins.
 set unexpected {}
 set moved_names [lmap inst $moved { $inst getName }]
 set added_names [lmap inst $added { $inst getName }]
@@ -288,9 +375,7 @@ foreach name [dict get $names moved] {
 }
 foreach name [dict get $names resized] { lappend unexpected "$name resized" }
 foreach name [dict get $names added] {
-  if {$name ni $added_names && [[[$block findInst $name] getMaster] getName] ne $antenna_diode} {
-    lappend unexpected "$name added"
-  }
+  if {$name ni $added_names} { lappend unexpected "$name added" }
 }
 foreach name [dict get $names removed] {
   if {$name ni $removed_diodes} { lappend unexpected "$name removed" }
@@ -310,4 +395,6 @@ if {[llength $unexpected]} {
   utl::error FLW 503 "The edit changed [llength $unexpected] cells that it did not mean to: [lrange $unexpected 0 9]"
 }
 
+# The reroute reads the DEF into a session of its own, in which every other net is made special.
 write_db $out/revb_edit.odb
+write_def $out/revb_edit.def

@@ -14,6 +14,14 @@ REVB_FROZEN := signoff/puffin_ptr_revb_frozen.toml
 # revision B and its checks stand on that database even after revision A's scripts have moved on.
 REVB_BASE_STAGE := $(if $(wildcard $(REVB_BASE)/gds.stamp),,flow-gds)
 
+# The reroute holds every other wire as special wiring. A round that leaves markers releases the held
+# signal nets that they name and ends without its DEF, and the next round starts again from the patched
+# DEF. eco/revb_route.tcl stops with an error after its last round.
+REVB_ROUTE_ROUNDS = for round in 0 1 2 3 4 5 6 7 8 9; do \
+    REVB_ROUTE_ROUND=$$round $(OPENROAD) eco/revb_route.tcl || exit 1; \
+    test -f $(REVB_OUT)/revb_route.def && exit 0; \
+    done; exit 1
+
 .PHONY: revb revb-frozen signoff-revb signoff-revb-checks check-revb-frozen check-revb-floorplan \
     check-revb-utilization check-revb-clocks check-revb-latency check-revb-reset check-revb-scan check-revb-topmetal2 \
     check-revb-sdc
@@ -28,10 +36,18 @@ revb: $(REVB_BASE_STAGE)
 	        REVB_SPEF=$(REVB_BASE)/final.spef $(OPENROAD) eco/revb_timing.tcl || exit 1; \
 	done
 	@$(REVB_ENV) $(STAGE) revb_edit $(REVB_OUT)/revb_edit.odb \
-	    eco/revb_edit.tcl flow/query.tcl $(ECO_COMMON) $(REVB_SDC) $(REVB_BASE)/final.odb \
+	    eco/revb_edit.tcl eco/wire_shapes.tcl flow/query.tcl $(ECO_COMMON) $(REVB_SDC) $(REVB_BASE)/final.odb \
 	    -- $(OPENROAD) eco/revb_edit.tcl
+	@$(REVB_ENV) $(STAGE) revb_route $(REVB_OUT)/revb_route.def \
+	    eco/revb_route.tcl eco/wire_shapes.tcl $(ECO_COMMON) $(REVB_OUT)/revb_edit.stamp $(REVB_OUT)/revb_edit.def \
+	    $(REVB_OUT)/revb_nets.txt \
+	    -- sh -c '$(REVB_ROUTE_ROUNDS)'
+	@$(REVB_ENV) $(STAGE) revb_splice $(REVB_OUT)/revb_spliced.def \
+	    eco/revb_splice.py $(REVB_OUT)/revb_route.stamp $(REVB_OUT)/revb_edit.def $(REVB_OUT)/revb_routed_nets.txt \
+	    -- $(PYTHON) eco/revb_splice.py $(REVB_OUT)/revb_edit.def $(REVB_OUT)/revb_route.def \
+	    $(REVB_OUT)/revb_routed_nets.txt $(REVB_OUT)/revb_spliced.def
 	@$(REVB_ENV) $(STAGE) revb_final $(REVB_OUT)/final.odb \
-	    eco/revb_finish.tcl $(ECO_COMMON) $(REVB_SDC) $(REVB_OUT)/revb_edit.stamp \
+	    eco/revb_finish.tcl $(ECO_COMMON) $(REVB_SDC) $(REVB_OUT)/revb_edit.stamp $(REVB_OUT)/revb_splice.stamp \
 	    -- $(OPENROAD) eco/revb_finish.tcl
 	@for corner in slow fast; do \
 	    $(REVB_ENV) $(STAGE) revb_after_$$corner $(REVB_OUT)/timing_after_$$corner.txt \

@@ -255,6 +255,8 @@ Open points
   two budgets. The second was seen to fail on a copy of revision B's ``func`` SDC with a setup
   uncertainty of 0.20 ns, on one with a pixel budget of 4.0 ns, and on a missing file.
 - The router rerouted 44 nets whose pins did not move, one clock leaf among them (see above).
+  The reroute now holds every other wire, and on run11's database it released one signal net and
+  no clock net (``runs/revb_held.rst``).
 - ``scripts/clock_report.tcl`` reads revision A's ``func`` SDC. The revision B SDC differs only
   in two port budgets, which the clock report does not use.
 - ``constraints/puffin_ptr_revb_shift.sdc`` equals revision A's, because shift mode gives every

@@ -273,6 +273,16 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,972,910
+   * - :doc:`revb_held`
+     - 2026-12-26
+     - revision B's ECO with held wires on run11's database
+     - GDS and five sign-off checks of revision B (frozen, routing, drc, lvs, equiv pass)
+     -
+     -
+     -
+     - 0
+     - 0
+     -
 
 Rows from be01 on, every run row and revb are routed runs. Their WNS and TNS are setup slack
 at the slow corner and their hold is the worst hold slack of the slow and fast corners, from the

@@ -99,8 +99,10 @@ Known weaknesses:
   timing, run11's final database misses fast-corner hold by 3 ps on two scan inputs
   (`u_config.sun[79]/SCD`, `u_config.staging[1][41]/SCD`), which sign-off passes at +0.023 ns;
   the flow's ECO stage does not repair hold. The timing models in `views/` use the kit's Liberty.
-- Revision B's reroute also rerouted some nets whose pins did not move, one clock leaf net among
-  them (`runs/revb.rst`).
+- In release 1.0, revision B's reroute also rerouted 37 nets whose pins did not move, one clock
+  leaf net among them (`runs/revb.rst`). The reroute now holds every other wire as special wiring
+  (`runs/revb_held.rst`). On run11's database it released one signal net beside a moved cell and
+  kept the wiring of every clock net, but the figures in the table above are still run11's.
 - The control mutant that survives takes a hit verdict's range as well as a miss's; the entry
   then receives the same value twice, which no port can show (`tb/README.rst`).
 - Every flop without a reset needs a tie cell on its clear pin (about 6,100), because the kit's
