@@ -351,8 +351,11 @@ Open points
   two budgets. The second was seen to fail on a copy of revision B's ``func`` SDC with a setup
   uncertainty of 0.20 ns, on one with a pixel budget of 4.0 ns, and on a missing file.
 - The router rerouted 44 nets whose pins did not move, one clock leaf among them (see above).
+  The reroute now holds every other wire, and on run11's database it released one signal net and
+  no clock net (``runs/revb_held.rst``).
 - ``make check-revb-clock-wires`` fails on release 1.0's revision B, whose reroute moved the
-  shader clock leaf ``clknet_leaf_103_u_shader.gated_clk`` (see above).
+  shader clock leaf ``clknet_leaf_103_u_shader.gated_clk`` (see above), and passes on release
+  1.1's.
 - ``scripts/clock_report.tcl`` reads revision A's ``func`` SDC. The revision B SDC differs only
   in two port budgets, which the clock report does not use.
 - ``constraints/puffin_ptr_revb_shift.sdc`` equals revision A's, because shift mode gives every

@@ -106,6 +106,10 @@ Known weaknesses:
   hold only. Output hold taken with the slow model is 0.13 to 0.40 ns larger than sign-off's
   (`runs/views_boundary_release-1.0.rst`), so output hold at the slow corner is taken from the
   block's sign-off.
+- In release 1.0, revision B's reroute also rerouted 37 nets whose pins did not move, one clock
+  leaf net among them (`runs/revb.rst`). The reroute now holds every other wire as special wiring
+  (`runs/revb_held.rst`). On run11's database it released one signal net beside a moved cell and
+  kept the wiring of every clock net, but the figures in the table above are still run11's.
 - The control mutant that survives takes a hit verdict's range as well as a miss's; the entry
   then receives the same value twice, which no port can show (`tb/README.rst`).
 - Every flop without a reset needs a tie cell on its clear pin (about 6,100), because the kit's
