@@ -148,7 +148,7 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
        frame start rule are unchanged, and a word is written one cycle later.
      - run5 and run6: every path from the tile writer and the ingress to a macro pin at placement
        and after routing (``runs/run5.rst``, ``runs/run6.rst``); sign-off's setup slack in run6,
-       run9 and run11 (``runs/run9.rst``, ``runs/run11.rst``); all
+       run9, run11 and run13 (``runs/run9.rst``, ``runs/run11.rst``, ``runs/run13.rst``); all
        bench runs, ``test=tiles`` and ``test=packets`` among them
    * - DR-16
      - The slew limit was the Liberty default, 2.507 ns at the slow corner. A single
@@ -158,8 +158,8 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - Both SDCs limit transitions to 1.25 ns (the plan's design rules). Placement and tree
        repair estimate long nets with Metal4 and Metal5 RC, and placement buffers wires over
        300 um.
-     - run5, run6, run9 and run11: signoff ``electrical``, and the number of nets that the ECO
-       stage buffered (``runs/run9.rst``, ``runs/run11.rst``)
+     - run5, run6, run9, run11 and run13: signoff ``electrical``, and the number of nets that the
+       ECO stage buffered (``runs/run9.rst``, ``runs/run11.rst``, ``runs/run13.rst``)
    * - DR-17
      - Clock skew at the registers rose from 0.287 ns (run1) to 0.436 ns (run3b). It came from
        register groups against each other, not from the lifted SRAM subtree, whose pins the figure
@@ -169,7 +169,7 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - moderate
      - Each bank's output registers get a clock subtree of their own, and clock buffers sit ahead
        of the early branches. The SRAM lift stays, since it is intended useful skew.
-     - run5, run6, run9 and run11: signoff ``clocks`` and ``clock_skew_ns``,
+     - run5, run6, run9, run11 and run13: signoff ``clocks`` and ``clock_skew_ns``,
        ``make check-clocks``
    * - DR-18
      - ``in_ready`` had no latest time to rise after a reset, so a test-mode bypass stuck off
@@ -183,6 +183,7 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - moderate
      - They run once on the final GDS by ``make drc-extra``, sign-off's drc check with the extra
        rules, outside ``make signoff``.
-     - run6's, run9's and run11's GDS of revision A (``runs/run6.rst``, ``runs/run9.rst``,
-       ``runs/run11.rst``), and run6's and run11's of revision B (``make drc-extra-revb``,
-       ``runs/run7.rst``, ``runs/run11.rst``)
+     - run6's, run9's, run11's and run13's GDS of revision A (``runs/run6.rst``,
+       ``runs/run9.rst``, ``runs/run11.rst``, ``runs/release-1.1.rst``), and run6's, run11's and
+       run13's of revision B (``make drc-extra-revb``, ``runs/run7.rst``, ``runs/run11.rst``,
+       ``runs/release-1.1.rst``)

@@ -10,8 +10,8 @@ TopMetal1, and TopMetal2 is left to the chip. We deliver two revisions of the sa
 - revision B, the floorplan change order, with the pixel bus on the south half of the east edge
   and the change order's port budgets.
 
-Revision A's figures come from run11 and revision B's from its ECO in the same run, made by one
-``make signoff`` on a clean checkout. Pin positions are read from the LEF by
+Revision A's figures come from run13, the release 1.1 run, and revision B's from its ECO in the
+same run, made by one ``make signoff`` on a clean checkout. Pin positions are read from the LEF by
 ``scripts/check_lef.tcl``; the LEF of each revision is the same as in run6, run9 and the ECO run
 on run6's database (revb).
 
@@ -23,7 +23,7 @@ corner. Revision B keeps the outline. Every signal pin is one rectangle 0.2 um w
 deep at the die edge, on Metal2 along the south edge and on Metal3 along the west and east edges.
 Positions are pin centres, measured along the edge from the die's south-west corner.
 
-.. list-table:: Pins (run11; the same in run6, run9 and revb)
+.. list-table:: Pins (run13; the same in run6, run9, run11 and revb)
    :header-rows: 1
 
    * - Port
@@ -172,8 +172,8 @@ points are in ``signoff/puffin_ptr_power.toml``, written from the power grid by
 analysed again. Where a chip strap is wider than 5 um, its TopMetal2 neighbours must keep the
 kit's 5 um spacing (TM2.bR) along runs over 50 um.
 
-The specification allows 3% static drop per rail. The block measured 0.101% (1.213 mV) in
-run11. Revision B keeps every supply shape, and its own figure is in its run record. The chip's
+The specification allows 3% static drop per rail. The block measured 0.103% (1.232 mV) in
+run13. Revision B keeps every supply shape, and its own figure is in its run record. The chip's
 own drop up to the crossings adds to the block's, so the two levels share the 3%.
 
 Clocks
@@ -202,7 +202,7 @@ The two clocks are asynchronous to each other. Every crossing is inside the bloc
 FIFO and the reset synchronizers), so the chip needs no timing relation between them. Each clock
 has its own tree, entered at its pin on the south edge. The timing models give the insertion
 delay of the rising edge from the pin to the block's clock sinks, early and late, with the 5%
-derates (models written from run11's databases):
+derates (models written from run13's databases):
 
 .. list-table:: Clock insertion delay, rising edge (ns)
    :header-rows: 1
@@ -213,15 +213,15 @@ derates (models written from run11's databases):
      - Revision B, slow
      - Revision B, fast
    * - ``core_clk``
-     - 1.631 to 2.519
-     - 0.749 to 1.195
-     - 1.642 to 2.532
-     - 0.753 to 1.195
+     - 1.607 to 2.507
+     - 0.736 to 1.169
+     - 1.612 to 2.504
+     - 0.738 to 1.167
    * - ``fabric_clk``
-     - 0.702 to 1.000
-     - 0.334 to 0.475
-     - 0.702 to 1.000
-     - 0.334 to 0.475
+     - 0.686 to 0.983
+     - 0.325 to 0.467
+     - 0.686 to 0.983
+     - 0.325 to 0.467
 
 Resets
 ------
@@ -283,7 +283,7 @@ Bits 15:12 of ``pix_data`` are always 0.
 
 The timing models give these boundary figures, measured from the clock pin. Setup and hold are
 the largest over the interface's inputs, and clock-to-output delays are at the smallest load of
-the models' tables (1 fF). The models are those written from run11's databases with the 5%
+the models' tables (1 fF). The models are those written from run13's databases with the 5%
 derates. The slow model's clock-to-output delays are the late ones, for setup, and the fast
 model's are the early ones, for hold.
 
@@ -296,38 +296,38 @@ model's are the early ones, for hold.
      - Revision B, slow
      - Revision B, fast
    * - Setup, ``in_valid``, ``in_data``, ``in_last``
-     - 3.445
-     - 1.286
-     - 3.445
-     - 1.286
+     - 3.496
+     - 1.307
+     - 3.496
+     - 1.307
    * - Hold, ``in_valid``, ``in_data``, ``in_last``
-     - 0.257
-     - 0.177
-     - 0.257
-     - 0.177
+     - 0.249
+     - 0.169
+     - 0.249
+     - 0.169
    * - Clock to ``in_ready``
-     - 1.463 to 1.471
-     - 0.579
-     - 1.463 to 1.471
-     - 0.579
+     - 1.448 to 1.456
+     - 0.570
+     - 1.448 to 1.456
+     - 0.570
    * - Clock to ``pix_valid``, ``pix_data``
-     - 3.879 to 4.488
-     - 1.459 to 1.641
-     - 3.913 to 4.415
-     - 1.470 to 1.619
+     - 3.819 to 4.494
+     - 1.440 to 1.639
+     - 3.995 to 4.450
+     - 1.496 to 1.624
 
 These arcs include the block's clock insertion delay. A chip's timer takes an input's required
 time as the clock pin's edge plus the period less the setup, and an output's arrival as the clock
 pin's edge plus the clock-to-output delay. The budgets above count from the mean clock arrival at
 the port registers, which the models do not give. ``make views-boundary`` compares one revision's
 models with its sign-off at both corners, with each budget placed where sign-off places it, and
-lists the model's slack beside sign-off's for every port group and check. For models written
-from run11's databases, against sign-off on Liberty 0.1.4, the model's slack is within -0.013 to
-+0.047 ns of sign-off's in every setup check with the slow model, in every hold check with the
-fast model, and at the inputs at both corners (``runs/views_boundary_release-1.0.rst``). What
-remains comes from the SDC's driving cell at the ports, which the models replace with an ideal
-edge (see Limits of the views). Release 1.0's models, which had no on-chip variation, were
-optimistic by 0.08 to 0.24 ns at the slow corner.
+lists the model's slack beside sign-off's for every port group and check. For run13's models,
+against run13's sign-off, the model's slack is within -0.015 to +0.048 ns of sign-off's in every setup
+check with the slow model, in every hold check with the fast model, and at the inputs at both
+corners (``runs/release-1.1.rst``). What remains comes from the SDC's driving cell at the ports,
+which the models replace with an ideal edge (see Limits of the views). Release 1.0's models,
+which had no on-chip variation, were optimistic by 0.08 to 0.24 ns at the slow corner
+(``runs/views_boundary_release-1.0.rst``).
 
 Views
 -----
@@ -424,9 +424,8 @@ Limits of the views
 - Each output has one clock-to-output table, which a chip's timer takes for both setup and hold.
   The slow model's tables carry the late arrival and the fast model's the early one, so the slow
   model is for setup only and the fast model for hold only. Output hold taken with the slow model
-  is larger than in the block's sign-off by 0.131 ns on ``in_ready`` and 0.397 to 0.403 ns on
-  the pixel bus, and output setup taken with the fast model by 0.071 to 0.231 ns (run11's
-  databases). Output hold at the slow corner is to be taken from the block's sign-off.
+  is larger than in the block's sign-off by 0.127 ns on ``in_ready`` and 0.387 to 0.405 ns on the pixel bus, and output setup taken with the fast model
+  by 0.075 to 0.233 ns (run13). Output hold at the slow corner is to be taken from the block's sign-off.
 - Every arc is taken at an ideal edge at the port. Sign-off drives each input with an
   ``sg13g2_buf_4``, whose slow edge at the clock pins delays the first clock buffers. At the slow
   corner the port registers' clock arrives 0.037 to 0.045 ns later in sign-off than in the models,
@@ -441,36 +440,39 @@ Limits of the views
 Sign-off status
 ---------------
 
-Revision A is signed off; revision B is not. One ``make signoff`` on a clean checkout (run11,
-at commit ``29314a6``, with revision B's sign-off repeated at ``6dffdd9`` after a correction to its
-list of frozen exceptions) gave SIGNOFF PASS for revision A (29 checks) and SIGNOFF OPEN for revision B (29 checks passed, ``sdc`` open), and
-every project check passed on both. Revision A has setup +0.244 ns in function mode and +0.035 ns
-over both modes (a reset recovery path in shift mode), hold +0.023 ns, static IR drop 0.101%, DRC
-and LVS clean. Revision B has setup +0.244 ns in
-function mode and +0.034 ns over both modes, hold +0.023 ns, and +1.987 ns on the pixel bus at
-its 4.1 ns budget in sign-off's timing. Revision B's open item is sign-off's, not the design's: the tool
-cannot take its port budgets (below). The release run is in the release record.
+Sign-off, the netlist with its SPEF and the timing models share one standard-cell library: the
+kit's ``sg13g2_stdcell`` Liberty, revision 0.1.4, at the slow, typical and fast corners, with
+the kit's SRAM views. A chip team that times the block flat with that Liberty, the hand-off
+netlist and SPEF sees what the block's sign-off saw. Release 1.0 was signed off on the flow
+platform's copy of the Liberty, revision 0.1.3, and is replaced by release 1.1.
+
+Revision A is signed off; revision B is not. One ``make signoff`` on a clean checkout (run13, at
+commit ``e98cf31``) gave SIGNOFF PASS for revision A (29 checks) and SIGNOFF OPEN (29 checks passed, ``sdc`` open) for
+revision B, and every project check passed on both. Revision A has setup +0.098 ns in function
+mode and +1.312 ns in shift mode, hold +0.032 ns, static IR drop 0.103%, DRC and LVS clean.
+Revision B has setup +0.098 ns in function mode and +1.312 ns in shift mode, hold +0.031 ns,
+and +1.936 ns on the pixel bus at its 4.1 ns budget in sign-off's timing (+1.979 ns in the
+flow's). The flow's own final timing of both revisions gives sign-off's worst setup, recovery and hold
+to the picosecond. Revision B's open item is sign-off's, not
+the design's: the tool cannot take its port budgets (below). The release run is in the release
+record.
 
 The following are not part of sign-off:
 
 - The kit's extra DRC rules (``sg13g2_maximal.drc``). ``make drc-extra`` and
-  ``make drc-extra-revb`` run sign-off's drc check with them, outside ``make signoff``. On run11's
-  GDS of each revision they ran 862 rules and found no marker.
+  ``make drc-extra-revb`` run sign-off's drc check with them, outside ``make signoff``. On GDS
+  files byte for byte run13's they ran 862 rules and found no marker on either revision.
 - Antennas at SRAM inputs. OpenROAD's antenna check and sign-off leave out the SRAM pins' partial
   metal area, so the flow puts an ``sg13g2_antennanp`` beside each of the 480 SRAM inputs that
   logic drives. The strict form of the kit's antenna deck (``make antenna-strict``,
   ``make antenna-strict-revb``), which counts a diode only at the layers that already reach it,
-  marks no gate on run11's GDS of either revision.
-- Revision B's tighter port budgets. Sign-off 1.6d refuses the 4.1 ns and 6.25 ns entries behind
-  the locked catch-all entry, so its ``sdc`` check stands open for revision B and revision B's
-  verdict is SIGNOFF OPEN, not SIGNOFF PASS. The project's ``eco/revb_timing.tcl`` checks both
-  budgets and the slack of every pixel and ingress path at both corners, and
-  ``scripts/check_revb_sdc.py`` holds revision B's SDCs to revision A's except for the two
-  budgets (revision B's run record).
-- Sign-off times the block with the flow platform's copy of the standard-cell Liberty (revision
-  0.1.3), while the flow and the timing models use the kit's (revision 0.1.4). In the flow's own
-  timing (the kit's Liberty, one nominal extraction) run11's final database has setup +0.332 ns
-  in function mode and misses hold at the fast corner by 3 ps on two scan inputs
-  (``u_config.sun[79]/SCD`` and ``u_config.staging[1][41]/SCD``), which sign-off passes at
-  +0.023 ns. A flat chip-level timing with the kit's Liberty may show those two. The boundary
-  arcs of the models come from the kit's files.
+  marks no gate on run13's GDS of either revision.
+- Revision B's tighter port budgets. The locked limits' own ``in_*`` and ``pix_*`` entries bind
+  those ports before any later entry, so sign-off 1.6d refuses the 4.1 ns and 6.25 ns entries,
+  its ``sdc`` check stands open for revision B and revision B's verdict is SIGNOFF OPEN, not
+  SIGNOFF PASS. The project's ``eco/revb_timing.tcl`` checks both budgets and the slack of every
+  pixel and ingress path at both corners, and ``scripts/check_revb_sdc.py`` holds revision B's
+  SDCs to revision A's except for the two budgets (revision B's run record).
+- Revision B's clock wiring. The change order freezes the clock buffers and their connections,
+  and ``make check-revb-clock-wires`` holds every clock net's wiring in revision B's DEF to
+  revision A's. In run13 all 1,694 clock nets are unchanged.

@@ -333,6 +333,26 @@ with ``make -o revb`` so that no stage ran, and on copies in ``/tmp``. Each run 
 The check is one of the revision B project checks, and it stands open in ``signoff/pending``
 until the reroute keeps every clock wire of revision A.
 
+Wiring outside the change, release 1.1
+--------------------------------------
+
+Release 1.1's revision B (run13) is the ECO on run13's revision A database, with every wire
+outside the change held as special wiring while the touched nets are routed
+(``runs/revb_held.rst``). The edit listed the same 166 nets. The router marked one held signal
+net beside a moved cell in its first round, ``net23275``, which was released and routed with the
+166 in the second, so 167 nets were routed and one signal net beyond the moved pins' own. No
+clock net was released. ``make check-revb-clock-wires`` passes: the 1,694 clock nets of revision
+A's DEF have the same wiring and connections in revision B's. The reroute report
+(``revb_route.txt``)::
+
+    listed 166
+    rounds 2
+    released 1 net23275
+    routed 167
+    held 62700
+    markers 0
+    antenna_violations 0
+
 Open points
 -----------
 

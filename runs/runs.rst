@@ -283,8 +283,28 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      -
+   * - :doc:`run12`
+     - 2026-12-26
+     - 82b37fe, from run11's floorplan; then a clean clone
+     - GDS and revision A sign-off on Liberty 0.1.4: every design check passes, rebuilt and record fail
+     - +0.098
+     - 0.000
+     - +0.032
+     - 0
+     - 0
+     - 1,981,375
+   * - :doc:`run13`
+     - 2026-12-26
+     - e98cf31, clean clone
+     - GDS, ECO, views and sign-off of both revisions on Liberty 0.1.4: revision A passes, revision B open on sdc
+     - +0.098
+     - 0.000
+     - +0.032
+     - 0
+     - 0
+     - 1,981,375
 
 Rows from be01 on, every run row and revb are routed runs. Their WNS and TNS are setup slack
 at the slow corner and their hold is the worst hold slack of the slow and fast corners, from the
 flow's extraction after routing (run8: its final stage, ``func`` only), except for run1, run3,
-run5, run6, run7, run9, run10, run11 and revb, whose figures are sign-off's own (the worst over both modes). Their overflow is that of global routing, and DRC counts the detailed router's markers.
+run5, run6, run7, run9, run10, run11, run12, run13 and revb, whose figures are sign-off's own (the worst over both modes; run12 and run13 on Liberty 0.1.4, the others on 0.1.3). Their overflow is that of global routing, and DRC counts the detailed router's markers.

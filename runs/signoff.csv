@@ -4,38 +4,38 @@ puffin_ptr,bench_cycles_per_pixel,39.8
 puffin_ptr,bench_march_lanes,1
 puffin_ptr,bench_workload_end_ns,702293
 puffin_ptr,bench_workload_start_ns,362681
-puffin_ptr,cell_area_um2,1.05362e+06
+puffin_ptr,cell_area_um2,1.06209e+06
 puffin_ptr,core_area_um2,3.2943e+06
 puffin_ptr,die_area_um2,3.47723e+06
 puffin_ptr,die_aspect_ratio,1.6
-puffin_ptr,excepted_endpoints,6358
+puffin_ptr,excepted_endpoints,6354
 puffin_ptr,exceptions,16
-puffin_ptr,hold_slack_ns,0.023143
+puffin_ptr,hold_slack_ns,0.031879
 puffin_ptr,lane_cycles_per_pixel,39.8
 puffin_ptr,max_delays_ns,8.333
 puffin_ptr,period_ns,8.333
-puffin_ptr,power_mw,91.3094
-puffin_ptr,setup_slack_ns,0.035135
+puffin_ptr,power_mw,92.2913
+puffin_ptr,setup_slack_ns,0.09837
 puffin_ptr,synth_cells,47507
-puffin_ptr,timed_endpoints,36382
-puffin_ptr,wire_length_um,3.05047e+06
+puffin_ptr,timed_endpoints,36380
+puffin_ptr,wire_length_um,3.06205e+06
 puffin_ptr_revb,bench_cycles,84680
 puffin_ptr_revb,bench_cycles_per_pixel,39.8
 puffin_ptr_revb,bench_march_lanes,1
 puffin_ptr_revb,bench_workload_end_ns,702293
 puffin_ptr_revb,bench_workload_start_ns,362681
-puffin_ptr_revb,cell_area_um2,1.05361e+06
+puffin_ptr_revb,cell_area_um2,1.06209e+06
 puffin_ptr_revb,core_area_um2,3.2943e+06
 puffin_ptr_revb,die_area_um2,3.47723e+06
 puffin_ptr_revb,die_aspect_ratio,1.6
-puffin_ptr_revb,excepted_endpoints,6358
+puffin_ptr_revb,excepted_endpoints,6354
 puffin_ptr_revb,exceptions,16
-puffin_ptr_revb,hold_slack_ns,0.023143
+puffin_ptr_revb,hold_slack_ns,0.031049
 puffin_ptr_revb,lane_cycles_per_pixel,39.8
 puffin_ptr_revb,max_delays_ns,8.333
 puffin_ptr_revb,period_ns,8.333
-puffin_ptr_revb,power_mw,91.3147
-puffin_ptr_revb,setup_slack_ns,0.033837
+puffin_ptr_revb,power_mw,92.2936
+puffin_ptr_revb,setup_slack_ns,0.09837
 puffin_ptr_revb,synth_cells,47507
-puffin_ptr_revb,timed_endpoints,36382
-puffin_ptr_revb,wire_length_um,3.05152e+06
+puffin_ptr_revb,timed_endpoints,36380
+puffin_ptr_revb,wire_length_um,3.06336e+06

@@ -46,10 +46,10 @@ name = "shift"
 sdc = ["constraints/puffin_ptr_revb_shift.sdc"]
 
 # PORT BUDGETS
-# The change order's budgets, tighter than revision A's. Sign-off 1.6d refuses both entries as never
-# reached behind the locked "*" entry, so sdc stands open in signoff/pending; make signoff-revb holds every
-# ingress input and pixel output to them on the routed database (eco/revb_timing.tcl), and holds the rest
-# of both SDCs to revision A's (scripts/check_revb_sdc.py).
+# The change order's budgets, tighter than revision A's. The locked limits' in_* and pix_* entries bind
+# these ports first, so sign-off 1.6d refuses both entries as never reached and sdc stands open in
+# signoff/pending. make signoff-revb holds every ingress input and pixel output to them on the routed
+# database (eco/revb_timing.tcl), and the rest of both SDCs to revision A's (scripts/check_revb_sdc.py).
 [[timing.port]]
 name = ["in_valid", "in_last", "in_data*"]
 modes = ["func"]
