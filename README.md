@@ -11,48 +11,54 @@ SRAM macros, and is built by the project's own Yosys and OpenROAD Tcl flow. It s
 revisions: revision A, and revision B, the chip floorplan change order, made as an ECO script on
 revision A's routed database.
 
-![Revision A, run11](runs/run11.png)
+![Revision A, run13](runs/run13.png)
 
-Revision A's GDS from run11 (`make layout-image`): elevation banks in a north and a south row,
+Revision A's GDS from run13 (`make layout-image`): elevation banks in a north and a south row,
 albedo banks in the east column, ingress pins west, pixel pins east at the north channel, clocks
 and scan through the south gap. Revision B moves the pixel pins to the south channel.
 
 ## Targets and results
 
-Every figure below comes from run11 (`runs/run11.rst`): `make signoff SIGNOFF_FLAGS=--record` on a
-clean clone of commit `29314a6`, from an empty `build/`, with nothing resumed. It built revision
-A, its views, sign-off and the project's checks, then revision B's ECO, its views, sign-off and
-checks, in 109 minutes 20 seconds. Revision B's sign-off failed there on its list of frozen
-exceptions alone, which named two removed antenna diodes that sign-off does not count as changes;
-`6dffdd9` corrected the list, and `make signoff-revb` ran again in the same clone on the same
-database. The flow gives the same files in every checkout: run8 built both revisions in two clean
-clones at two paths, byte for byte alike (`runs/run8.rst`), and run11's layout is run10's. The
-figures are recorded in `runs/signoff.csv` (`7f5239b`), and the release run, `signoff run --release` on
-both configurations against them, is in `runs/release-1.0.rst`.
+Every figure below comes from run13, the release 1.1 run (`runs/run13.rst`, `runs/release-1.1.rst`):
+`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` on a clean clone of commit `e98cf31`, from an
+empty `build/`, with nothing resumed. It built revision A, its views, sign-off and the project's
+checks, then revision B's ECO, its views, sign-off and checks, in 102 minutes. Sign-off times both
+revisions on the kit's standard-cell Liberty, revision 0.1.4, at every corner, the library that
+the flow builds with and the views are written from (`doc/plan.rst`, Cell libraries). The flow
+gives the same files in every checkout: a clean clone of `82b37fe` (run12) built revision A byte
+for byte as run13 did. The figures are recorded in `runs/signoff.csv`, and the release run,
+`signoff run --release` on both configurations against them, is in `runs/release-1.1.rst`.
+
+Release 1.0 is commit `1bbfeb8`. It was signed off on the flow platform's copy of the Liberty,
+revision 0.1.3; `git checkout 1bbfeb8` and `make signoff` rebuild it, and its figures stay in
+`runs/release-1.0.rst` and `runs/run11.rst`. On Liberty 0.1.4 its databases fail sign-off on
+fast-corner hold (-0.016 ns) and shift-mode recovery (-0.025 ns), `runs/release-1.1-before.rst`.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| Core clock, setup | 8.333 ns (120 MHz) at the slow corner with 5% OCV | +0.244 ns in `func`, +0.035 ns over both modes | +0.244 ns in `func`, +0.034 ns over both modes |
+| Core clock, setup | 8.333 ns (120 MHz) at the slow corner with 5% OCV | +0.098 ns in `func`, +1.312 ns in `shift` (release 1.0: +0.244 and +0.035 ns on Liberty 0.1.3) | +0.098 ns in `func`, +1.312 ns in `shift` |
 | Fabric clock, setup | 12.5 ns (80 MHz) | met (inside the figures above) | met |
-| Hold | slow and fast corners | +0.023 ns (fast corner) | +0.023 ns (fast corner) |
-| Ingress input delay | 5.0 ns (A), 6.25 ns (B) | met (sign-off `sdc`, `slack`) | +1.437 ns at 6.25 ns, slow corner (`eco/revb_timing.tcl`; sign-off cannot take the budget) |
-| Pixel bus output delay | 3.3 ns (A), 4.1 ns (B) | met (sign-off `sdc`, `slack`) | +1.987 ns at 4.1 ns in sign-off's timing, +2.048 ns in the flow's (slow corner; sign-off cannot take the budget) |
+| Hold | slow and fast corners | +0.032 ns (fast corner) | +0.031 ns (fast corner) |
+| Flow's own final timing | agrees with sign-off in sign | setup +0.098, hold +0.032 ns, no negative slack in either mode at either corner (`make check-flow-timing`) | setup +0.098, hold +0.031 ns, none negative (`make check-revb-flow-timing`) |
+| Ingress input delay | 5.0 ns (A), 6.25 ns (B) | met (sign-off `sdc`, `slack`) | +1.408 ns in sign-off's timing, +1.401 ns in the flow's, at 6.25 ns, slow corner (`eco/revb_timing.tcl`; sign-off cannot take the budget) |
+| Pixel bus output delay | 3.3 ns (A), 4.1 ns (B) | met (sign-off `sdc`, `slack`) | +1.936 ns in sign-off's timing, +1.979 ns in the flow's, at 4.1 ns, slow corner (`eco/revb_timing.tcl`; sign-off cannot take the budget) |
 | Pixel pins | north half of the east edge (A), south half (B) | north, at channel chN | south, at channel chS |
-| Changed instances | at most 5% added or moved | | 137 of 63,027 moved and 2 antenna diodes removed (0.22%), none added or resized |
+| Changed instances | at most 5% added or moved | | 137 of 63,349 moved (0.22%), none added, resized or removed |
+| Clock wires | frozen by the change order | | every one of 1,694 clock nets wired as in revision A (`make check-revb-clock-wires`); one signal net beside a moved cell rerouted with the 166 of the edit |
 | Equivalence | revision B to revision A and to the RTL | | sign-off `equiv` (7,892 of 7,892 registers) and `rtl` pass |
 | Throughput | one pixel per 48 cycles | 39.8 cycles per pixel (one lane) | the same RTL |
-| Size | about 31,000 cells | 44,961 logic cells, 47,507 after synthesis, 63,027 placed (480 of them SRAM input diodes) | 63,025 placed |
-| Utilization | 53% at the start | 53.1% at the floorplan, 59.9% final | the same |
+| Size | about 31,000 cells | 44,961 logic cells, 47,507 after synthesis, 63,349 placed | 63,349 placed |
+| Utilization | 53% at the start | 53.1% at the floorplan, 60.2% final | the same |
 | Outline | rectangle, 1.6:1, fixed at RTL freeze | die 2,358.72 x 1,474.20 um (1.600:1), core 2,293.44 x 1,436.40 um | the same |
-| Static IR drop | 3% per rail | 0.101% (1.213 mV) fed at the chip's strap crossings | 0.101% (1.213 mV) |
+| Static IR drop | 3% per rail | 0.103% (1.232 mV) fed at the chip's strap crossings | 0.103% (1.232 mV) |
 | Latency, lane loop | 8 cycles | 8 (RTL assertion, netlist register depth) | 8 |
 | Latency, reorder buffer to pins | 3 cycles | 3 | 3 |
 | Layers | signals Metal1 to Metal5, grid to TopMetal1, nothing on TopMetal2 | met | met |
-| Clock skew | (review finding DR-17) | 0.249 ns (0.472 ns in run5) | 0.250 ns; the pixel port registers' eight leaf nets carry 41.1 fF of wire against 38.6 fF before the ECO (slow corner), latency 2.790 to 2.799 ns |
+| Clock skew | (review finding DR-17) | 0.255 ns (0.249 ns in release 1.0) | 0.255 ns; the pixel port registers' eight leaf nets carry 43.5 fF of wire against 40.4 fF before the ECO (slow corner), latency 2.759 to 2.766 ns |
 | Antennas | kit's rules | sign-off `antenna` passes; the kit's deck in its strict form marks no gate (`make antenna-strict`) | the same (`make antenna-strict-revb`) |
 | DRC, LVS | no marker | 0 markers, LVS passes | 0 markers, LVS passes |
-| Kit's extra DRC rules | run once on the final GDS | 862 rules, 0 markers on run11's GDS (`make drc-extra`) | 862 rules, 0 markers on run11's GDS (`make drc-extra-revb`) |
-| Power | | 91.3 mW on the workload | 91.3 mW |
+| Kit's extra DRC rules | run once on the final GDS | 862 rules, 0 markers (`make drc-extra`) | 862 rules, 0 markers (`make drc-extra-revb`) |
+| Power | | 92.3 mW on the workload (91.3 mW in release 1.0 on Liberty 0.1.3) | 92.3 mW |
 | Bench | every run passes | 10 of 10, also on both netlists | 10 of 10 on both netlists |
 | Coverage | 90% lines and branches | 99.4% lines, 98.2% branches | the same RTL |
 | Mutants | 85% in all, 70% in control | 30 of 30, 19 of 20 | the same RTL |
@@ -60,63 +66,65 @@ both configurations against them, is in `runs/release-1.0.rst`.
 
 ## Status
 
-Closed at release 1.0:
-- the specification (`doc/plan.rst`, `doc/interface.rst`), the reference and performance models
-  (`doc/model.rst`) and the review table (`doc/design_review.rst`), every finding with the test
-  or run that covers it;
-- the full-size RTL, frozen at `551681e` except for the tile writer's write stage (`f734cda`),
-  which the plan's floorplan asked for and run3's setup miss showed was missing;
-- revision A: SIGNOFF PASS from one `make signoff` on a clean checkout (run11), every project
-  check passing, and `signoff run --release` passing;
-- revision B's ECO (`runs/revb.rst`), with every sign-off check but `sdc` and every project check
-  passing (run11);
-- antennas at the SRAM inputs: the flow puts a diode beside each of the 480 SRAM inputs that
-  logic drives (`runs/run10.rst`), and the strict form of the kit's antenna deck marks no gate on
-  either revision's GDS;
-- the hand-off views of both revisions (`make views`), with the LEF and Liberty committed under
-  `views/` and equal to the ones that a clean checkout rebuilds, and the integration notes
-  (`doc/integration.rst`).
+Closed at release 1.1:
+- sign-off on the one standard-cell Liberty that the flow, its repairs and the views use, the
+  kit's revision 0.1.4 at every corner (`signoff/puffin_ptr_corners.toml`). The change from
+  0.1.3 and the flow-to-sign-off difference on release 1.0's database are in `doc/plan.rst` and
+  `runs/release-1.1-before.rst`;
+- the flow's timing agrees with sign-off's: the ECO stage and the final report time both modes at
+  both corners on the extraction that sign-off uses, the ECO repairs hold as well as setup and
+  slew, and its margins are derived from the measured differences (`doc/plan.rst`, Timing
+  margins). On run13 the flow's worst setup, recovery and hold equal sign-off's to the
+  picosecond;
+- the core reset's planned buffer tree, which took the shift-mode recovery path from -0.025 ns to
+  +1.312 ns (`runs/run12.rst`);
+- revision A: SIGNOFF PASS on Liberty 0.1.4 from one `make signoff` on a clean checkout (run13), every project check passing, and `signoff run --release` passing;
+- revision B: its ECO on revision A's new database with every other wire held, no clock wire
+  moved (`runs/revb_held.rst`, `make check-revb-clock-wires`), every sign-off check but `sdc` and
+  every project check passing;
+- the views of both revisions, rebuilt and committed, with the SDC's 5% derates in the timing
+  models and their boundary timing compared with sign-off's (`runs/release-1.1.rst`,
+  `doc/integration.rst`).
+
+Closed at release 1.0 and kept: the specification (`doc/plan.rst`, `doc/interface.rst`), the
+reference and performance models (`doc/model.rst`) and the review table
+(`doc/design_review.rst`), every finding with the test or run that covers it; the full-size RTL,
+frozen at `551681e` except for the tile writer's write stage (`f734cda`); the SRAM input diodes
+(`runs/run10.rst`).
 
 Open (`signoff/pending`):
 - revision B's port budgets, a limit of the tool, so revision B is SIGNOFF OPEN and not signed
   off. Its configuration states the 6.25 ns ingress and 4.1 ns pixel bus budgets in ns, as the
-  change order gives them, and sign-off 1.6d refuses both entries as never reached behind the
-  locked limits' catch-all entry, even from a file included ahead of the locked one; its `sdc`
-  check then fails its 9 port items. Tried again on 2026-12-26 with the same sign-off 1.6d on
-  run9's database, with the same result. Entries in percent passed but bound no port, and with
-  them sign-off's `sdc` check passed revision B in run6 and run7 (`runs/revb.rst`). Two project
-  checks stand in: `eco/revb_timing.tcl` fails on a budget other than 4.1 and 6.25 ns or on
-  negative slack at either corner, and `make check-revb-sdc` fails unless revision B's SDCs equal
-  revision A's, which sign-off judges in full, but for the two budgets.
+  change order gives them, and the locked limits' own `in_*` and `pix_*` entries bind those ports
+  before any later entry: sign-off 1.6d refuses both entries as never reached, even from a file
+  included ahead of the locked one, and its `sdc` check fails its 9 port items. Tried again on
+  2026-12-26 with the same sign-off 1.6d, with the same result. Two project checks stand in:
+  `eco/revb_timing.tcl` fails on a budget other than 4.1 and 6.25 ns or on negative slack at
+  either corner, and `make check-revb-sdc` fails unless revision B's SDCs equal revision A's,
+  which sign-off judges in full, but for the two budgets.
 
 Known weaknesses:
-- The margins are thin. Sign-off's worst setup over both modes is +0.035 ns, the test-mode reset
-  bypass from `core_rst_n` to the reorder buffer's reset pins in shift mode, and its worst hold is
-  +0.023 ns, on a scan input at the fast corner; run9, without the SRAM input diodes, had +0.153
-  and +0.048 ns (`runs/run10.rst`).
-- The flow times with the kit's standard-cell Liberty (revision 0.1.4) and one nominal
-  extraction, sign-off with the flow platform's copy (revision 0.1.3) and its own. In the flow's
-  timing, run11's final database misses fast-corner hold by 3 ps on two scan inputs
-  (`u_config.sun[79]/SCD`, `u_config.staging[1][41]/SCD`), which sign-off passes at +0.023 ns;
-  the flow's ECO stage does not repair hold. The timing models in `views/` use the kit's Liberty.
-- Revision B's reroute also rerouted some nets whose pins did not move, one clock leaf net among
-  them (`runs/revb.rst`).
+- Hold is the thinnest margin: +0.032 ns at the fast corner, a tile writer path into an SRAM, and
+  29 scan inputs lie under +0.06 ns, where a flop on a gated clock branch launches into the next
+  flop of its chain on a free leaf. The ECO holds hold at 0.025 ns, release 1.0's floor, and no
+  more.
+- Functional setup is +0.098 ns, against +0.244 ns in release 1.0: Liberty 0.1.4's capacitance
+  ranges cost 0.21 ns on the long lane path, and the ECO sized one cell to recover it.
 - Each output of a timing model has one clock-to-output table, the late arrival in the slow model
   and the early one in the fast model, so the slow model is for setup only and the fast model for
-  hold only. Output hold taken with the slow model is 0.13 to 0.40 ns larger than sign-off's
-  (`runs/views_boundary_release-1.0.rst`), so output hold at the slow corner is taken from the
-  block's sign-off.
-- In release 1.0, revision B's reroute also rerouted 37 nets whose pins did not move, one clock
-  leaf net among them (`runs/revb.rst`). The reroute now holds every other wire as special wiring
-  (`runs/revb_held.rst`). On run11's database it released one signal net beside a moved cell and
-  kept the wiring of every clock net, but the figures in the table above are still run11's.
+  hold only; output hold at the slow corner is taken from the block's sign-off
+  (`runs/release-1.1.rst`, `doc/integration.rst`).
+- The reroute of revision B releases a held signal net only where the router marks it, so another
+  database may release more; it stops rather than release a clock net (`runs/revb_held.rst`).
+- The repeaters that the resizer adds on the reset tree's trunk wires are not planned, so the
+  tree's depth (ten buffers at the deepest load) can change with placement.
 - The control mutant that survives takes a hit verdict's range as well as a miss's; the entry
   then receives the same value twice, which no port can show (`tb/README.rst`).
 - Every flop without a reset needs a tie cell on its clear pin (about 6,100), because the kit's
   only scan flops have a clear.
 - The repeatable build rests on Yosys's `splitnets` seeing its design in the order that it was
-  read from a file (`flow/synth.tcl`); run8's two clones, and run11's synthesis and placement
-  against run9's, show it for this Yosys and OpenROAD, at eight threads.
+  read from a file (`flow/synth.tcl`); run8's two clones, run11 against run9, and run12's clean
+  clone against run13 show it for this Yosys and OpenROAD, at eight threads.
 
 The block is flat, so there is no separate flat-timing script: sign-off's timing is the flat
 timing.
@@ -139,7 +147,9 @@ through placement with its checks and `signoff run --early` on the placed databa
 | `make flow-place` | synthesis, floorplan, power grid and placement in `build/flow/` |
 | `make flow-ci` | the flow through placement and its checks |
 | `make flow-gds` | revision A to GDS in `build/flow/` |
-| `make revb` | revision B's ECO on revision A's database, in `build/revb/` |
+| `make flow-final-timing`, `make check-flow-timing` | the flow's own final timing of revision A, both modes at both corners; the check fails on any negative slack |
+| `make revb` | revision B's ECO on revision A's database, in `build/revb/`, with every wire outside the change held |
+| `make check-revb-clock-wires` | every clock net's wiring in revision B's DEF against revision A's |
 | `make views` | hand-off views of both revisions in `build/views/revA` and `build/views/revB` |
 | `make views-commit` | copies the rebuilt LEF and Liberty into `views/` |
 | `make views-boundary` | one revision's timing models against its sign-off's port timing at both corners (`BOUNDARY_VIEWS`, `BOUNDARY_SIGNOFF`, `BOUNDARY_REVISION`) |
