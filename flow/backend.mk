@@ -13,7 +13,7 @@ SUBMAKE = $(MAKE) --no-print-directory
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 .PHONY: flow-scan flow-cts flow-groute flow-route flow-eco flow-final flow-final-timing flow-gds signoff signoff-checks \
-    check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-scan \
+    check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-scan check-scan-placed \
     check-topmetal2 power-sources check-power-sources
 
 flow-scan: flow-place
@@ -108,6 +108,11 @@ check-reset:
 check-scan: flow-final
 	scripts/scan_shift_sim.sh $(FLOW_OUT)/final.v $(FLOW_OUT)/scan_chains.txt build/scan_sim
 
+# The same shift on the first placed database with its chains, ahead of the tree and every repair.
+check-scan-placed: flow-scan
+	FLOW_DB=$(FLOW_OUT)/scan.odb NETLIST=$(FLOW_OUT)/scan.v $(OPENROAD) scripts/write_netlist.tcl
+	scripts/scan_shift_sim.sh $(FLOW_OUT)/scan.v $(FLOW_OUT)/scan_chains.txt build/scan_sim_placed
+
 check-topmetal2: flow-gds
 	$(PYTHON_KLAYOUT) scripts/check_topmetal2.py $(FLOW_OUT)/final.gds
 
@@ -125,8 +130,8 @@ check-power-sources: flow-pdn
 # SIGN-OFF
 # Every check runs even after one has failed. A failing project check whose name stands in
 # signoff/pending counts as open, as signoff counts its own pending rows.
-SIGNOFF_CHECKS := check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-scan check-topmetal2 \
-    check-power-sources
+SIGNOFF_CHECKS := check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-scan-placed check-scan \
+    check-topmetal2 check-power-sources
 
 signoff-checks: flow-gds
 	@failed=; open=; \

@@ -142,7 +142,7 @@ report_clock_skew -hold
 # column at 3.5 ns against 2.5 ns with a 20% margin). Wires over max_wire_length are buffered too, and
 # setup repair keeps these buffers, since it took them out again on the SRAM outputs.
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin -max_wire_length $max_wire_length
-repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -skip_buffer_removal
 
 # Setup repair can string dozens of rebuffer cells along one side path and then fail on it (37 in a
 # row on the ray setup's row registers, 3.7 ns). Chains of rebuffer_chain_limit or more go, and a
@@ -168,7 +168,7 @@ foreach inst [$block getInsts] {
 utl::info FLW 208 "Removing [llength $chains] buffers of rebuffer chains"
 if {[llength $chains]} {
   remove_buffers {*}$chains
-  repair_timing -setup -setup_margin $setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
+  repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
 }
 repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
 

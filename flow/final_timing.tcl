@@ -14,7 +14,19 @@ foreach corner {slow fast} { read_spef -corner $corner $out/final_$corner.spef }
 set ::clock_tree_built 1
 
 # SLACK OF BOTH MODES
-# Setup includes recovery and hold includes removal.
+# Setup includes recovery and hold includes removal. The clock gating checks are the gates' enable
+# pins, reported on their own as well.
+proc gating_slack {corner delay} {
+  set worst ""
+  foreach path [find_timing_paths -path_delay $delay -corner $corner -to [get_pins -hierarchical */GATE] \
+      -group_path_count 1000 -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} { set worst $slack }
+  }
+  if {$worst eq ""} { error "no clock gating check at the $corner corner" }
+  return $worst
+}
+
 set report [open $out/final_timing.txt w]
 foreach {mode sdc} [list func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)] {
   read_sdc $sdc
@@ -22,6 +34,10 @@ foreach {mode sdc} [list func $::env(FLOW_SDC) shift $::env(FLOW_SHIFT_SDC)] {
     set line [format "final %s %s: setup WNS %.3f TNS %.3f, hold WNS %.3f TNS %.3f" $mode $corner \
       [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
       [sta::worst_slack -corner $corner -min] [sta::total_negative_slack -corner $corner -min]]
+    utl::report $line
+    puts $report $line
+    set line [format "final %s %s: clock gating setup WNS %.3f, hold WNS %.3f" $mode $corner \
+      [gating_slack $corner max] [gating_slack $corner min]]
     utl::report $line
     puts $report $line
   }

@@ -243,10 +243,72 @@ foreach item $items {
 puts "Core reset tree: root and [llength $level_counts] levels of [join [lreverse $level_counts] {, }] buffers"
 
 # TIE CELLS
-# Flops without a reset hold their clear high from a tie cell, so the high tie would otherwise have thousands
-# of loads. The resizer gives every load a tie cell of its own beside it and ignores -max_fanout.
+# The resizer gives every tied pin a cell of its own beside it and ignores -max_fanout. Most low ties are
+# scan inputs that stitching frees again.
 repair_tie_fanout -max_fanout 8 [lindex $tie_high 0]/[lindex $tie_high 1]
 repair_tie_fanout -max_fanout 8 [lindex $tie_low 0]/[lindex $tie_low 1]
+
+# SHARED CLEAR TIES
+# Flops without a reset hold their clear high, each from the resizer's own tie cell. Those cells go, and
+# the pins are split in halves along the longer side, as for the reset tree, until a group holds at most
+# eight pins within tie_share_distance of its centre. Each group gets one cell at its centre.
+proc group_span {group} {
+    set xs [lmap item $group { lindex $item 0 }]
+    set ys [lmap item $group { lindex $item 1 }]
+    set cx [expr {[tcl::mathop::+ {*}$xs] / double([llength $group])}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / double([llength $group])}]
+    set span 0
+    foreach x $xs y $ys { set span [expr {max($span, abs($x - $cx) + abs($y - $cy))}] }
+    return [list [expr {round($cx)}] [expr {round($cy)}] $span]
+}
+
+proc tie_groups {items size reach} {
+    set groups {}
+    foreach group [split_group $items $size] {
+        lassign [group_span $group] x y span
+        if {$span > $reach && [llength $group] > 1} {
+            lappend groups {*}[tie_groups $group [expr {([llength $group] + 1) / 2}] $reach]
+        } else {
+            lappend groups $group
+        }
+    }
+    return $groups
+}
+
+set tie_master [[ord::get_db] findMaster [lindex $tie_high 0]]
+set clear_pins {}
+set old_ties 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne [lindex $tie_high 0]} continue
+    set net [[$inst findITerm [lindex $tie_high 1]] getNet]
+    if {$net eq "NULL"} continue
+    foreach iterm [$net getITerms] {
+        if {[[$iterm getMTerm] getName] ne "RESET_B" || [[[$iterm getInst] getMaster] findMTerm SCD] eq "NULL"} continue
+        lassign [$iterm getAvgXY] found x y
+        lappend clear_pins [list $x $y $iterm]
+        $iterm disconnect
+    }
+    if {[$net getITermCount] == 1 && [$net getBTermCount] == 0} {
+        odb::dbInst_destroy $inst
+        odb::dbNet_destroy $net
+        incr old_ties
+    }
+}
+set reach [expr {round($tie_share_distance * $dbu)}]
+set tie_count 0
+foreach group [tie_groups $clear_pins $tie_fanout $reach] {
+    lassign [group_span $group] x y span
+    set name clear_tie_[incr tie_count]
+    set tie [odb::dbInst_create $block $tie_master $name]
+    set net [odb::dbNet_create $block ${name}_net]
+    [$tie findITerm [lindex $tie_high 1]] connect $net
+    foreach item $group {
+        [lindex $item 2] connect $net
+    }
+    $tie setLocation [expr {$x - [$tie_master getWidth] / 2}] [expr {$y - [$tie_master getHeight] / 2}]
+    $tie setPlacementStatus PLACED
+}
+puts [format "Shared clear ties: %d cells for %d clear pins, in place of %d" $tie_count [llength $clear_pins] $old_ties]
 
 # SRAM TIE CELLS
 # The 1,272 tie cells of the SRAM mask and BIST pins would crowd the register rows. They are replaced by

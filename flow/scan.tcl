@@ -124,6 +124,31 @@ proc units_of {insts} {
   return $units
 }
 
+# The flops of one clock gate's bank travel together as one unit at their centre, so that a chain crosses
+# between a gated branch and a free leaf only at the ends of a bank. Banks over scan_bank_limit flops
+# spread over a whole unit and are left to the stripes.
+proc bank_units {units} {
+  global scan_bank_limit
+  set banks {}
+  set free {}
+  foreach unit $units {
+    set flop [lindex $unit 2 0]
+    set driver [sole_driver [[$flop findITerm CLK] getNet]]
+    if {$driver ne "" && [[[$driver getInst] getMaster] findMTerm GCLK] ne "NULL"} {
+      dict lappend banks [[$driver getInst] getName] $unit
+    } else {
+      lappend free $unit
+    }
+  }
+  dict for {gate members} $banks {
+    if {[llength $members] > $scan_bank_limit} { lappend free {*}$members; continue }
+    set x [expr {round([tcl::mathop::+ {*}[lmap unit $members { lindex $unit 0 }]] / double([llength $members]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap unit $members { lindex $unit 1 }]] / double([llength $members]))}]
+    lappend free [list $x $y [serpentine $members]]
+  }
+  return $free
+}
+
 proc serpentine {units} {
   set units [lsort -integer -index 0 $units]
   set half [expr {[llength $units] / 2}]
@@ -142,7 +167,7 @@ foreach {chain clock} $scan_chain_clock { lappend clock_chains($clock) $chain }
 array set chain_order {}
 foreach clock [array names clock_chains] {
   set chains $clock_chains($clock)
-  set units [lsort -integer -index 0 [units_of $domain_flops($clock)]]
+  set units [lsort -integer -index 0 [bank_units [units_of $domain_flops($clock)]]]
   set total [llength $domain_flops($clock)]
   set count [llength $chains]
   set stripe 0

@@ -27,6 +27,16 @@ set dont_use {sg13g2_lgcp_1 sg13g2_slgcp_1 sg13g2_sighold sg13g2_dfrbp_2 sg13g2_
     sg13g2_dlygate4sd3_1 sg13g2_antennanp sg13g2_ebufn_2 sg13g2_ebufn_4 sg13g2_ebufn_8 sg13g2_einvn_2 sg13g2_einvn_4
     sg13g2_einvn_8}
 
+# CLOCK GATING
+# Banks below four flops are left on their multiplexers, because the gate's own clock pin and its leaf
+# on the tree would take back most of what they save. The pixel port registers keep their own leaf. The
+# ray setup's step registers miss setup behind gates (-0.177 ns after routing in run15), and the
+# shader's products and the parser's count load in most cycles (doc/plan.rst, Power).
+set clock_gate_cell sg13g2_slgcp_1
+set clock_gate_min_flops 4
+set clock_gate_exclude {u_pixel_port.* u_ray_setup.* u_shader.product* u_packet_parser.count*}
+set scan_enable_port scan_en
+
 # SCAN
 # Chain 0 takes the fabric domain and chains 1 to 7 the core domain, so no chain crosses clocks.
 set scan_chains 8
@@ -80,6 +90,9 @@ set place_density 0.62
 set high_fanout_limit 400
 set port_register_box 70.0
 set sram_tie_fanout 8
+# Clear pins share a tie cell within this distance of its centre (doc/plan.rst, Tie cells).
+set tie_fanout 8
+set tie_share_distance 60.0
 # Routing capacity held back, most on Metal2 where cell pins crowd.
 set layer_adjustment {Metal2 0.65 Metal3 0.5 Metal4 0.15 Metal5 0.15}
 # Nets longer than 300 um were routed two thirds on Metal4 and Metal5 (run3), so placement estimates

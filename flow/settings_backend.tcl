@@ -9,12 +9,12 @@ set rcx_rules $platform_dir/rcx_patterns.rules
 # half, so that both ends lie near the scan pins on the south edge.
 set scan_in_port scan_in
 set scan_out_port scan_out
-set scan_enable_port scan_en
 set scan_port_buffer sg13g2_buf_4
 # A synchronizer's first stage is always followed by its own second stage in the chain, because a
 # first stage that feeds any other flop breaks the synchronizer's structure.
 set sync_first_stage {meta}
 set sync_second_stage {q held}
+set scan_bank_limit 128
 
 # CLOCK TREE
 set cts_buffers {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
@@ -46,6 +46,10 @@ set slew_margin 30
 set cap_margin 25
 set max_wire_length 300
 set setup_margin 0.05
+# Setup repair after the tree reads placement wires with Metal4 and Metal5 RC, which the lane's long
+# nets did not get: its loop path read +0.092 ns there and -0.423 ns once routed (run17). The tree
+# stage repairs with the gap as its margin, which takes in 17 endpoints.
+set tree_setup_margin 0.6
 set rebuffer_chain_limit 4
 # A hold margin of 0.03 ns is known to vanish between the flow's estimate and extracted parasitics.
 set hold_margin 0.08

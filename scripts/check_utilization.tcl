@@ -1,5 +1,6 @@
 # Usage: openroad -no_init -exit scripts/check_utilization.tcl, with FLOORPLAN_DB and FINAL_DB set
-set target 0.53
+source flow/settings.tcl
+set target $utilization
 set tolerance 0.005
 set physical_only {sg13g2_fill_* sg13g2_decap_*}
 
@@ -31,8 +32,15 @@ lassign [utilization $::env(FINAL_DB)] final final_core final_cells
 puts [format "floorplan: %d instances, core %.0f um2, utilization %.2f%%" $start_cells $start_core [expr {100 * $start}]]
 puts [format "final:     %d instances, core %.0f um2, utilization %.2f%%" $final_cells $final_core [expr {100 * $final}]]
 
-if {abs($start - $target) > $tolerance} {
-  puts [format "FAIL utilization at the floorplan is %.2f%%, the target is %.1f%%" [expr {100 * $start}] [expr {100 * $target}]]
+# The frozen outline was sized for 53% at RTL freeze. A smaller netlist starts lower and is reported;
+# one that starts above the frozen figure needs a new floorplan.
+if {$start > $target + $tolerance} {
+  puts [format "FAIL utilization at the floorplan is %.2f%%, above the frozen outline's %.1f%%" [expr {100 * $start}] [expr {100 * $target}]]
+  incr failures
+}
+set frozen_core [expr {$frozen_core_width * $frozen_core_height}]
+if {abs($start_core - $frozen_core) > 1.0} {
+  puts [format "FAIL the core is %.0f um2, the outline frozen at RTL freeze is %.0f um2" $start_core $frozen_core]
   incr failures
 }
 # The outline is fixed at RTL freeze, so the final core must be the floorplan's.

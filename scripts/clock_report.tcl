@@ -59,6 +59,53 @@ foreach clock {core_clk fabric_clk} {
 }
 lappend rows [summary "core_clk pixel port registers" $port_pins]
 
+# GATED AND FREE BRANCHES
+# A register is gated when a clock gate lies on its path from the root. The gate's own clock pin sees the
+# edge earlier, by the gate and its fanout tree, which is the gating check's budget.
+proc gate_above {pin} {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  while {$net ne "NULL"} {
+    set driver ""
+    foreach iterm [$net getITerms] { if {[$iterm isOutputSignal]} { set driver $iterm } }
+    if {$driver eq ""} { return "" }
+    set inst [$driver getInst]
+    if {[[$inst getMaster] findMTerm GCLK] ne "NULL"} { return $inst }
+    set input [$inst findITerm A]
+    if {$input eq "NULL"} { return "" }
+    set net [$input getNet]
+  }
+  return ""
+}
+set gated {}
+set free {}
+set gate_pins {}
+set gate_sinks {}
+set gate_clock_pin {}
+foreach pin [all_registers -clock core_clk -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match $sram_pattern/* $name] || $name in $port_names} continue
+  set gate [gate_above $pin]
+  if {$gate ne ""} { dict lappend gate_sinks [$gate getName] $pin }
+  if {[string match *slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  if {$gate ne ""} { lappend gated $pin } else { lappend free $pin }
+}
+foreach pin [get_pins -hierarchical */CLK] {
+  if {![string match *slgcp* [get_property [get_cells -of_objects $pin] ref_name]]} continue
+  set gate [gate_above $pin]
+  if {$gate ne ""} { dict lappend gate_sinks [$gate getName] $pin }
+  lappend gate_pins $pin
+  dict set gate_clock_pin [[[sta::sta_to_db_pin $pin] getInst] getName] $pin
+}
+lappend rows [summary "core_clk registers behind a gate" $gated]
+lappend rows [summary "core_clk free registers" $free]
+lappend rows [summary "core_clk clock gate clock pins" $gate_pins]
+set gate_rows {}
+dict for {gate sinks} $gate_sinks {
+  set own [arrival [dict get $gate_clock_pin $gate]]
+  set first [tcl::mathfunc::min {*}[lmap sink $sinks { arrival $sink }]]
+  lappend gate_rows [list $gate [llength $sinks] $own [expr {$first - $own}]]
+}
+
 # SRAM CLOCK PINS
 # Each SRAM must be clocked ahead of its bank's output registers, which is the useful skew of the read stage.
 set sram_rows {}
@@ -110,6 +157,17 @@ foreach fields $rows { puts [row $fields] }
 puts ""
 puts [format "%-34s %9s %9s %9s" "SRAM clock pin" arrival "bank min" lead]
 foreach line $sram_rows { puts $line }
+puts ""
+puts "Clock gates: [llength $gate_rows], earliest sink after the gate's clock pin (ns)"
+if {[llength $gate_rows]} {
+  set leads [lmap row $gate_rows { lindex $row 3 }]
+  puts [format "  min %.3f, mean %.3f, max %.3f" [tcl::mathfunc::min {*}$leads] \
+    [expr {[tcl::mathop::+ {*}$leads] / [llength $leads]}] [tcl::mathfunc::max {*}$leads]]
+}
+foreach row [lsort -real -index 3 $gate_rows] {
+  lassign $row name count own lead
+  puts [format "  %-44s %5d sinks, clock pin %.3f, lead %.3f" $name $count $own $lead]
+}
 puts ""
 foreach failure [lsort -unique $failures] { puts "FAIL $failure" }
 if {[llength $failures]} { exit 1 }
