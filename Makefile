@@ -51,6 +51,7 @@ include flow/backend.mk
 include flow/revb.mk
 include flow/views.mk
 include flow/timing.mk
+include flow/power.mk
 
 # PICTURES
 layout-image: flow-gds
