@@ -3,7 +3,8 @@ Design review
 
 The plan was reviewed against the statement of work before design work started, by working
 concrete cases through it. A second review of the plan added DR-12 to DR-14, and the review of
-the routed run3 added DR-15 to DR-19. Each finding below
+the routed run3 added DR-15 to DR-19, and the reviews of the work since release 1.0 added RV-1
+to RV-8 (the last section). Each finding below
 has its failing case, the fix now in the plan and the interface note, and the test or run that
 covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
 
@@ -187,3 +188,90 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
        ``runs/run9.rst``, ``runs/run11.rst``, ``runs/release-1.1.rst``), and run6's, run11's and
        run13's of revision B (``make drc-extra-revb``, ``runs/run7.rst``, ``runs/run11.rst``,
        ``runs/release-1.1.rst``)
+
+Work since release 1.0
+----------------------
+
+The change orders for release 1.1 (sign-off on one Liberty revision) and release 1.2 (register
+clock gating and shared tie cells) were reviewed against the statement of work and the released
+project before work on them started. Their findings carry the ids RV-1 to RV-8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RV-1
+     - Dropping revision B's refused port entries would reach SIGNOFF PASS with a revision B SDC
+       that kept revision A's budgets, because the locked ingress and pixel entries bind those
+       ports first. A sign-off run with revision B's entries ahead of revision A's SDCs gave no
+       failure and named no unbound entry.
+     - serious
+     - Revision B's ``sdc`` stays open on its ``tool:`` row, and revision B's own checks hold the
+       exact budgets.
+     - signoff ``sdc`` of revision B, open, in run13 and run20; ``eco/revb_timing.tcl`` and
+       ``make check-revb-sdc`` in the same runs (``runs/run13.rst``, ``runs/release-1.2.rst``)
+   * - RV-2
+     - The hand-off models were expected to fail where sign-off passed, but the two hold misses
+       were register-to-register paths, which boundary models do not contain. No comparison of
+       the models' boundary arcs with sign-off's port timing existed.
+     - serious
+     - Flat timing with the netlist and SPEF is named as the place where internal misses show,
+       and the models' boundary arcs are compared with sign-off's port timing corner by corner.
+     - ``make views-boundary`` on run13's and run20's views of both revisions
+       (``runs/release-1.1.rst``, ``runs/release-1.2.rst``)
+   * - RV-3
+     - The 44 unrelated rerouted nets and the moved clock leaf came from the ECO on run6's
+       database, not release 1.0's. No check compared clock wiring, and the router moves FIXED
+       wires.
+     - moderate
+     - Release 1.0's wiring was measured first, the reroute holds every other net as special
+       wiring, and a project check compares clock wiring between the revisions.
+     - ``runs/revb_wiring_release-1.0.txt``; ``make check-revb-clock-wires`` in run13 and run20
+   * - RV-4
+     - One tie cell per eight clear pins needs every tie cell at exactly eight pins, which
+       partial groups make impossible, and a fanout derived from load and wire would break the
+       kit's fanout limit of 8, which sign-off's ``electrical`` check holds.
+     - serious
+     - The fanout is at most eight, from the limit. Only the sharing distance is derived (the
+       plan's tie cells), and the target is one tie cell per six clear pins.
+     - place log of run19 and run20 (tie cells against clear pins); signoff ``electrical`` in
+       run20
+   * - RV-5
+     - With the outline fixed, removing about 2,000 enable multiplexers starts the netlist near
+       52%, and the floorplan and utilization checks, which held the start at 53%, would fail.
+     - serious
+     - Both checks hold the outline fixed at RTL freeze and report the new start, failing only
+       above the frozen 53%. The netlist is not padded and the outline does not change.
+     - ``make check-floorplan`` and ``make check-utilization`` in run20, each seen to fail on
+       a floorplan with 4,000 extra cells (``runs/run19.rst``)
+   * - RV-6
+     - ``clockgate`` finds no gate through ``-liberty`` because the kit marks ``sg13g2_slgcp_1``
+       dont_use, and with the cell named it ties ``SCE`` low or leaves it open. The flow joins
+       only flip-flops' ``SCE`` to ``scan_en``, and sign-off holds ``scan_en`` at 0, so chains
+       through gated banks would not shift and no sign-off check would show it.
+     - serious
+     - Synthesis names the cell and joins every new gate's ``SCE`` to ``scan_en``.
+     - ``make check-scan-placed`` on the first placed database with the gates and
+       ``make check-scan`` on the final one, in run19 and run20
+   * - RV-7
+     - Gates written into the RTL would make sign-off's ``rtl`` check compare against the gated
+       RTL, and nothing would prove that the gates keep release 1.1's behaviour.
+     - serious
+     - The gates are made in synthesis and the RTL stays as released, so ``equiv`` and ``rtl``
+       prove every gate as an enable.
+     - signoff ``equiv``, ``rtl``, ``gatesim``, ``bench``, ``coverage`` and ``mutants`` in run20;
+       ``git diff 0e76e4d -- rtl tb tests`` is empty
+   * - RV-8
+     - Judging the gating at placement and global route, hold included, misses the gate's
+       earlier clock, the gating check's budget and the gated-to-free skew, which exist only with
+       propagated clocks, and the global route's hold estimate was 0.096 ns off sign-off in run11.
+     - serious
+     - Setup is judged at placement, gating checks and skew after the clock tree, and hold from
+       the ECO stage's timing on the routed database.
+     - ``runs/run19.rst`` (placement, tree and ECO figures); ``make check-clocks`` and
+       ``make check-flow-timing`` (clock gating lines) in run20

@@ -223,6 +223,16 @@ derates (models written from run13's databases):
      - 0.686 to 0.983
      - 0.325 to 0.467
 
+Clock gates sit inside the block on both clocks. Besides the four unit gates of the RTL (lane,
+shader, reorder buffer, tile writer), release 1.2 has 106 register bank gates that synthesis
+makes from the RTL's load enables, 98 on ``core_clk`` and 8 on ``fabric_clk``, all
+``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``. They add a gate and its subtree to most clock
+paths, so the registers' insertion delay on the final extraction is 2.972 to 3.518 ns at the
+slow corner and 1.303 to 1.536 ns at the fast corner for ``core_clk`` (release 1.1: 2.542 to
+2.807 ns at the slow corner), and 1.307 to 1.440 ns at the slow corner for ``fabric_clk``
+(run19, ``make check-clocks``). The chip sees the gates only through the models' insertion and
+port arcs. In shift mode ``scan_en`` opens every gate.
+
 Resets
 ------
 

@@ -303,8 +303,68 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,981,375
+   * - :doc:`run14`
+     - 2026-12-26
+     - cca378c with ties within 40 um, development clone
+     - routed, ECO stopped in its second round: 110 bank gates, ties not shared
+     - -0.067
+     - -0.109
+     - -0.044
+     - 0
+     - 0
+     - -
+   * - run15 (:doc:`run14`)
+     - 2026-12-26
+     - b11f0b4, development clone
+     - routed, stopped in the ECO: ties shared within 60 um
+     - -0.177
+     - -0.410
+     - -0.050
+     - 0
+     - 0
+     - -
+   * - run16 (:doc:`run14`)
+     - 2026-12-26
+     - a42b833, development clone
+     - stopped at global route: gates held off their banks in placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - run17 (:doc:`run14`)
+     - 2026-12-26
+     - d45841d, development clone
+     - routed, stopped in the ECO: ray setup, products and count ungated
+     - -0.423
+     - -2.423
+     - -0.056
+     - 0
+     - 0
+     - -
+   * - run18 (:doc:`run14`)
+     - 2026-12-26
+     - a014ec7, development clone
+     - routed, stopped in the ECO: as run17 with gates held off their banks
+     - -0.581
+     - -4.123
+     - -0.052
+     - 0
+     - 0
+     - -
+   * - :doc:`run19`
+     - 2026-12-26
+     - 8a96db9, development clone
+     - GDS, revision B, views; sign-off of revision A: all pass but rebuilt and record
+     - +0.037
+     - 0.000
+     - +0.026
+     - 0
+     - 0
+     - 1,890,207
 
 Rows from be01 on, every run row and revb are routed runs. Their WNS and TNS are setup slack
 at the slow corner and their hold is the worst hold slack of the slow and fast corners, from the
 flow's extraction after routing (run8: its final stage, ``func`` only), except for run1, run3,
-run5, run6, run7, run9, run10, run11, run12, run13 and revb, whose figures are sign-off's own (the worst over both modes; run12 and run13 on Liberty 0.1.4, the others on 0.1.3). Their overflow is that of global routing, and DRC counts the detailed router's markers.
+run5, run6, run7, run9, run10, run11, run12, run13, run19, run20 and revb, whose figures are sign-off's own (the worst over both modes; run12 and later on Liberty 0.1.4, the others on 0.1.3). run14 to run19 ran in development clones at commits of the release 1.2 work; their commits are not on the main line, and their records give what each held. Their overflow is that of global routing, and DRC counts the detailed router's markers.
