@@ -15,14 +15,18 @@ set ::clock_tree_built 1
 
 # SLACK OF BOTH MODES
 # Setup includes recovery and hold includes removal. The clock gating checks are the gates' enable
-# pins, reported on their own as well.
+# pins, reported on their own as well. Listing paths to them makes the timer warn that core_clk and
+# fabric_clk have no common period (STA-1010), for the asynchronous pair whose crossings carry their
+# own exceptions, and the stage fails on any timer warning, so that one is suppressed for the query.
 proc gating_slack {corner delay} {
   set worst ""
+  suppress_message STA 1010
   foreach path [find_timing_paths -path_delay $delay -corner $corner -to [get_pins -hierarchical */GATE] \
       -group_path_count 1000 -endpoint_path_count 1] {
     set slack [get_property $path slack]
     if {$worst eq "" || $slack < $worst} { set worst $slack }
   }
+  unsuppress_message STA 1010
   if {$worst eq ""} { error "no clock gating check at the $corner corner" }
   return $worst
 }
