@@ -207,6 +207,8 @@ def split(signoff, db, out):
             fail(f"clock tree member {name} is not in {instances}: table and database differ")
         if table[name]["cell"] != cell:
             fail(f"{name} is {cell} in the database and {table[name]['cell']} in the table")
+        if kind == "sink" and cell == "sg13g2_antennanp":
+            continue
         if kind == "sink":
             if not (FLOP_CELL.match(cell) or SRAM_CELL.match(cell)):
                 fail(f"clock sink {name}/{fields[6]} is a {cell}, neither a flop nor an SRAM")
