@@ -55,4 +55,4 @@ include flow/power.mk
 
 # PICTURES
 layout-image: flow-gds
-	$(PYTHON_EXE) flow/gds_image.py $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png
+	$(PYTHON_EXE) flow/gds_image.py $(FLOW_OUT)/final.gds $(FLOW_OUT)/final.png sg13g2_slgcp_1
