@@ -363,6 +363,16 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,890,207
+   * - :doc:`release-1.2`
+     - 2026-12-26
+     - e79581b, clean clone (run20)
+     - GDS, ECO, views and sign-off of both revisions: revision A passes
+     - +0.037
+     - 0.000
+     - +0.026
+     - 0
+     - 0
+     - 1,890,207
 
 Rows from be01 on, every run row and revb are routed runs. Their WNS and TNS are setup slack
 at the slow corner and their hold is the worst hold slack of the slow and fast corners, from the

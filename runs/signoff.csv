@@ -4,21 +4,21 @@ puffin_ptr,bench_cycles_per_pixel,39.8
 puffin_ptr,bench_march_lanes,1
 puffin_ptr,bench_workload_end_ns,702293
 puffin_ptr,bench_workload_start_ns,362681
-puffin_ptr,cell_area_um2,1.06209e+06
+puffin_ptr,cell_area_um2,970918
 puffin_ptr,core_area_um2,3.2943e+06
 puffin_ptr,die_area_um2,3.47723e+06
 puffin_ptr,die_aspect_ratio,1.6
-puffin_ptr,excepted_endpoints,6354
+puffin_ptr,excepted_endpoints,4730
 puffin_ptr,exceptions,16
-puffin_ptr,hold_slack_ns,0.031879
+puffin_ptr,hold_slack_ns,0.025596
 puffin_ptr,lane_cycles_per_pixel,39.8
 puffin_ptr,max_delays_ns,8.333
 puffin_ptr,period_ns,8.333
-puffin_ptr,power_mw,92.2913
-puffin_ptr,setup_slack_ns,0.09837
-puffin_ptr,synth_cells,47507
-puffin_ptr,timed_endpoints,36380
-puffin_ptr,wire_length_um,3.06205e+06
+puffin_ptr,power_mw,65.2971
+puffin_ptr,setup_slack_ns,0.037111
+puffin_ptr,synth_cells,39538
+puffin_ptr,timed_endpoints,36590
+puffin_ptr,wire_length_um,2.95872e+06
 puffin_ptr_revb,bench_cycles,84680
 puffin_ptr_revb,bench_cycles_per_pixel,39.8
 puffin_ptr_revb,bench_march_lanes,1
