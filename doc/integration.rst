@@ -465,8 +465,8 @@ netlist and SPEF sees what the block's sign-off saw. Release 1.0 was signed off 
 platform's copy of the Liberty, revision 0.1.3. Release 1.2 replaces release 1.1.
 
 Revision A is signed off; revision B is not. One ``make signoff`` on a clean checkout (run20, at
-commit ``e79581b``) gave SIGNOFF PASS for revision A (29 checks), and every project check passed. Revision B
-followed in the same run (release record). Revision A has setup +0.037 ns in function mode and +1.569 ns in shift
+commit ``e79581b``) gave SIGNOFF PASS for revision A (29 checks) and SIGNOFF OPEN (29 checks passed, ``sdc`` open)
+for revision B, and every project check passed on both. Revision A has setup +0.037 ns in function mode and +1.569 ns in shift
 mode, hold +0.026 ns, static IR drop 0.104%, DRC and LVS clean. Revision B has setup +0.037 ns in
 function mode and +1.584 ns in shift mode, hold +0.026 ns, and +1.965 ns on the pixel bus at its
 4.1 ns budget in sign-off's timing (+1.921 ns in the flow's). Revision B's open item is

@@ -246,7 +246,7 @@ the final overflow of global placement. Area is the placed design area, cells an
    * - :doc:`run9`
      - 2026-12-25
      - b55c27a, clean clone
-     - GDS, ECO, views and sign-off of both revisions: revision A passes, revision B open on sdc
+     - GDS, ECO, views and sign-off of both revisions: revision A passes, revision B open on sdc, revision B open on sdc
      - +0.153
      - 0.000
      - +0.048
@@ -266,7 +266,7 @@ the final overflow of global placement. Area is the placed design area, cells an
    * - :doc:`run11`
      - 2026-12-26
      - 29314a6, clean clone
-     - GDS, ECO, views and sign-off of both revisions: revision A passes, revision B open on sdc
+     - GDS, ECO, views and sign-off of both revisions: revision A passes, revision B open on sdc, revision B open on sdc
      - +0.035
      - 0.000
      - +0.023
@@ -366,7 +366,7 @@ the final overflow of global placement. Area is the placed design area, cells an
    * - :doc:`release-1.2`
      - 2026-12-26
      - e79581b, clean clone (run20)
-     - GDS, ECO, views and sign-off of both revisions: revision A passes
+     - GDS, ECO, views and sign-off of both revisions: revision A passes, revision B open on sdc
      - +0.037
      - 0.000
      - +0.026

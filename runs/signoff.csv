@@ -24,18 +24,18 @@ puffin_ptr_revb,bench_cycles_per_pixel,39.8
 puffin_ptr_revb,bench_march_lanes,1
 puffin_ptr_revb,bench_workload_end_ns,702293
 puffin_ptr_revb,bench_workload_start_ns,362681
-puffin_ptr_revb,cell_area_um2,1.06209e+06
+puffin_ptr_revb,cell_area_um2,970913
 puffin_ptr_revb,core_area_um2,3.2943e+06
 puffin_ptr_revb,die_area_um2,3.47723e+06
 puffin_ptr_revb,die_aspect_ratio,1.6
-puffin_ptr_revb,excepted_endpoints,6354
+puffin_ptr_revb,excepted_endpoints,4730
 puffin_ptr_revb,exceptions,16
-puffin_ptr_revb,hold_slack_ns,0.031049
+puffin_ptr_revb,hold_slack_ns,0.025596
 puffin_ptr_revb,lane_cycles_per_pixel,39.8
 puffin_ptr_revb,max_delays_ns,8.333
 puffin_ptr_revb,period_ns,8.333
-puffin_ptr_revb,power_mw,92.2936
-puffin_ptr_revb,setup_slack_ns,0.09837
-puffin_ptr_revb,synth_cells,47507
-puffin_ptr_revb,timed_endpoints,36380
-puffin_ptr_revb,wire_length_um,3.06336e+06
+puffin_ptr_revb,power_mw,65.3023
+puffin_ptr_revb,setup_slack_ns,0.037111
+puffin_ptr_revb,synth_cells,39538
+puffin_ptr_revb,timed_endpoints,36590
+puffin_ptr_revb,wire_length_um,2.95977e+06
