@@ -63,7 +63,7 @@ flow platform's copy of the Liberty, revision 0.1.3.
 | Antennas | kit's rules | sign-off `antenna` passes; the kit's deck in its strict form marks no gate (`make antenna-strict`) | the same (`make antenna-strict-revb`) |
 | DRC, LVS | no marker | 0 markers, LVS passes | 0 markers, LVS passes |
 | Kit's extra DRC rules | run once on the final GDS | 862 rules, 0 markers (`make drc-extra`, on run19's GDS, byte for byte run20's) | 862 rules, 0 markers (`make drc-extra-revb`) |
-| Bench | every run passes | every run passes, also on both netlists | the same RTL |
+| Bench | every run passes | 10 of 10, also on both netlists | the same RTL |
 | Coverage | 90% lines and branches | 99.4% lines, 98.2% branches | the same RTL |
 | Mutants | 85% in all, 70% in control | 30 of 30, 19 of 20 in control | the same RTL |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` 30 with `record` 22 of 22 | SIGNOFF OPEN, 29 checks pass with `frozen`, `sdc` open (tool); `--release` fails on `sdc` alone, 30 pass with `record` 22 of 22 |
