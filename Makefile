@@ -5,12 +5,12 @@ SIGNOFF ?= signoff
 CONFIG := signoff/puffin_ptr.toml
 JOBS ?= 8
 
-.PHONY: all test model-check cases cases-check xcheck bench mutants coverage verify perf-model layout-image
+.PHONY: all test model-check cases cases-check xcheck fifo-race bench mutants coverage verify perf-model layout-image
 
 all: test
 
 # FUNCTIONAL TESTS
-test: model-check cases-check xcheck bench
+test: model-check cases-check xcheck fifo-race bench
 
 model-check:
 	$(PYTHON) model/puffin_model.py --selftest
@@ -28,6 +28,9 @@ cases-check:
 
 xcheck:
 	bash scripts/reset_xcheck.sh
+
+fifo-race:
+	bash scripts/fifo_reset_race.sh
 
 bench:
 	$(SIGNOFF) run $(CONFIG) -j $(JOBS) --only lock,design,bench --out build/signoff_bench

@@ -4,6 +4,7 @@
     "rtl/puffin_pkg.sv",
     "rtl/puffin_clock_gate.sv",
     "rtl/puffin_sync.sv",
+    "rtl/puffin_sync_free.sv",
     "rtl/puffin_reset_sync.sv",
     "rtl/puffin_reset_control.sv",
     "rtl/puffin_ingress_fifo.sv",
@@ -62,6 +63,8 @@
       "+test=reset_min +verilator+rand+reset+2",
       "+test=sweep_fabric",
       "+test=sweep_core",
+      "+test=reset_stream",
+      "+test=reset_stream +test_mode",
       "+test=conflict",
       "+test=tiles",
       "+test=packets",

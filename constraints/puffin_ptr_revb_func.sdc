@@ -69,8 +69,12 @@ set_input_delay {*}$fabric_outside -min 0.0 -add_delay $test_controls
 set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
-# Both resets assert asynchronously at the pins and reach only the release synchronizers, so they are
-# bounded by one core period instead of a clocked budget, and have no hold check.
+# Both resets assert asynchronously at the pins. They reach the clears of the reset synchronizers and of
+# in_ready, and the first stages of the synchronizers that take them to the other domain or onto fabric
+# edges. Through those clears they reach each domain's flops, among them the FIFO's push qualifiers, which
+# may fall at any phase: the write pointer and the drop bit clear only on a fabric edge, so a push that
+# the assertion lets through writes a slot that the core side cannot read yet. They are bounded by one
+# core period instead of a clocked budget, and have no hold check.
 set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -70,8 +70,8 @@ set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
 # Both resets assert asynchronously at the pins, and the test mode takes them past the release
-# synchronizers to every flop. They are bounded by one core period instead of a clocked budget, and
-# have no hold check.
+# synchronizers to every flop, in_ready's clear among them. They are bounded by one core period instead
+# of a clocked budget, and have no hold check.
 set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 

@@ -3,6 +3,8 @@ module puffin_ingress_fifo (
   input  logic fabric_clk,
   input  logic fabric_reset_n,
   input  logic core_clear_n,
+  input  logic fabric_flush_n,
+  input  logic ready_clear_n,
   input  logic core_ready_fabric,
   input  logic in_valid,
   output logic in_ready,
@@ -42,6 +44,7 @@ module puffin_ingress_fifo (
   logic [PTR_W-1:0] write_next;
   logic [PTR_W-1:0] read_gray_synced;
   logic [PTR_W-1:0] read_synced;
+  logic write_clear;
   logic accept;
   logic push;
   logic full;
@@ -56,21 +59,23 @@ module puffin_ingress_fifo (
   logic fill;
 
   // WRITE SIDE
+  // accept reads the in_ready that the port shows, so the packet-open bit counts the words
+  // that the host transferred.
   assign accept = in_valid && in_ready;
 
-  // A word taken on the edge where a fabric reset begins is not stored, because the cleared
-  // pointer would overwrite a word that the core may still read. core_ready_fabric falls at once.
+  // At a reset's assertion the push qualifiers (in_ready, and core_ready_fabric in a fabric
+  // reset) fall at once, while the pointers and drop clear only on a fabric edge. A push that
+  // the assertion lets through writes slot write_bin, which the core side cannot read yet, and a
+  // one-step Gray increment never reaches a read before fabric_clear_n holds the read side.
   assign push = accept && !drop && core_ready_fabric;
+  assign write_clear = !core_clear_n || !fabric_flush_n;
   assign write_next = write_bin + PTR_W'(push);
   assign read_synced = from_gray(read_gray_synced);
   assign full = (write_bin ^ read_synced) == {1'b1, {ADDR_W{1'b0}}};
   assign full_next = (write_next ^ read_synced) == {1'b1, {ADDR_W{1'b0}}};
 
-  always_ff @(posedge fabric_clk or negedge fabric_reset_n) begin
-    if (!fabric_reset_n) begin
-      write_bin <= '0;
-      write_gray <= '0;
-    end else if (!core_clear_n) begin
+  always_ff @(posedge fabric_clk) begin
+    if (write_clear) begin
       write_bin <= '0;
       write_gray <= '0;
     end else begin
@@ -89,23 +94,31 @@ module puffin_ingress_fifo (
   always_ff @(posedge fabric_clk or negedge fabric_reset_n) begin
     if (!fabric_reset_n) begin
       packet_open <= 1'b0;
-      drop <= 1'b0;
-    end else begin
-      if (accept) begin
-        packet_open <= !in_last;
-      end
-      if (!core_clear_n) begin
-        drop <= accept ? !in_last : packet_open;
-      end else if (accept && in_last) begin
-        drop <= 1'b0;
-      end
+    end else if (accept) begin
+      packet_open <= !in_last;
     end
   end
 
-  // in_ready has no clear pin, so that it changes only on a fabric edge. A fabric reset reaches
-  // it through core_ready_fabric, whose synchronizer it clears asynchronously.
+  // drop clears on a fabric edge, like the pointers, so that it never enables a push between edges.
   always_ff @(posedge fabric_clk) begin
-    in_ready <= core_clear_n && core_ready_fabric && !full_next;
+    if (!fabric_flush_n) begin
+      drop <= 1'b0;
+    end else if (!core_clear_n) begin
+      drop <= accept ? !in_last : packet_open;
+    end else if (accept && in_last) begin
+      drop <= 1'b0;
+    end
+  end
+
+  // Either reset pin clears in_ready at once, so no word is taken on an edge while a reset is
+  // asserted. Each release finds the input low (core_ready_fabric), so in_ready rises only on a
+  // fabric edge.
+  always_ff @(posedge fabric_clk or negedge ready_clear_n) begin
+    if (!ready_clear_n) begin
+      in_ready <= 1'b0;
+    end else begin
+      in_ready <= core_clear_n && core_ready_fabric && !full_next;
+    end
   end
 
   puffin_sync #(
@@ -173,7 +186,7 @@ module puffin_ingress_fifo (
 
   assign held_words = from_gray(write_gray_seen) - read_bin;
 
-  a_no_write_when_full: assert property (@(posedge fabric_clk) disable iff (!fabric_reset_n || !core_clear_n)
+  a_no_write_when_full: assert property (@(posedge fabric_clk) disable iff (write_clear || !fabric_reset_n)
     !(push && full));
   a_no_read_when_empty: assert property (@(posedge clk) disable iff (!rst_n || !fabric_clear_n)
     !(fill && empty));

@@ -25,6 +25,8 @@ module puffin_ptr
   logic core_reset_n;
   logic fabric_reset_n;
   logic core_clear_n;
+  logic fabric_flush_n;
+  logic ready_clear_n;
   logic fabric_clear_n;
   logic core_ready_fabric;
 
@@ -37,6 +39,8 @@ module puffin_ptr
     .core_reset_n(core_reset_n),
     .fabric_reset_n(fabric_reset_n),
     .core_clear_n(core_clear_n),
+    .fabric_flush_n(fabric_flush_n),
+    .ready_clear_n(ready_clear_n),
     .fabric_clear_n(fabric_clear_n),
     .core_ready_fabric(core_ready_fabric)
   );
@@ -51,6 +55,8 @@ module puffin_ptr
     .fabric_clk(fabric_clk),
     .fabric_reset_n(fabric_reset_n),
     .core_clear_n(core_clear_n),
+    .fabric_flush_n(fabric_flush_n),
+    .ready_clear_n(ready_clear_n),
     .core_ready_fabric(core_ready_fabric),
     .in_valid(in_valid),
     .in_ready(in_ready),

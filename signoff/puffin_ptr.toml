@@ -56,9 +56,16 @@ reason = "the core side's ready flag is a level that changes only at reset"
 [[crossing]]
 scheme = "synchroniser"
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_reset_control.u_core_clear_sync.meta", "u_reset_control.u_fabric_clear_sync.meta"]
+to = ["u_reset_control.u_core_clear_sync.meta", "u_reset_control.u_fabric_clear_sync.meta", "u_reset_control.u_fabric_flush_sync.meta"]
 modes = ["func"]
-reason = "a reset that clears flops of the other domain crosses as a level, so both its edges land on that domain's clock"
+reason = "a reset that clears flops of the other domain, or the FIFO's write pointer, crosses as a level, so both its edges land on that domain's clock"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "fabric_rst_n"]
+to = ["u_ingress_fifo.in_ready"]
+modes = ["func"]
+reason = "either reset pin clears in_ready at once, so that no word is taken while a reset is asserted; each release finds in_ready's input low, since core_ready_fabric is low after either reset, and the bench checks both at random phases"
 
 [[crossing]]
 scheme = "reset"

@@ -2,7 +2,7 @@
 
 module puffin_ptr_tb;
 
-  localparam int COMMAND_DEPTH = 32768;
+  localparam int COMMAND_DEPTH = 65536;
   localparam int PIXEL_DEPTH = 16384;
   localparam int FRAME_DEPTH = 256;
   localparam longint FABRIC_HALF_PS = 6250;
@@ -21,6 +21,8 @@ module puffin_ptr_tb;
   localparam logic [7:0] OP_TIMEOUT = 8'h08;
   localparam logic [7:0] OP_STALL = 8'h09;
   localparam logic [7:0] OP_RATE = 8'h0a;
+
+  localparam int RESET_STREAM = 0;      // host keeps in_valid high through a fabric reset
 
   localparam int WORD_LAST = 0;
   localparam int WORD_MARK = 1;
@@ -96,14 +98,16 @@ module puffin_ptr_tb;
   logic [31:0] core_sample_data = '0;
   logic fabric_transfer = 1'b0;
   logic fabric_sample_ready = 1'b0;
+  logic fabric_sample_core_rst_n = 1'b1;
+  logic fabric_sample_fabric_rst_n = 1'b1;
 
   // resets
   int resets_active = 0;
   int core_edges_in_reset = 0;          // core edges since core_rst_n fell
-  int fabric_edges_in_core_reset = 0;
-  int fabric_edges_in_fabric_reset = 0;
   longint core_reset_fall_ps = -1;
+  longint fabric_reset_fall_ps = -1;
   bit host_abort = 1'b0;
+  bit host_streams = 1'b0;              // the word on offer stays valid until the fabric reset ends
   bit mark_taken = 1'b0;
   bit mark_offered = 1'b0;
   bit mark_complete = 1'b1;
@@ -208,6 +212,8 @@ module puffin_ptr_tb;
       #(FABRIC_HALF_PS / 1000.0);
       fabric_transfer = in_valid && in_ready;
       fabric_sample_ready = in_ready;
+      fabric_sample_core_rst_n = core_rst_n;
+      fabric_sample_fabric_rst_n = fabric_rst_n;
       fabric_cycle++;
       fabric_rise_ps = now_ps();
       fabric_next_ps = fabric_rise_ps + FABRIC_HALF_PS;
@@ -230,12 +236,20 @@ module puffin_ptr_tb;
   endtask
 
   // RESETS
+  // A reset pin clears in_ready at once, so the value that the last fabric edge registered is
+  // checked before the pin falls rather than at the next edge.
+  task automatic rise_checked_at_fall();
+    if (armed) check_rise(in_ready, fabric_rise_ps);
+    rise_expected = RISE_NONE;
+  endtask
+
+  // The fall time is set ahead of the pin, so a check woken by the pin sees it.
   task automatic core_reset_falls();
+    rise_checked_at_fall();
+    core_reset_fall_ps = now_ps();
     core_rst_n = 1'b0;
     rise_pending = 1'b0;
-    core_reset_fall_ps = now_ps();
     core_edges_in_reset = 0;
-    fabric_edges_in_core_reset = 0;
     epoch++;
     if (pixel_index > 0) begin
       $display("frame %0d cut by core reset after %0d pixels", frame_index, pixel_index);
@@ -273,43 +287,77 @@ module puffin_ptr_tb;
     start_rise_check();
   endtask
 
-  task automatic apply_reset(input longint reference_ps, input longint delay_ps, input longint core_ps,
-                             input longint fabric_ps);
-    longint target;
-    string swept;
-    target = reference_ps + delay_ps;
-    if (target > now_ps()) #((target - now_ps()) / 1000.0);
-    clear_of_edges();
-    mark_complete = mark_taken;
-    if (fabric_ps > 0) begin
-      fabric_rst_n = 1'b0;
-      rise_pending = 1'b0;
-      fabric_edges_in_fabric_reset = 0;
-      in_valid = 1'b0;
-      host_abort = 1'b1;
-    end
-    if (core_ps > 0) core_reset_falls();
-    swept = "";
-    if (mark_offered) swept = mark_complete ? ", swept word taken" : ", swept word not taken";
-    $display("reset at %0.3f us: core %0d ps, fabric %0d ps, %0d ps after its reference%s",
-             real'(now_ps()) / 1e6, core_ps, fabric_ps, now_ps() - reference_ps, swept);
-    mark_offered = 1'b0;
+  task automatic fabric_reset_falls(input bit stream);
+    rise_checked_at_fall();
+    fabric_reset_fall_ps = now_ps();
+    fabric_rst_n = 1'b0;
+    rise_pending = 1'b0;
+    host_streams = stream;
+    if (!stream) in_valid = 1'b0;
+    host_abort = 1'b1;
+  endtask
+
+  // Each pin falls after its own lag and stays low for its own length.
+  task automatic reset_pulse(input longint core_ps, input longint fabric_ps, input bit stream,
+                             input longint core_lag_ps, input longint fabric_lag_ps);
     fork
       begin
-        if (core_ps > 0) begin
-          #(core_ps / 1000.0);
-          clear_of_edges();
-          core_released();
-        end
-      end
-      begin
         if (fabric_ps > 0) begin
+          if (fabric_lag_ps > 0) begin
+            #(fabric_lag_ps / 1000.0);
+            clear_of_edges();
+          end
+          fabric_reset_falls(stream);
           #(fabric_ps / 1000.0);
           clear_of_edges();
           fabric_released();
         end
       end
+      begin
+        if (core_ps > 0) begin
+          if (core_lag_ps > 0) begin
+            #(core_lag_ps / 1000.0);
+            clear_of_edges();
+          end
+          core_reset_falls();
+          #(core_ps / 1000.0);
+          clear_of_edges();
+          core_released();
+        end
+      end
     join
+  endtask
+
+  // A nonzero repeat gap asserts the same resets again that many ns after the later release.
+  task automatic apply_reset(input longint reference_ps, input longint delay_ps, input longint core_ps,
+                             input longint fabric_ps, input logic [3:0] lag, input logic [7:0] flags);
+    longint target;
+    string swept;
+    int repeat_ns;
+    longint core_lag_ps;
+    longint fabric_lag_ps;
+    core_lag_ps = lag[3] ? longint'(lag[2:0]) * 2000 : 0;
+    fabric_lag_ps = lag[3] ? 0 : longint'(lag[2:0]) * 2000;
+    target = reference_ps + delay_ps;
+    if (target > now_ps()) #((target - now_ps()) / 1000.0);
+    clear_of_edges();
+    mark_complete = mark_taken;
+    swept = "";
+    if (mark_offered) swept = mark_complete ? ", swept word taken" : ", swept word not taken";
+    $display("reset at %0.3f us: core %0d ps, fabric %0d ps, %0d ps after its reference%s",
+             real'(now_ps()) / 1e6, core_ps, fabric_ps, now_ps() - reference_ps, swept);
+    if (core_lag_ps > 0) $display("core_rst_n falls %0d ps after fabric_rst_n", core_lag_ps);
+    if (fabric_lag_ps > 0) $display("fabric_rst_n falls %0d ps after core_rst_n", fabric_lag_ps);
+    mark_offered = 1'b0;
+    reset_pulse(core_ps, fabric_ps, flags[RESET_STREAM], core_lag_ps, fabric_lag_ps);
+    repeat_ns = flags[7:1];
+    if (repeat_ns > 0) begin
+      #(repeat_ns);
+      clear_of_edges();
+      $display("reset again at %0.3f us, %0d ps after the release", real'(now_ps()) / 1e6,
+               now_ps() - (core_release_ps > fabric_release_ps ? core_release_ps : fabric_release_ps));
+      reset_pulse(core_ps, fabric_ps, flags[RESET_STREAM], core_lag_ps, fabric_lag_ps);
+    end
     last_progress_ps = now_ps();
     resets_active--;
   endtask
@@ -349,7 +397,7 @@ module puffin_ptr_tb;
         if (rate_taken < rate_words) count_rate();
         break;
       end
-      if (host_abort) break;
+      if (host_abort && (fabric_rst_n || !host_streams)) break;
     end
     #0.001;
     in_valid = 1'b0;
@@ -427,7 +475,9 @@ module puffin_ptr_tb;
             automatic longint delay_ps = longint'(data[19:0]);
             automatic longint core_ps = longint'(data[39:20]);
             automatic longint fabric_ps = longint'(data[59:40]);
-            apply_reset(from_ps, delay_ps, core_ps, fabric_ps);
+            automatic logic [3:0] lag = data[63:60];
+            automatic logic [7:0] flags = arg;
+            apply_reset(from_ps, delay_ps, core_ps, fabric_ps, lag, flags);
           join_none
         end
         OP_HOLD: wait (resets_active == 0);
@@ -585,17 +635,17 @@ module puffin_ptr_tb;
   end
 
   // PROTOCOL CHECKS
+  // in_ready is undefined until the first fabric edge after power-up, so the reset rule holds from the second.
   always @(posedge fabric_clk) begin
-    if (core_rst_n) fabric_edges_in_core_reset = 0;
-    else fabric_edges_in_core_reset++;
-    if (fabric_rst_n) fabric_edges_in_fabric_reset = 0;
-    else fabric_edges_in_fabric_reset++;
-    if (armed && fabric_sample_ready) begin
-      // the core reset reaches the fabric side through a two-flop synchronizer
-      if (fabric_edges_in_core_reset > 3) fail("in_ready high three fabric edges into a core reset");
-      if (fabric_edges_in_fabric_reset > 1) fail("in_ready high during a fabric reset");
+    string asserted;
+    if ((armed || fabric_cycle > 1) && fabric_sample_ready && !(fabric_sample_core_rst_n && fabric_sample_fabric_rst_n)) begin
+      asserted = "both resets";
+      if (fabric_sample_core_rst_n) asserted = "fabric_rst_n";
+      if (fabric_sample_fabric_rst_n) asserted = "core_rst_n";
+      if (fabric_transfer) fail($sformatf("word taken on fabric edge %0d with %s asserted", fabric_cycle, asserted));
+      fail($sformatf("in_ready high on fabric edge %0d with %s asserted", fabric_cycle, asserted));
     end
-    if (armed) check_rise();
+    if (armed) check_rise(fabric_sample_ready, fabric_rise_ps - 2 * FABRIC_HALF_PS);
     if (fabric_rst_n && fabric_edges_since_fabric_release < EDGE_COUNT_LIMIT) fabric_edges_since_fabric_release++;
     rise_expected = RISE_NONE;
     if (rise_pending) begin
@@ -611,13 +661,14 @@ module puffin_ptr_tb;
     end
   end
 
-  // The sample is the value that the previous fabric edge registered, so it answers that edge's expectation.
-  task automatic check_rise();
+  // The value is the one that the previous fabric edge (at edge_ps) registered, so it answers that
+  // edge's expectation.
+  task automatic check_rise(input logic ready, input longint edge_ps);
     longint rise_ps;
     int edges;
     if (rise_expected == RISE_NONE) return;
     edges = fabric_edges_since_release;
-    if (!fabric_sample_ready) begin
+    if (!ready) begin
       if (rise_expected == RISE_HIGH) begin
         fail($sformatf("in_ready still low on fabric edge %0d after the release of %s, ready edge at core edge %0d",
                        edges, release_name, ready_core_edges));
@@ -628,7 +679,7 @@ module puffin_ptr_tb;
       fail($sformatf("in_ready rose on fabric edge %0d after the release of %s, %s", edges, release_name,
                      ready_ps < 0 ? "before the ready edge" : $sformatf("%0d fabric edges after the ready edge", fabric_edges_since_ready)));
     end
-    rise_ps = fabric_rise_ps - 2 * FABRIC_HALF_PS - release_ps;
+    rise_ps = edge_ps - release_ps;
     $display("in_ready rose on fabric edge %0d (%0.3f ns) after the release of %s, %0d after the ready edge at core edge %0d",
              edges, real'(rise_ps) / 1000.0, release_name, fabric_edges_since_ready, ready_core_edges);
     if (rises_checked == 0 || edges < rise_edges_min) rise_edges_min = edges;
@@ -639,8 +690,14 @@ module puffin_ptr_tb;
     rise_pending = 1'b0;
   endtask
 
+  // Away from a fabric edge in_ready may only fall, at the instant a reset pin falls.
   always @(in_ready) begin
-    if (armed && now_ps() != fabric_rise_ps) fail($sformatf("in_ready changed to %0d away from a fabric_clk edge", in_ready));
+    if (armed && now_ps() != fabric_rise_ps) begin
+      if (in_ready) fail("in_ready rose away from a fabric_clk edge");
+      if (now_ps() != core_reset_fall_ps && now_ps() != fabric_reset_fall_ps) begin
+        fail("in_ready fell away from a fabric_clk edge and from the fall of a reset pin");
+      end
+    end
   end
 
   always @(pix_valid or pix_data) begin
@@ -695,9 +752,10 @@ module puffin_ptr_tb;
 
     // Both resets are asserted with the clocks stopped and held for first_reset_ps once they run.
     #0.001;
+    core_reset_fall_ps = now_ps();
+    fabric_reset_fall_ps = now_ps();
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
-    core_reset_fall_ps = now_ps();
     #(clock_delay_ps / 1000.0);
     clocks_on = 1'b1;
     #(first_reset_ps / 1000.0);

@@ -25,6 +25,8 @@ OP_TIMEOUT = 0x08
 OP_STALL = 0x09
 OP_RATE = 0x0A
 
+RESET_STREAM = 0x01              # the host keeps in_valid high through a fabric reset
+
 WORD_LAST = 0x01
 WORD_MARK = 0x02                 # the last word of a swept packet
 WORD_MEASURE = 0x04              # frame start packet of the measured frame
@@ -224,15 +226,21 @@ class Case:
     def stall(self, frame, words):
         self.commands.append((OP_STALL, 0, frame | words << 32))
 
-    def reset(self, core_ps=0, fabric_ps=0, delay_ps=1000):
-        assert delay_ps < 1 << 20 and core_ps < 1 << 20 and fabric_ps < 1 << 20
-        self.commands.append((OP_RESET, 0, delay_ps | core_ps << 20 | fabric_ps << 40))
-        self.resets += 1
-        if core_ps:
-            self.block.core_reset()
-            self.epoch += 1
-        if fabric_ps:
-            self.block.fabric_reset()
+    def reset(self, core_ps=0, fabric_ps=0, delay_ps=1000, stream=False, repeat_ns=0, later=None, lag_ns=0):
+        """With repeat_ns the same resets are asserted again that many ns after the later release.
+        The pin named by 'later' falls lag_ns (even, up to 14) after the other."""
+        assert delay_ps < 1 << 20 and core_ps < 1 << 20 and fabric_ps < 1 << 20 and repeat_ns < 128
+        assert lag_ns % 2 == 0 and lag_ns <= 14
+        flags = (RESET_STREAM if stream else 0) | repeat_ns << 1
+        lag = (8 if later == "core" else 0) | lag_ns // 2
+        self.commands.append((OP_RESET, flags, delay_ps | core_ps << 20 | fabric_ps << 40 | lag << 60))
+        for _ in range(2 if repeat_ns else 1):
+            self.resets += 1
+            if core_ps:
+                self.block.core_reset()
+                self.epoch += 1
+            if fabric_ps:
+                self.block.fabric_reset()
 
     # RESET CUTTING A PACKET
     def cut_by_core(self, packet, after, core_ps=MIN_RESET_PS, fabric_ps=0, delay_ps=1000):
@@ -593,9 +601,8 @@ def sweep_core(scene):
         frame = case.start()
         assert count(case.frames[frame]["a"], "notile") == len(case.frames[frame]["a"])
 
-    # Core reset at successive words of the tail. Whatever the fabric side takes before in_ready
-    # falls is lost, and the rest must be dropped: read as packets, it would set the trap's groups,
-    # which the frames below leave at their reset values and would show.
+    # Core reset at successive words of the tail. The rest must be dropped: read as packets, it
+    # would set the trap's groups, which the frames below leave at their reset values and would show.
     shown = set()
     for after in range(9, 23):
         case.wait(frame)
@@ -630,6 +637,140 @@ def sweep_core(scene):
     case.groups(dict(tiny, width=8, height=6), scene["sun"], scene["refl"], scene["lim"])
     case.tile(scene["elev"], scene["albedo"])
     case.start()
+    return case
+
+
+def reset_stream(scene):
+    """Resets at random phases of fabric_clk while the host streams at full rate, each cutting a
+    packet inside, before its last word or after it, and each followed by a checked frame."""
+    case = Case("reset_stream", gaps=0)
+    rng = random.Random(24)
+    filler = model.raw_packet(0x7E, [0x7E << 56 | index for index in range(3)])
+
+    def view():
+        width, height = rng.randint(3, 6), rng.randint(2, 4)
+        return window(scene["cam"], rng.randint(0, 32 - width), rng.randint(0, 32 - height), width, height)
+
+    def group(kind, primary=(4, 40)):
+        if kind == "camera":
+            return model.camera_packet(view())
+        if kind == "sun":
+            return model.sun_packet(sun_group(rng.uniform(8.0, 60.0), rng.uniform(-180.0, 180.0)))
+        if kind == "refl":
+            return model.reflect_packet(dict(scene["refl"], lunar=rng.randint(0, 1),
+                                             gain=rng.randrange(2000, 12000)))
+        if kind == "limits":
+            return model.limits_packet({"primary_limit": rng.randint(*primary), "shadow_limit": rng.randint(1, 24)})
+        if kind == "trap":
+            return trap_packet()
+        return model.tile_packet(*terrain_tile(rng.randint(-8, 8), rng.randint(-8, 8), rng.randint(-20, 20)))
+
+    def drawn(kind, shows):
+        for _ in range(100):
+            packet = group(kind)
+            if shows(packet):
+                return packet
+        raise AssertionError(f"no {kind} packet changes the frame")
+
+    def lands(packet, then):
+        """True when the packet, landing ahead of the packets in 'then', changes the frame that they start."""
+        trial = copy.deepcopy(case.block)
+        plain = copy.deepcopy(case.block)
+        for words in [packet] + then + [model.start_packet()]:
+            trial.feed(words)
+        for words in then + [model.start_packet()]:
+            plain.feed(words)
+        return trial.frames[-1] != plain.frames[-1]
+
+    case.groups(view(), scene["sun"], scene["refl"], scene["lim"])
+    case.tile(scene["elev"], scene["albedo"])
+    frame = case.start()
+
+    # Four rounds of each reset and cut, and two of each reset asserted again before in_ready rises
+    kinds = ("core", "fabric", "both")
+    places = ("inside", "before last", "after last")
+    plan = [(kind, place, 0) for kind in kinds for place in places for _ in range(4)]
+    plan += [(kind, rng.choice(places), rng.randint(20, 49)) for kind in kinds for _ in range(2)]
+    rng.shuffle(plan)
+    # Two tiles cut inside, and two traps whose rest would form groups if read as packets
+    inside = {kind: [i for i, (k, p, _) in enumerate(plan) if k == kind and p == "inside"] for kind in kinds}
+    tile_rounds = {inside["core"][0], inside["fabric"][0]}
+    trap_rounds = set(inside["core"][1:3])
+    shown = {True: [0, 0], False: [0, 0]}
+    for index, (kind, place, repeat_ns) in enumerate(plan):
+        case.wait(frame, 2 if rng.random() < 0.3 else None)
+        choices = ["camera", "sun", "refl", "trap"] + (["limits"] if place != "inside" else [])
+        victim = "tile" if index in tile_rounds else "trap" if index in trap_rounds else rng.choice(choices)
+        packet = group(victim)
+        if kind == "fabric":
+            # The frame after a fabric reset shows a new camera, or a new sun when the cut packet is
+            # a camera. The cut packet must not land, so it is drawn until that frame would show it.
+            following = [drawn("camera" if victim != "camera" else "sun", lambda words: differs(case, [words]))]
+            if place != "after last" and victim not in ("trap", "tile"):
+                packet = drawn(victim, lambda words: lands(words, following))
+        after = len(packet) - 1 if place == "after last" else len(packet) - 2
+        if place == "inside":
+            after = rng.randrange(len(packet) - 2)
+            if victim == "trap":
+                # The last eleven words, read as a packet, form the trap's camera group
+                after = len(packet) - 12
+        core_ps = rng.randrange(MIN_RESET_PS, 3 * MIN_RESET_PS) if kind != "fabric" else 0
+        fabric_ps = rng.randrange(MIN_RESET_PS, 3 * MIN_RESET_PS) if kind != "core" else 0
+        if victim == "tile":
+            assert not case.block.slots[1 - case.block.render_slot].valid
+
+        # Every word before the filler was parsed when the last frame started, so a fabric reset
+        # can lose only words of the filler and the cut packet.
+        case.send(filler)
+        case.send(packet[:after + 1])
+        # Both pins fall together, or one up to 14 ns after the other
+        later = rng.choice(["core", "fabric"])
+        lag_ns = 2 * rng.randint(0, 7) if kind == "both" else 0
+        case.reset(core_ps=core_ps, fabric_ps=fabric_ps, delay_ps=rng.randrange(200, 12300), stream=True,
+                   repeat_ns=repeat_ns, later=later, lag_ns=lag_ns)
+        after_reset = copy.deepcopy(case.block)
+        fed = []
+        if kind == "core":
+            # The host sends the rest of the cut packet, which the fabric side must drop
+            case.send(packet[after + 1:])
+            fed += packet[after + 1:]
+        else:
+            # The host abandons the packet on offer at each assertion
+            case.send(packet[after + 1:], feed=False)
+            for _ in range((place == "after last") + (repeat_ns > 0)):
+                case.send(filler, feed=False)
+
+        if kind == "fabric":
+            # A packet cut after its last word may land or be lost, so it is sent again
+            if place == "after last" and victim not in ("trap", "tile"):
+                following.append(group(victim, primary=(48, 80)))
+        else:
+            following = [model.camera_packet(view()),
+                         model.sun_packet(sun_group(rng.uniform(8.0, 60.0), rng.uniform(-180.0, 180.0))),
+                         model.reflect_packet(dict(scene["refl"], gain=rng.randrange(2000, 12000))),
+                         group("limits", primary=(48, 80)),
+                         model.tile_packet(scene["elev"], scene["albedo"])]
+            if victim == "trap" and kind == "core":
+                # A frame start ahead of the camera shows groups read from the rest of the trap
+                following.insert(0, model.start_packet())
+        following.append(model.start_packet())
+        for words in following:
+            case.send(words)
+            fed += words
+        frame = len(case.frames) - 1
+
+        # A packet-open bit that disagrees with the words transferred must change the frames
+        if kind != "fabric":
+            flipped = copy.deepcopy(after_reset)
+            flipped.dropping = not flipped.dropping
+            flipped.feed(fed)
+            start = len(after_reset.frames)
+            visible = flipped.frames[start:] != case.block.frames[start:]
+            assert visible or (after_reset.dropping and not (victim == "trap" and place == "inside"))
+            shown[after_reset.dropping][0] += visible
+            shown[after_reset.dropping][1] += 1
+    case.notes.append(f"a packet-open bit set in error shows in {shown[False][0]} of {shown[False][1]} core "
+                      f"resets, one cleared in error in {shown[True][0]} of {shown[True][1]}")
     return case
 
 
@@ -1116,11 +1257,11 @@ def shading(scene):
     return case
 
 
-RUNS = [workload, reset_mid, reset_min, sweep_fabric, sweep_core, conflict, tiles, packets, edges,
-        shading]
+RUNS = [workload, reset_mid, reset_min, sweep_fabric, sweep_core, reset_stream, conflict, tiles,
+        packets, edges, shading]
 
-# Runs that need more than the default plusargs
-EXTRA_PLUSARGS = {"reset_min": "+verilator+rand+reset+2", "edges": "+test_mode"}
+# Runs that need more than the default plusargs, one bench run for each entry
+EXTRA_PLUSARGS = {"reset_min": ["+verilator+rand+reset+2"], "edges": ["+test_mode"], "reset_stream": ["", "+test_mode"]}
 
 
 def main():
@@ -1131,7 +1272,8 @@ def main():
     if args.runs:
         for run in RUNS:
             name = run.__name__
-            print(f"+test={name}" + (" " + EXTRA_PLUSARGS[name] if name in EXTRA_PLUSARGS else ""))
+            for extra in EXTRA_PLUSARGS.get(name, [""]):
+                print(f"+test={name}" + (" " + extra if extra else ""))
         return
     args.out.mkdir(parents=True, exist_ok=True)
     scene = model.reference_scene()
