@@ -19,7 +19,7 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - Covered by
    * - DR-1
      - The tile writer swapped slots as soon as a tile was complete. A 1,536-word tile loads in
-       2,300 to 8,000 core cycles, so the swap fell inside a 1,024-pixel frame, and a third tile
+       2,304 to 6,144 core cycles, so the swap fell inside a 1,024-pixel frame, and a third tile
        then loaded into the slot being read.
      - serious
      - Slots swap only at frame start, in the cycle of the configuration copy, after the previous
@@ -47,8 +47,9 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - Each reset was released only through its own domain's synchronizer, so its release reached
        the other domain's flops (``in_ready`` among them) at a random phase.
      - serious
-     - Four synchronizers, one for each reset in each domain that it clears. ``in_ready`` rises
-       only after the core side's ready flag is seen in the fabric domain.
+     - Five synchronizers, one for each reset in each domain that it clears and a second fabric
+       one that clears the FIFO's write pointer on an edge. ``in_ready`` rises only after the core
+       side's ready flag is seen in the fabric domain.
      - signoff ``crossings`` (passed in run1, ``runs/run1.rst``); bench runs
        ``test=reset_mid`` and ``test=reset_min`` with a transfer offered in the first cycle after
        each release and a check that ``in_ready`` waits for the core side's release and rises on
@@ -124,13 +125,21 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
        the host, 5 ns away, still saw it high, and the packet-open bit sampled a changing value.
        A fabric reset moved the core-side read pointer between core edges.
      - serious
-     - ``in_ready`` comes from a fabric register. A reset reaches the other domain only through a
-       two-flop synchronizer, so each clear lands on that domain's edge, and the minimum reset
-       length covers the synchronizers.
+     - Either reset pin clears ``in_ready`` asynchronously, and the packet-open bit and the
+       FIFO's push read the same register that drives the pin. The interface note gives the
+       window before a ``fabric_clk`` edge within which a reset may or may not stop a transfer,
+       and how early a host asserts a reset at a packet boundary. The FIFO's write pointer and
+       drop bit clear on a fabric edge in both resets, so a push at a reset's assertion writes a
+       slot that the core side cannot read yet. Every other clear that crosses domains passes a
+       two-flop synchronizer, and the minimum reset length covers the synchronizers.
      - bench run ``test=reset_min``: resets of exactly the minimum length, alone and together,
        from random register values; bench runs ``test=sweep_fabric`` and ``test=sweep_core``:
-       resets asserted at successive points around a transfer; signoff ``crossings`` (passed in
-       run1)
+       resets asserted at successive points around a transfer; bench run ``test=reset_stream``:
+       a full-rate stream with either reset and both asserted at random phases, no transfer on
+       a fabric edge while a reset pin is low, and a frame against the model after the resets;
+       the FIFO reset race simulation of ``make test``, in which the push qualifier's clear lags
+       the pointer's by a few hundred picoseconds and the words that the core side reads must be
+       a prefix of the stream, none replaced; signoff ``crossings`` (passed in run1)
    * - DR-14
      - The range check covered only the next position. A primary ray starting outside the tile
        (camera beside it at x = 70.2, looking west) addressed posts on the far side, giving a false
@@ -265,7 +274,7 @@ project before work on them started. Their findings carry the ids RV-1 to RV-8.
      - The gates are made in synthesis and the RTL stays as released, so ``equiv`` and ``rtl``
        prove every gate as an enable.
      - signoff ``equiv``, ``rtl``, ``gatesim``, ``bench``, ``coverage`` and ``mutants`` in run20;
-       ``git diff 0e76e4d -- rtl tb tests`` is empty
+       ``git diff 0e76e4d e79581b -- rtl tb tests`` is empty (release 1.2)
    * - RV-8
      - Judging the gating at placement and global route, hold included, misses the gate's
        earlier clock, the gating check's budget and the gated-to-free skew, which exist only with

@@ -203,12 +203,13 @@ Clocks
      - 375 ps
      - 50 ps
 
-The two clocks are asynchronous to each other. Every crossing is inside the block (the ingress
-FIFO and the reset synchronizers), so the chip needs no timing relation between them. Each clock
-has its own tree, entered at its pin on the south edge. The timing models give the insertion
-delay of the rising edge from the pin to the block's clock sinks, early and late, with the 5%
-derates (models written from run20's databases; release 1.2's clock gates add about 0.5 ns at
-the slow corner):
+The two clocks are asynchronous to each other. They may run at any ratio, each at or below its
+function-mode frequency, and either may stop outside a reset. Every crossing is inside the block
+(the ingress FIFO and the reset synchronizers), so the chip needs no timing relation between them.
+Each clock has its own tree, entered at its pin on the south edge. The timing models give the
+insertion delay of the rising edge from the pin to the block's clock sinks, early and late, with the
+5% derates (models written from run20's databases; release 1.2's clock gates add about 0.5 ns at the
+slow corner):
 
 .. list-table:: Clock insertion delay, rising edge (ns)
    :header-rows: 1
@@ -248,8 +249,11 @@ whose flip-flops it clears, so the chip may release them in any order and at any
 
 - Each reset must be held low for at least four ``fabric_clk`` periods and four ``core_clk``
   periods with both clocks running, which is 50 ns in function mode and 160 ns in shift mode.
-- ``in_ready`` is low while either reset is asserted. After both releases it rises more than
-  50.0 ns and at most 79.2 ns after the later release in function mode.
+- Either reset pin clears ``in_ready`` asynchronously, so no word is taken while a reset is
+  asserted. ``in_ready`` is low at its pin at most 3.3 ns after a reset pin falls, so a reset
+  that falls less than 8.3 ns before a ``fabric_clk`` edge may or may not stop a transfer on that
+  edge. After both releases ``in_ready`` rises more than 50.0 ns and at
+  most 79.2 ns after the later release in function mode.
 - A transfer may be offered in the first cycle after release, and it is taken once ``in_ready``
   rises.
 - ``pix_valid`` is low while the core is in reset.
@@ -294,7 +298,8 @@ sign-off every input is driven by an ``sg13g2_buf_4`` and every output drives 10
      - 40% of the period
 
 In function mode ``scan_en`` and ``test_mode`` must be held at 0. The resets are asynchronous
-and are bounded by one core period from the pin to their synchronizers, without a clocked budget.
+and are bounded by one core period from the pin to their synchronizers and to the clear of
+``in_ready``, without a clocked budget.
 Bits 15:12 of ``pix_data`` are always 0.
 
 The timing models give these boundary figures, measured from the clock pin. Setup and hold are

@@ -90,10 +90,14 @@ Ports
      -
      - Scan chain outputs
 
+The clocks may run at any ratio, each at or below its function-mode frequency, and either may stop
+outside a reset.
+
 ``pix_data`` and ``pix_valid`` come straight from flip-flops. ``in_ready`` comes straight from a
-flip-flop in the fabric domain, so it changes only on a ``fabric_clk`` edge, also when a reset
-is asserted. ``pix_data`` is held at its last value when ``pix_valid`` is low. The pixel bus has
-no ready signal: the receiver takes every word with ``pix_valid`` high.
+flip-flop in the fabric domain, so it changes only on a ``fabric_clk`` edge, except that either
+reset pin clears it asynchronously (see Resets). ``pix_data`` is held at its last value when
+``pix_valid`` is low, and a core reset clears it to 0. The pixel bus has no ready signal: the
+receiver takes every word with ``pix_valid`` high.
 
 Ingress stream
 --------------
@@ -478,7 +482,9 @@ Resets
 ``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously at the pins. Each domain applies
 its own reset to its own flip-flops with asynchronous assertion and synchronized release. Where a
 reset clears flip-flops of the other domain, it passes a two-flop synchronizer first, so both its
-assertion and its release take effect on an edge of that domain's clock.
+assertion and its release take effect on an edge of that domain's clock. The FIFO's write side is
+cleared on a ``fabric_clk`` edge by both resets, and ``in_ready`` is cleared asynchronously by
+either reset pin.
 
 .. list-table::
    :header-rows: 1
@@ -492,20 +498,27 @@ assertion and its release take effect on an edge of that domain's clock.
        ``fabric_clk`` edge
      - SRAM contents, the fabric-side packet-open bit
    * - ``fabric_rst_n``
-     - every fabric flip-flop (write side of the FIFO, packet-open bit, ``in_ready``); on a
-       ``core_clk`` edge, the FIFO's read side and the packet being parsed (an unfinished tile
-       leaves the load slot invalid)
+     - every fabric flip-flop (``in_ready``, packet-open bit, and the FIFO's write side on a
+       ``fabric_clk`` edge); on a ``core_clk`` edge, the FIFO's read side and the packet being
+       parsed (an unfinished tile leaves the load slot invalid)
      - configuration, slots, a received frame start, the frame in progress
 
-``in_ready`` falls on the first ``fabric_clk`` edge of a fabric reset and within three
-``fabric_clk`` edges of the assertion of a core reset, and stays low while either reset is
-asserted. Before the first ``fabric_clk`` edge after power-up its value is undefined. Words taken
-while ``in_ready`` is still high at the start of a core reset are lost. A fabric reset reaches
-the core side within three ``core_clk`` edges: words parsed before then keep their effect (a
-complete frame start among them stays pending), and words not yet parsed are lost. After a core reset, if a packet was open at the
-fabric side (a word without ``in_last`` had been accepted and its ``in_last`` had not), the
-fabric side accepts and drops words up to and including the next ``in_last``, so the rest of a
-cut packet is never read as a header. ``pix_valid`` is low while the core is in reset.
+``in_ready`` is low on every ``fabric_clk`` edge at which either reset pin is asserted, so no word
+is taken while a reset is asserted. After power-up its value is undefined until a reset is
+asserted. The fall is asynchronous, and ``in_ready`` is low at its pin at most 3.3 ns after a
+reset pin falls. With the 5.0 ns output budget of ``in_ready``, a reset that falls less than
+8.3 ns before a ``fabric_clk`` edge may or may not stop a transfer on that edge, as seen by the
+host. A host that asserts a reset while it offers words at a packet boundary must assert it at
+least 8.3 ns before the edge, or hold ``in_valid`` low on it, for the packet-open bit to agree
+with it about that word.
+
+A fabric reset reaches the core side within three ``core_clk`` edges. Words parsed before then
+keep their effect (a complete frame start among them stays pending), and words not yet parsed are
+lost, which are at most the last nine words accepted. No word is parsed in place of another.
+After a core reset, if a packet was open at the fabric side (a word without ``in_last`` had been
+accepted and its ``in_last`` had not), the fabric side accepts and drops words up to and
+including the next ``in_last``, so the rest of a cut packet is never read as a header.
+``pix_valid`` is low while the core is in reset.
 
 Each reset must be held low for at least four ``fabric_clk`` periods and four ``core_clk``
 periods, with both clocks running.
@@ -544,7 +557,8 @@ silicon, an edge within the setup and hold window of that event may or may not c
 function-mode frequencies the rise comes more than 50.0 ns and at most 79.2 ns after the later
 release.
 
-In ``test_mode`` the reset synchronizers are bypassed: each domain's reset follows its pin.
+In ``test_mode`` the reset synchronizers are bypassed: each domain's reset follows its pin. With
+``scan_en`` low the block otherwise works as in function mode.
 
 Where requests meet
 -------------------

@@ -34,7 +34,7 @@ pins.
    * - Reset control
      - ``puffin_reset_control``
      - both
-     - four reset synchronizers, ``in_ready`` release handshake
+     - five reset synchronizers, ``in_ready`` clear and release handshake
    * - Packet parser
      - ``puffin_packet_parser``
      - core
@@ -204,8 +204,9 @@ tile ahead of the packet that would release it.
 
 Tile writes go only to the load slot, so a write never meets a render read on one address. A
 tile write takes a bank that no read wants in that cycle, and after waiting three cycles it wins
-the bank in the fourth. A 1,536-word tile therefore loads in about 2,300 core cycles while the
-ingress runs at full rate.
+the bank in the fourth. At full ingress rate a 1,536-word tile therefore loads in 1,536 fabric
+cycles (2,304 core cycles) while reads leave its banks free, and in at most four core cycles a
+word (6,144) while reads want them in every cycle.
 
 The tile writer holds two words in its queue and one more in a write stage, which is the register
 that drives the write bus to the arbiter and the banks. A word leaves the queue for the stage in
@@ -243,11 +244,22 @@ two-flop synchronizers, data words qualified by the synchronized write pointer) 
 Each reset is asserted asynchronously in its own domain and released through a two-flop
 synchronizer. Where a reset clears flip-flops of the other domain, it crosses through a two-flop
 data synchronizer, so that both its assertion and its release land on an edge of that domain's
-clock. A core reset therefore closes ``in_ready`` and clears the FIFO's write side on a fabric
-edge, and a fabric reset clears the FIFO's read side and aborts the packet being parsed on a core
-edge. ``in_ready`` rises only after the core side's ready flag has been seen through a fabric
-synchronizer. The fabric side keeps a packet-open bit that only the fabric reset clears, so after
-a core reset the rest of a cut packet is dropped up to its ``in_last``.
+clock. A core reset therefore clears the FIFO's write pointer on a fabric edge, and sets the drop
+bit on that edge if a packet is open. A fabric reset clears the FIFO's read side and aborts the
+packet being parsed on a core edge. It also clears the write pointer and the drop bit on a fabric
+edge, through a fabric synchronizer of its own, while the push qualifiers (``in_ready`` and the
+fabric copy of the core ready flag) fall at once. A word pushed at a fabric reset's assertion
+therefore goes into a slot that the core side cannot read yet, and no unread word is overwritten.
+
+Either reset pin clears ``in_ready`` asynchronously, so no word is taken while a reset is
+asserted. The fall must reach the pin within 3.3 ns, which is the one core period that bounds every
+path from a reset pin less the 5.0 ns output budget of ``in_ready``. The timer leaves clear-to-output
+arcs out, so sign-off does not time this path, and ``make check-ready-clear`` measures it at both
+corners. ``in_ready`` rises only on a fabric edge, after the core side's ready flag has been seen
+through a fabric synchronizer. Each release finds the input of the ``in_ready`` register low, so
+no release races the clock. The fabric side keeps a packet-open bit that only the fabric reset
+clears, so after a core reset the rest of a cut packet is dropped up to its ``in_last``. The
+packet-open bit and the FIFO's push read the same ``in_ready`` register that drives the pin.
 
 .. list-table::
    :header-rows: 1
@@ -257,12 +269,16 @@ a core reset the rest of a cut packet is dropped up to its ``in_last``.
      - Reason
    * - ``core_rst_n``
      - 4 ``fabric_clk`` and 4 ``core_clk`` periods (50 ns in function mode)
-     - the fabric synchronizer needs three fabric edges to see the assertion and clear the write
-       side before the core side leaves reset
+     - the fabric synchronizers need three fabric edges to see the assertion, clear the write
+       pointer, set the drop bit and hold the input of ``in_ready`` low before the release
    * - ``fabric_rst_n``
      - 4 ``fabric_clk`` and 4 ``core_clk`` periods (50 ns in function mode)
-     - the core synchronizer needs three core edges to clear the read side and lower the core
-       ready flag
+     - the fabric synchronizer needs three fabric edges to clear the write pointer and drop bit,
+       and the core synchronizer three core edges to clear the read side and lower the core ready
+       flag
+
+At any phase, four periods of a clock contain at least three of its edges that see the reset
+asserted without a race, so the lengths cover every synchronizer above.
 
 What each reset clears and what survives it is listed in the interface note.
 

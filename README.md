@@ -51,7 +51,7 @@ flow platform's copy of the Liberty, revision 0.1.3.
 | Changed instances | at most 5% added or moved | | 121 of 49,721 moved and 1 removed (0.25%), none added or resized |
 | Clock wires | frozen by the change order | | every one of 2,520 clock nets wired as in revision A (`make check-revb-clock-wires`); 154 nets routed, 4 of them signal nets released beside the change |
 | Equivalence | revision B to revision A and to the RTL | sign-off `equiv` and `rtl` prove every clock gate as the enable that it replaces | sign-off `equiv` and `rtl` pass |
-| Throughput | one pixel per 48 cycles | 39.8 cycles per pixel (one lane) | the same RTL |
+| Throughput | `cycles per pixel x MARCH_LANES` at most 96 (one pixel per 96 cycles with one lane) | 39.8 cycles per pixel (one lane) | the same RTL |
 | Size | about 31,000 cells | 36,992 logic cells, 39,538 after synthesis, 49,721 placed | 49,720 placed |
 | Utilization | 53% at the start (RTL freeze) | 50.6% at the floorplan in the outline fixed at 53%, 57.4% final | the same |
 | Outline | rectangle, 1.6:1, fixed at RTL freeze | die 2,358.72 x 1,474.20 um (1.600:1), core 2,293.44 x 1,436.40 um | the same |
