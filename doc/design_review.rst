@@ -136,10 +136,10 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
        from random register values; bench runs ``test=sweep_fabric`` and ``test=sweep_core``:
        resets asserted at successive points around a transfer; bench run ``test=reset_stream``:
        a full-rate stream with either reset and both asserted at random phases, no transfer on
-       a fabric edge while a reset pin is low, and a frame against the model after the resets;
-       the FIFO reset race simulation of ``make test``, in which the push qualifier's clear lags
-       the pointer's by a few hundred picoseconds and the words that the core side reads must be
-       a prefix of the stream, none replaced; signoff ``crossings`` (passed in run1)
+       a fabric edge while a reset pin is low, and a frame against the model after each round
+       (also with ``+test_mode``); ``make fifo-race``, in which the push qualifiers' clear lags
+       by 0.3 ns and the words that the core side reads must be the stream in order, none
+       replaced; ``make check-ready-clear`` for the 3.3 ns fall at the pin; signoff ``crossings``
    * - DR-14
      - The range check covered only the next position. A primary ray starting outside the tile
        (camera beside it at x = 70.2, looking west) addressed posts on the far side, giving a false
