@@ -10,7 +10,7 @@ TopMetal1, and TopMetal2 is left to the chip. We deliver two revisions of the sa
 - revision B, the floorplan change order, with the pixel bus on the south half of the east edge
   and the change order's port budgets.
 
-Revision A's figures come from run20, the release 1.2 run, and revision B's from its ECO in the
+Revision A's figures come from run22, the release 1.2.1 run, and revision B's from its ECO in the
 same run, made by one ``make signoff`` on a clean checkout. Pin positions are read from the LEF by
 ``scripts/check_lef.tcl``; the LEF of each revision is the same as in run6, run9 and the ECO run
 on run6's database (revb).
@@ -23,7 +23,7 @@ corner. Revision B keeps the outline. Every signal pin is one rectangle 0.2 um w
 deep at the die edge, on Metal2 along the south edge and on Metal3 along the west and east edges.
 Positions are pin centres, measured along the edge from the die's south-west corner.
 
-.. list-table:: Pins (run20; the same in run6, run9, run11, run13 and revb)
+.. list-table:: Pins (run22; the same in run6, run9, run11, run13, run20 and revb)
    :header-rows: 1
 
    * - Port
@@ -172,13 +172,13 @@ points are in ``signoff/puffin_ptr_power.toml``, written from the power grid by
 analysed again. Where a chip strap is wider than 5 um, its TopMetal2 neighbours must keep the
 kit's 5 um spacing (TM2.bR) along runs over 50 um.
 
-The block takes 65.30 mW on the workload's second frame at the typical corner (run20's sign-off,
-release 1.1: 92.29 mW): 24.91 mW in the clock tree, 22.36 mW in the flops, 5.10 mW in logic and
+The block takes 64.92 mW on the workload's second frame at the typical corner (run22's sign-off,
+release 1.1: 92.29 mW): 24.61 mW in the clock tree, 22.34 mW in the flops, 5.04 mW in logic and
 12.93 mW in the SRAMs. The frame brings no packet, so the configuration and ingress registers stay
 gated throughout, and a frame with configuration traffic costs more.
 
-The specification allows 3% static drop per rail. The block measured 0.104% (1.242 mV) in
-run20. Revision B keeps every supply shape, and its own figure is in its run record. The chip's
+The specification allows 3% static drop per rail. The block measured 0.108% (1.296 mV) in
+run22. Revision B keeps every supply shape, and its own figure is in its run record. The chip's
 own drop up to the crossings adds to the block's, so the two levels share the 3%.
 
 Clocks
@@ -208,7 +208,7 @@ function-mode frequency, and either may stop outside a reset. Every crossing is 
 (the ingress FIFO and the reset synchronizers), so the chip needs no timing relation between them.
 Each clock has its own tree, entered at its pin on the south edge. The timing models give the
 insertion delay of the rising edge from the pin to the block's clock sinks, early and late, with the
-5% derates (models written from run20's databases; release 1.2's clock gates add about 0.5 ns at the
+5% derates (models written from run22's databases; release 1.2's clock gates add about 0.5 ns at the
 slow corner):
 
 .. list-table:: Clock insertion delay, rising edge (ns)
@@ -220,24 +220,24 @@ slow corner):
      - Revision B, slow
      - Revision B, fast
    * - ``core_clk``
-     - 2.141 to 3.223
-     - 0.957 to 1.449
-     - 2.143 to 3.223
-     - 0.958 to 1.449
+     - 2.081 to 3.211
+     - 0.938 to 1.450
+     - 2.081 to 3.211
+     - 0.938 to 1.450
    * - ``fabric_clk``
-     - 0.874 to 1.137
-     - 0.411 to 0.536
-     - 0.874 to 1.137
-     - 0.411 to 0.536
+     - 0.851 to 1.068
+     - 0.391 to 0.511
+     - 0.851 to 1.068
+     - 0.391 to 0.511
 
 Clock gates sit inside the block on both clocks. Besides the four unit gates of the RTL (lane,
 shader, reorder buffer, tile writer), release 1.2 has 106 register bank gates that synthesis
 makes from the RTL's load enables, 98 on ``core_clk`` and 8 on ``fabric_clk``, all
 ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``. They add a gate and its subtree to most clock
-paths, so the registers' insertion delay on the final extraction is 2.972 to 3.518 ns at the
-slow corner and 1.303 to 1.536 ns at the fast corner for ``core_clk`` (release 1.1: 2.542 to
-2.807 ns at the slow corner), and 1.307 to 1.440 ns at the slow corner for ``fabric_clk``
-(run19, ``make check-clocks``). The chip sees the gates only through the models' insertion and
+paths, so the registers' insertion delay on the final extraction is 2.871 to 3.467 ns at the
+slow corner and 1.307 to 1.569 ns at the fast corner for ``core_clk`` (release 1.1: 2.542 to
+2.807 ns at the slow corner), and 1.270 to 1.349 ns at the slow corner for ``fabric_clk``
+(run22, ``make check-clocks``). The chip sees the gates only through the models' insertion and
 port arcs. In shift mode ``scan_en`` opens every gate.
 
 Resets
@@ -304,7 +304,7 @@ Bits 15:12 of ``pix_data`` are always 0.
 
 The timing models give these boundary figures, measured from the clock pin. Setup and hold are
 the ranges over the interface's inputs, and clock-to-output delays are at a load of 10 fF. The
-models are those written from run20's databases with the 5% derates. The slow model's clock-to-output delays are the late ones, for setup, and the fast
+models are those written from run22's databases with the 5% derates. The slow model's clock-to-output delays are the late ones, for setup, and the fast
 model's are the early ones, for hold.
 
 .. list-table:: Boundary timing from the models (ns)
@@ -316,25 +316,25 @@ model's are the early ones, for hold.
      - Revision B, slow
      - Revision B, fast
    * - Setup, ``in_valid``, ``in_data``, ``in_last``
-     - 0.415 to 2.370
-     - 0.108 to 0.831
-     - 0.415 to 2.370
-     - 0.108 to 0.831
+     - 0.357 to 2.832
+     - 0.086 to 1.019
+     - 0.357 to 2.832
+     - 0.086 to 1.019
    * - Hold, ``in_valid``, ``in_data``, ``in_last``
-     - -0.199 to 0.167
-     - 0.007 to 0.158
-     - -0.199 to 0.167
-     - 0.007 to 0.158
+     - -0.203 to 0.213
+     - 0.018 to 0.184
+     - -0.203 to 0.213
+     - 0.018 to 0.184
    * - Clock to ``in_ready``
-     - 2.133
-     - 0.780
-     - 2.133
-     - 0.780
+     - 2.614
+     - 0.972
+     - 2.614
+     - 0.972
    * - Clock to ``pix_valid``, ``pix_data``
-     - 4.445 to 4.980
-     - 1.640 to 1.774
-     - 4.544 to 4.962
-     - 1.668 to 1.769
+     - 4.180 to 4.811
+     - 1.542 to 1.701
+     - 4.280 to 4.723
+     - 1.569 to 1.683
 
 The ingress inputs now also reach the enables of the FIFO's eight storage gates, whose check
 comes earlier than a flop's by the gate's subtree.
@@ -344,10 +344,10 @@ time as the clock pin's edge plus the period less the setup, and an output's arr
 pin's edge plus the clock-to-output delay. The budgets above count from the mean clock arrival at
 the port registers, which the models do not give. ``make views-boundary`` compares one revision's
 models with its sign-off at both corners, with each budget placed where sign-off places it, and
-lists the model's slack beside sign-off's for every port group and check. For run20's models,
-against run19's sign-off, whose databases run20 rebuilt byte for byte, the model's slack is within
--0.013 to +0.060 ns of sign-off's in every setup check with the slow model, in every hold check
-with the fast model, and at the inputs at both corners (``runs/release-1.2.rst``). What remains comes from the SDC's driving cell at the ports,
+lists the model's slack beside sign-off's for every port group and check. For run21's models,
+which run22 rebuilt byte for byte, against run21's sign-off, the model's slack is within -0.032
+to +0.105 ns of sign-off's in every setup check with the slow model, in every hold check with the
+fast model, and at the inputs at both corners (``runs/release-1.2.1.rst``). What remains comes from the SDC's driving cell at the ports,
 which the models replace with an ideal edge (see Limits of the views). Release 1.0's models,
 which had no on-chip variation, were optimistic by 0.08 to 0.24 ns at the slow corner
 (``runs/views_boundary_release-1.0.rst``).
@@ -447,8 +447,8 @@ Limits of the views
 - Each output has one clock-to-output table, which a chip's timer takes for both setup and hold.
   The slow model's tables carry the late arrival and the fast model's the early one, so the slow
   model is for setup only and the fast model for hold only. Output hold taken with the slow model
-  is larger than in the block's sign-off by 0.175 ns on ``in_ready`` and 0.429 to 0.437 ns on the
-  pixel bus, and output setup taken with the fast model by 0.119 to 0.226 ns (run20's models). Output hold at the slow corner is to be taken from the block's sign-off.
+  is larger than in the block's sign-off by 0.224 ns on ``in_ready`` and 0.358 to 0.367 ns on the
+  pixel bus, and output setup taken with the fast model by 0.086 to 0.250 ns (run22's models). Output hold at the slow corner is to be taken from the block's sign-off.
 - Every arc is taken at an ideal edge at the port. Sign-off drives each input with an
   ``sg13g2_buf_4``, whose slow edge at the clock pins delays the first clock buffers. At the slow
   corner the port registers' clock arrives 0.037 to 0.045 ns later in sign-off than in the models,
@@ -467,14 +467,16 @@ Sign-off, the netlist with its SPEF and the timing models share one standard-cel
 kit's ``sg13g2_stdcell`` Liberty, revision 0.1.4, at the slow, typical and fast corners, with
 the kit's SRAM views. A chip team that times the block flat with that Liberty, the hand-off
 netlist and SPEF sees what the block's sign-off saw. Release 1.0 was signed off on the flow
-platform's copy of the Liberty, revision 0.1.3. Release 1.2 replaces release 1.1.
+platform's copy of the Liberty, revision 0.1.3. Release 1.2.1 replaces release 1.2, whose
+ingress could take words while a reset was asserted.
 
-Revision A is signed off; revision B is not. One ``make signoff`` on a clean checkout (run20, at
-commit ``e79581b``) gave SIGNOFF PASS for revision A (29 checks) and SIGNOFF OPEN (29 checks passed, ``sdc`` open)
-for revision B, and every project check passed on both. Revision A has setup +0.037 ns in function mode and +1.569 ns in shift
-mode, hold +0.026 ns, static IR drop 0.104%, DRC and LVS clean. Revision B has setup +0.037 ns in
-function mode and +1.584 ns in shift mode, hold +0.026 ns, and +1.965 ns on the pixel bus at its
-4.1 ns budget in sign-off's timing (+1.921 ns in the flow's). Revision B's open item is
+Revision A is signed off; revision B is not. One ``make signoff`` on a clean checkout (run22, at
+commit ``986992b``) gave SIGNOFF PASS for revision A (29 checks) and SIGNOFF OPEN (29 checks passed, ``sdc``
+open) for revision B, and every project check passed on both. Revision A has
+setup +0.061 ns in function mode and +0.451 ns in shift mode, hold +0.025 ns, static IR drop
+0.108%, DRC and LVS clean. Revision B has the same setup and hold, and +2.115 ns on the pixel bus
+at its 4.1 ns budget and +1.950 ns at the ingress at its 6.25 ns budget in sign-off's timing
+(+1.959 ns and +1.940 ns in the flow's). Revision B's open item is
 sign-off's, not the design's: the tool cannot take its port budgets (below). The release run is
 in the release record.
 
@@ -482,12 +484,12 @@ The following are not part of sign-off:
 
 - The kit's extra DRC rules (``sg13g2_maximal.drc``). ``make drc-extra`` and
   ``make drc-extra-revb`` run sign-off's drc check with them, outside ``make signoff``. On GDS
-  files byte for byte run20's they ran 862 rules and found no marker on either revision.
+  files byte for byte run22's they ran 862 rules and found no marker on either revision (run on run21's files).
 - Antennas at SRAM inputs. OpenROAD's antenna check and sign-off leave out the SRAM pins' partial
   metal area, so the flow puts an ``sg13g2_antennanp`` beside each of the 480 SRAM inputs that
   logic drives. The strict form of the kit's antenna deck (``make antenna-strict``,
   ``make antenna-strict-revb``), which counts a diode only at the layers that already reach it,
-  marks no gate on run20's GDS of either revision.
+  marks no gate on run22's GDS of either revision (run on run21's files, byte for byte the same).
 - Revision B's tighter port budgets. The locked limits' own ``in_*`` and ``pix_*`` entries bind
   those ports before any later entry, so sign-off 1.6d refuses the 4.1 ns and 6.25 ns entries,
   its ``sdc`` check stands open for revision B and revision B's verdict is SIGNOFF OPEN, not
@@ -496,4 +498,4 @@ The following are not part of sign-off:
   SDCs to revision A's except for the two budgets (revision B's run record).
 - Revision B's clock wiring. The change order freezes the clock buffers and their connections,
   and ``make check-revb-clock-wires`` holds every clock net's wiring in revision B's DEF to
-  revision A's. In run20 all 2,520 clock nets are unchanged.
+  revision A's. In run22 all 2,489 clock nets are unchanged.

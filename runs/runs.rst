@@ -373,8 +373,30 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,890,207
+   * - :doc:`run21`
+     - 2026-12-27
+     - d2e7f55's RTL, development clone
+     - GDS, ECO, views and sign-off of both revisions: all pass but the bench checks on the old
+       testbench, rebuilt, record and revision B's frozen
+     - +0.061
+     - 0.000
+     - +0.025
+     - 0
+     - 0
+     - 1,889,213
+   * - :doc:`release-1.2.1`
+     - 2026-12-27
+     - 986992b, clean clone (run22)
+     - GDS, ECO, views and sign-off of both revisions: revision A passes,
+       revision B open on sdc
+     - +0.061
+     - 0.000
+     - +0.025
+     - 0
+     - 0
+     - 1,889,213
 
 Rows from be01 on, every run row and revb are routed runs. Their WNS and TNS are setup slack
 at the slow corner and their hold is the worst hold slack of the slow and fast corners, from the
 flow's extraction after routing (run8: its final stage, ``func`` only), except for run1, run3,
-run5, run6, run7, run9, run10, run11, run12, run13, run19, run20 and revb, whose figures are sign-off's own (the worst over both modes; run12 and later on Liberty 0.1.4, the others on 0.1.3). run14 to run19 ran in development clones at commits of the release 1.2 work; their commits are not on the main line, and their records give what each held. Their overflow is that of global routing, and DRC counts the detailed router's markers.
+run5, run6, run7, run9, run10, run11, run12, run13, run19 to run22 and revb, whose figures are sign-off's own (the worst over both modes; run12 and later on Liberty 0.1.4, the others on 0.1.3). run14 to run19 ran in development clones at commits of the release 1.2 work, and run21 in one that held the RTL, constraints and sign-off configuration of ``d2e7f55`` with release 1.2's testbench; their commits are not on the main line, and their records give what each held. Their overflow is that of global routing, and DRC counts the detailed router's markers.
