@@ -5,7 +5,6 @@
     "rtl/puffin_clock_gate.sv",
     "rtl/puffin_sync.sv",
     "rtl/puffin_sync_free.sv",
-    "rtl/puffin_reset_sync.sv",
     "rtl/puffin_reset_control.sv",
     "rtl/puffin_ingress_fifo.sv",
     "rtl/puffin_packet_parser.sv",

@@ -69,19 +69,17 @@ set_input_delay {*}$fabric_outside -min 0.0 -add_delay $test_controls
 set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
-# Both resets assert asynchronously at the pins. They reach the clears of the reset synchronizers and of
-# in_ready, and the first stages of the synchronizers that take them to the other domain or onto fabric
-# edges. Through those clears they reach each domain's flops, among them the FIFO's push qualifiers, which
-# may fall at any phase: the write pointer and the drop bit clear only on a fabric edge, so a push that
-# the assertion lets through writes a slot that the core side cannot read yet. They are bounded by one
-# core period instead of a clocked budget, and have no hold check.
+# Both resets assert asynchronously at the pins. In function mode each reaches only the first stage of
+# its fabric synchronizer, which puts its fall and its rise on a fabric edge. Every clear in the block
+# comes from a register after those synchronizers, so both edges of every clear are timed in its own
+# domain. The pins are bounded by one core period instead of a clocked budget, and have no hold check.
 set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CLOCK DOMAIN CROSSINGS
 # Registers of one clock that the other clock's registers reach: the synchronizer first stages of the Gray
-# pointers and the reset releases, and the core registers that read FIFO words after the synchronized
-# write pointer has qualified them.
+# pointers, of the closed flags and of the core ready flag, and the core registers that read FIFO words
+# after the synchronized write pointer has qualified them.
 proc crossing_endpoints {from_clock to_clock} {
     set reached [get_fanout -from [all_registers -clock $from_clock -output_pins] -endpoints_only -flat]
     set receivers {}

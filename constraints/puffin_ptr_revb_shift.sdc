@@ -69,16 +69,16 @@ set_input_delay {*}$fabric_outside -min 0.0 -add_delay $test_controls
 set reset_inputs [get_ports {core_rst_n fabric_rst_n}]
 set_input_delay {*}$core_outside 0.0 [get_ports core_rst_n]
 set_input_delay {*}$fabric_outside 0.0 [get_ports fabric_rst_n]
-# Both resets assert asynchronously at the pins, and the test mode takes them past the release
-# synchronizers to every flop, in_ready's clear among them. They are bounded by one core period instead
-# of a clocked budget, and have no hold check.
+# Both resets assert asynchronously at the pins, and the test mode takes them past the synchronizers to
+# the clears of both domains and to the inputs of in_ready and of the closed flags. They are bounded by
+# one core period instead of a clocked budget, and have no hold check.
 set_max_delay 8.333 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # CLOCK DOMAIN CROSSINGS
 # Registers of one clock that the other clock's registers reach: the synchronizer first stages of the Gray
-# pointers and the reset releases, and the core registers that read FIFO words after the synchronized
-# write pointer has qualified them.
+# pointers, of the closed flags and of the core ready flag, and the core registers that read FIFO words
+# after the synchronized write pointer has qualified them.
 proc crossing_endpoints {from_clock to_clock} {
     set reached [get_fanout -from [all_registers -clock $from_clock -output_pins] -endpoints_only -flat]
     set receivers {}

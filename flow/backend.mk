@@ -13,7 +13,7 @@ SUBMAKE = $(MAKE) --no-print-directory
 PYTHON_KLAYOUT ?= $(PYTHON_EXE)
 
 .PHONY: flow-scan flow-cts flow-groute flow-route flow-eco flow-final flow-final-timing flow-gds signoff signoff-checks \
-    check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-ready-clear check-scan check-scan-placed \
+    check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-reset-outputs check-scan check-scan-placed \
     check-topmetal2 power-sources check-power-sources
 
 flow-scan: flow-place
@@ -105,11 +105,9 @@ check-latency: flow-synth
 check-reset:
 	bash scripts/reset_xcheck.sh
 
-# Sign-off does not time the asynchronous fall of in_ready, so its bound in the interface note is checked here.
-READY_CLEAR_NS := 3.3
-
-check-ready-clear: flow-final
-	FLOW_DB=$(FLOW_OUT)/final.odb FLOW_SDC=$(FLOW_SDC) READY_CLEAR_NS=$(READY_CLEAR_NS) $(OPENROAD) scripts/check_ready_clear.tcl
+# Sign-off does not time the pixel port's fall through the core reset's clear arcs, so it is checked here.
+check-reset-outputs: flow-final
+	FLOW_DB=$(FLOW_OUT)/final.odb FLOW_SDC=$(FLOW_SDC) $(OPENROAD) scripts/check_reset_outputs.tcl
 
 check-scan: flow-final
 	scripts/scan_shift_sim.sh $(FLOW_OUT)/final.v $(FLOW_OUT)/scan_chains.txt build/scan_sim
@@ -136,7 +134,7 @@ check-power-sources: flow-pdn
 # SIGN-OFF
 # Every check runs even after one has failed. A failing project check whose name stands in
 # signoff/pending counts as open, as signoff counts its own pending rows.
-SIGNOFF_CHECKS := check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-ready-clear check-scan-placed check-scan \
+SIGNOFF_CHECKS := check-floorplan check-utilization check-clocks check-flow-timing check-latency check-reset check-reset-outputs check-scan-placed check-scan \
     check-topmetal2 check-power-sources
 
 signoff-checks: flow-gds

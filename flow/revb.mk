@@ -24,7 +24,7 @@ REVB_ROUTE_ROUNDS = for round in 0 1 2 3 4 5 6 7 8 9; do \
     done; exit 1
 
 .PHONY: revb revb-frozen signoff-revb signoff-revb-checks check-revb-frozen check-revb-floorplan \
-    check-revb-utilization check-revb-clocks check-revb-latency check-revb-reset check-revb-ready-clear check-revb-scan check-revb-topmetal2 \
+    check-revb-utilization check-revb-clocks check-revb-latency check-revb-reset check-revb-reset-outputs check-revb-scan check-revb-topmetal2 \
     check-revb-sdc check-revb-clock-wires check-revb-flow-timing
 
 # Port paths and the pixel clock leaf are measured on extracted parasitics before and after the edit.
@@ -100,8 +100,8 @@ check-revb-latency: revb
 check-revb-reset:
 	XCHECK_OUT=$(REVB_OUT)/reset_xcheck bash scripts/reset_xcheck.sh
 
-check-revb-ready-clear: revb
-	FLOW_DB=$(REVB_OUT)/final.odb FLOW_SDC=$(REVB_SDC) READY_CLEAR_NS=$(READY_CLEAR_NS) $(OPENROAD) scripts/check_ready_clear.tcl
+check-revb-reset-outputs: revb
+	FLOW_DB=$(REVB_OUT)/final.odb FLOW_SDC=$(REVB_SDC) $(OPENROAD) scripts/check_reset_outputs.tcl
 
 check-revb-scan: revb
 	scripts/scan_shift_sim.sh $(REVB_OUT)/final.v $(REVB_BASE)/scan_chains.txt $(REVB_OUT)/scan_sim
@@ -127,7 +127,7 @@ check-revb-clock-wires: revb
 # SIGN-OFF
 # As for revision A: every check runs, and a failing one counts as open where signoff/pending names it.
 REVB_CHECKS := check-revb-frozen check-revb-floorplan check-revb-utilization check-revb-clocks check-revb-latency \
-    check-revb-reset check-revb-ready-clear check-revb-scan check-revb-topmetal2 check-revb-sdc check-revb-clock-wires check-revb-flow-timing
+    check-revb-reset check-revb-reset-outputs check-revb-scan check-revb-topmetal2 check-revb-sdc check-revb-clock-wires check-revb-flow-timing
 
 signoff-revb-checks: revb
 	@failed=; open=; \

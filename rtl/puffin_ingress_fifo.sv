@@ -4,7 +4,7 @@ module puffin_ingress_fifo (
   input  logic fabric_reset_n,
   input  logic core_clear_n,
   input  logic fabric_flush_n,
-  input  logic ready_clear_n,
+  input  logic port_open,
   input  logic core_ready_fabric,
   input  logic in_valid,
   output logic in_ready,
@@ -63,10 +63,10 @@ module puffin_ingress_fifo (
   // that the host transferred.
   assign accept = in_valid && in_ready;
 
-  // At a reset's assertion the push qualifiers (in_ready, and core_ready_fabric in a fabric
-  // reset) fall at once, while the pointers and drop clear only on a fabric edge. A push that
-  // the assertion lets through writes slot write_bin, which the core side cannot read yet, and a
-  // one-step Gray increment never reaches a read before fabric_clear_n holds the read side.
+  // In function mode every qualifier of a push changes only on a fabric edge: in_ready is a plain
+  // register, and core_ready_fabric is cleared by the fabric reset, which is itself a register. The
+  // write pointer and drop clear on the edge after in_ready falls, so the pointer stays put across
+  // the reset's assertion.
   assign push = accept && !drop && core_ready_fabric;
   assign write_clear = !core_clear_n || !fabric_flush_n;
   assign write_next = write_bin + PTR_W'(push);
@@ -99,26 +99,23 @@ module puffin_ingress_fifo (
     end
   end
 
-  // drop clears on a fabric edge, like the pointers, so that it never enables a push between edges.
+  // drop is set from the packet-open bit on the edge after in_ready falls, so the bit counts every
+  // word that the port took before the reset. While core_clear_n is low in_ready is low.
   always_ff @(posedge fabric_clk) begin
     if (!fabric_flush_n) begin
       drop <= 1'b0;
     end else if (!core_clear_n) begin
-      drop <= accept ? !in_last : packet_open;
+      drop <= packet_open;
     end else if (accept && in_last) begin
       drop <= 1'b0;
     end
   end
 
-  // Either reset pin clears in_ready at once, so no word is taken on an edge while a reset is
-  // asserted. Each release finds the input low (core_ready_fabric), so in_ready rises only on a
-  // fabric edge.
-  always_ff @(posedge fabric_clk or negedge ready_clear_n) begin
-    if (!ready_clear_n) begin
-      in_ready <= 1'b0;
-    end else begin
-      in_ready <= core_clear_n && core_ready_fabric && !full_next;
-    end
+  // in_ready changes only on a fabric edge, so the host and the block see the same level at every
+  // edge. It falls on the edge after either reset pin reaches the fabric domain (port_open), and
+  // rises only once the core side is ready again.
+  always_ff @(posedge fabric_clk) begin
+    in_ready <= port_open && core_ready_fabric && !full_next;
   end
 
   puffin_sync #(
@@ -140,8 +137,10 @@ module puffin_ingress_fifo (
     .q(write_gray_synced)
   );
 
-  // The third pointer stage keeps the write pointer one cycle behind fabric_clear_n. A pointer
-  // cleared by a fabric reset is then never read before the read side is held clear.
+  // The third pointer stage keeps the write pointer one cycle behind the clears of the read side.
+  // Either reset clears the write pointer one fabric edge after the closed flag that the core
+  // side's clear (core_reset_n or fabric_clear_n) is synchronized from, so a cleared pointer is
+  // never read before the read side is held clear.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_gray_seen <= '0;

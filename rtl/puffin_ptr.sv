@@ -26,7 +26,7 @@ module puffin_ptr
   logic fabric_reset_n;
   logic core_clear_n;
   logic fabric_flush_n;
-  logic ready_clear_n;
+  logic port_open;
   logic fabric_clear_n;
   logic core_ready_fabric;
 
@@ -40,7 +40,7 @@ module puffin_ptr
     .fabric_reset_n(fabric_reset_n),
     .core_clear_n(core_clear_n),
     .fabric_flush_n(fabric_flush_n),
-    .ready_clear_n(ready_clear_n),
+    .port_open(port_open),
     .fabric_clear_n(fabric_clear_n),
     .core_ready_fabric(core_ready_fabric)
   );
@@ -56,7 +56,7 @@ module puffin_ptr
     .fabric_reset_n(fabric_reset_n),
     .core_clear_n(core_clear_n),
     .fabric_flush_n(fabric_flush_n),
-    .ready_clear_n(ready_clear_n),
+    .port_open(port_open),
     .core_ready_fabric(core_ready_fabric),
     .in_valid(in_valid),
     .in_ready(in_ready),

@@ -86,23 +86,22 @@ reason = "the core side's ready flag is a level that changes only at reset"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_reset_control.u_core_clear_sync.meta", "u_reset_control.u_fabric_clear_sync.meta", "u_reset_control.u_fabric_flush_sync.meta"]
-modes = ["func"]
-reason = "a reset that clears flops of the other domain, or the FIFO's write pointer, crosses as a level, so both its edges land on that domain's clock"
+from = ["u_reset_control.core_closed_n", "u_reset_control.fabric_closed_n"]
+to = ["u_reset_control.u_core_reset_sync.meta", "u_reset_control.u_fabric_clear_sync.meta"]
+reason = "the closed flags are levels of the fabric domain that fall once in_ready has fallen; each reaches the core through a two-flop synchronizer, so the core's reset and the fabric reset's clear of the read side land on core edges"
 
 [[crossing]]
-scheme = "other"
+scheme = "synchroniser"
 from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_ingress_fifo.in_ready"]
+to = ["u_reset_control.u_core_hold_sync.meta", "u_reset_control.u_fabric_hold_sync.meta"]
 modes = ["func"]
-reason = "either reset pin clears in_ready at once, so that no word is taken while a reset is asserted; each release finds in_ready's input low, since core_ready_fabric is low after either reset, and the bench checks both at random phases"
+reason = "each reset pin crosses as a level into the fabric domain, so in_ready falls, and every clear is asserted and released, on a clock edge"
 
 [[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "each reset pin is released through a two-flop synchronizer in its own domain"
+reason = "each reset pin reaches only the first stage of its fabric synchronizer; every clear comes from a register after it"
 
 [[crossing]]
 scheme = "qualified"
