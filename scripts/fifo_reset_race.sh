@@ -17,8 +17,7 @@ command -v verilator > /dev/null || fail "verilator not found"
 if [ $# -gt 0 ]; then
   files=("$@")
 else
-  files=(rtl/puffin_sync.sv rtl/puffin_sync_free.sv rtl/puffin_reset_sync.sv rtl/puffin_reset_control.sv
-         rtl/puffin_ingress_fifo.sv)
+  files=(rtl/puffin_sync.sv rtl/puffin_sync_free.sv rtl/puffin_reset_control.sv rtl/puffin_ingress_fifo.sv)
 fi
 for file in "${files[@]}" "$bench"; do
   [ -f "$file" ] || fail "$file not found"
@@ -38,7 +37,7 @@ verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style 
 status=$?
 
 # VERDICT
-grep "^case \|FIFO RACE FAIL\|cases run" "$out/race.log"
+grep "^case \|FIFO RACE FAIL\|reset: \|cases run\|%Error" "$out/race.log"
 verdict=$(grep "^FIFO RACE PASS" "$out/race.log")
 if [ $status -ne 0 ] || [ -z "$verdict" ] || grep -q "FIFO RACE FAIL" "$out/race.log"; then
   fail "see $out/race.log"

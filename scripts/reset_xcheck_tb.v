@@ -60,8 +60,9 @@ module reset_xcheck_tb;
     #1 core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
 
-    // Four fabric periods with both clocks running, then check inside reset
-    #50 check("in reset");
+    // Past the minimum reset length (six fabric and four core periods, 108.3 ns) with both clocks
+    // running, then check inside reset
+    #110 check("in reset");
 
     // Release, then a frame start packet offered in the first cycle after release
     #3 core_rst_n = 1'b1;

@@ -6,7 +6,9 @@ module puffin_ptr_tb;
   localparam int PIXEL_DEPTH = 16384;
   localparam int FRAME_DEPTH = 256;
   localparam longint FABRIC_HALF_PS = 6250;
+  localparam longint FABRIC_PERIOD_PS = 2 * FABRIC_HALF_PS;
   localparam longint FABRIC_PHASE_PS = 1700;    // fabric edges start 1.7 ns after the core clock
+  localparam longint EARLY_SAMPLE_PS = 5000;    // the output budget of in_ready
   localparam longint STALL_LIMIT_PS = 200_000_000;
 
   // COMMAND CODES
@@ -21,8 +23,9 @@ module puffin_ptr_tb;
   localparam logic [7:0] OP_TIMEOUT = 8'h08;
   localparam logic [7:0] OP_STALL = 8'h09;
   localparam logic [7:0] OP_RATE = 8'h0a;
+  localparam logic [7:0] OP_EARLY_HOST = 8'h0b;
 
-  localparam int RESET_STREAM = 0;      // host keeps in_valid high through a fabric reset
+  localparam int RESET_STREAM = 0;      // host streams on through a fabric reset
 
   localparam int WORD_LAST = 0;
   localparam int WORD_MARK = 1;
@@ -31,11 +34,10 @@ module puffin_ptr_tb;
   localparam int FRAME_MEASURE = 1;
   localparam int FRAME_END = 7;
 
-  localparam int RISE_NONE = 0;
-  localparam int RISE_LOW = 1;
-  localparam int RISE_EITHER = 2;
-  localparam int RISE_HIGH = 3;
-  localparam int EDGE_COUNT_LIMIT = 1000;
+  localparam int READY_FREE = 0;
+  localparam int READY_LOW = 1;
+  localparam int READY_EITHER = 2;
+  localparam int READY_HIGH = 3;
 
   // DEVICE
   logic core_clk = 1'b0;
@@ -82,6 +84,8 @@ module puffin_ptr_tb;
   bit armed = 1'b0;                    // protocol checks start once the first reset has acted
   longint core_period_ps = 8333;
   longint core_high_ps = 4166;
+  longint core_first_ps = 0;           // first rising edge of each clock
+  longint fabric_first_ps = 0;
   longint core_rise_ps = -1;
   longint core_next_ps = -1;
   longint core_fall_ps = -1;
@@ -98,41 +102,51 @@ module puffin_ptr_tb;
   logic [31:0] core_sample_data = '0;
   logic fabric_transfer = 1'b0;
   logic fabric_sample_ready = 1'b0;
-  logic fabric_sample_core_rst_n = 1'b1;
-  logic fabric_sample_fabric_rst_n = 1'b1;
+  logic fabric_early_ready = 1'b0;     // EARLY_SAMPLE_PS before the edge, where a host may sample it
+  logic fabric_early_transfer = 1'b0;
+  longint early_samples = 0;
 
   // resets
   int resets_active = 0;
-  int core_edges_in_reset = 0;          // core edges since core_rst_n fell
+  int close_edges = 3;                 // fabric edges from a pin's fall to the close edge, test mode 1
   longint core_reset_fall_ps = -1;
   longint fabric_reset_fall_ps = -1;
+  longint core_close_ps = -1;
+  longint fabric_close_ps = -1;
+  longint core_reset_edge_ps = -1;     // core edge after which the core is in reset
+  bit core_cut_pending = 1'b0;
+  bit core_held = 1'b0;                // from the core's reset edge to the release of core_rst_n
+  bit port_closed = 1'b0;              // from a close edge until in_ready rises
+  longint close_cycle = 0;
+  string closed_by = "";
   bit host_abort = 1'b0;
-  bit host_streams = 1'b0;              // the word on offer stays valid until the fabric reset ends
+  bit host_streams = 1'b0;             // the host goes on offering words through a fabric reset
+  bit host_early = 1'b0;               // the host counts a word taken from fabric_early_ready
   bit mark_taken = 1'b0;
   bit mark_offered = 1'b0;
+  bit mark_pending = 1'b0;             // a swept word was offered when the reset fell
+  bit mark_judged = 1'b0;              // judged on the edge after the close edge
   bit mark_complete = 1'b1;
   longint last_accept_ps = 0;
   longint words_taken = 0;
   longint measure_accept_cycle = -1;
 
-  // in_ready rise after a release
-  int ready_after_core_release = 5;      // core edges, test mode 1
-  int ready_after_fabric_release = 3;    // core edges, test mode 1
-  int rise_after_ready = 3;              // fabric edges after the ready edge
-  int rise_after_fabric_release = 5;     // fabric edges, test mode 3
-  int core_edges_since_core_release = 0;
-  int core_edges_since_fabric_release = 0;
-  int fabric_edges_since_fabric_release = 0;
-  int fabric_edges_since_release = 0;    // since the later release
-  int fabric_edges_since_ready = 0;
-  int ready_core_edges = 0;
+  // in_ready after a release
+  int ready_after_core_take = 5;       // core edges, test mode 1
+  int ready_after_fabric_take = 3;     // core edges, test mode 1
+  int rise_after_ready = 3;            // fabric edges after the ready edge
+  int rise_after_fabric_take = 3;      // fabric edges
+  int ready_expected = READY_FREE;     // for the value that the last fabric edge registered
   bit rise_pending = 1'b0;
-  bit ready_tied = 1'b0;                 // a fabric edge fell in the time step of the ready edge
-  int rise_expected = RISE_NONE;         // for the value that the last fabric edge registered
   longint core_release_ps = 0;
   longint fabric_release_ps = 0;
+  longint core_take_ps = 0;
+  longint fabric_take_ps = 0;
   longint release_ps = 0;
-  longint ready_ps = -1;
+  longint ready_early_ps = 0;
+  longint ready_late_ps = 0;
+  longint rise_early_ps = 0;
+  longint rise_late_ps = 0;
   string release_name = "";
   int rises_checked = 0;
   int rise_edges_min = 0;
@@ -209,11 +223,12 @@ module puffin_ptr_tb;
     #(FABRIC_PHASE_PS / 1000.0);
     forever begin
       fabric_next_ps = now_ps() + FABRIC_HALF_PS;
-      #(FABRIC_HALF_PS / 1000.0);
+      #((FABRIC_HALF_PS - EARLY_SAMPLE_PS) / 1000.0);
+      fabric_early_ready = in_ready;
+      #(EARLY_SAMPLE_PS / 1000.0);
       fabric_transfer = in_valid && in_ready;
+      fabric_early_transfer = in_valid && fabric_early_ready;
       fabric_sample_ready = in_ready;
-      fabric_sample_core_rst_n = core_rst_n;
-      fabric_sample_fabric_rst_n = fabric_rst_n;
       fabric_cycle++;
       fabric_rise_ps = now_ps();
       fabric_next_ps = fabric_rise_ps + FABRIC_HALF_PS;
@@ -223,6 +238,31 @@ module puffin_ptr_tb;
       fabric_clk = 1'b0;
     end
   end
+
+  // The n-th rising edge after a time, counting an edge at that time only with tie set. Both
+  // clocks are periodic from their first edge, so every edge of a reset sequence is known ahead.
+  function automatic longint edge_after(input longint first_ps, input longint period_ps, input longint time_ps,
+                                        input int n, input bit tie);
+    longint index;
+    index = 0;
+    if (time_ps >= first_ps) begin
+      index = (time_ps - first_ps) / period_ps;
+      if (!tie || (time_ps - first_ps) % period_ps != 0) index++;
+    end
+    return first_ps + (index + n - 1) * period_ps;
+  endfunction
+
+  function automatic longint fabric_edge_after(input longint time_ps, input int n, input bit tie);
+    return edge_after(fabric_first_ps, FABRIC_PERIOD_PS, time_ps, n, tie);
+  endfunction
+
+  function automatic longint core_edge_after(input longint time_ps, input int n, input bit tie);
+    return edge_after(core_first_ps, core_period_ps, time_ps, n, tie);
+  endfunction
+
+  function automatic longint later(input longint one, input longint two);
+    return one > two ? one : two;
+  endfunction
 
   // A bench change that lands on a clock edge would race the device, so it moves by 1 ps.
   task automatic clear_of_edges();
@@ -236,20 +276,12 @@ module puffin_ptr_tb;
   endtask
 
   // RESETS
-  // A reset pin clears in_ready at once, so the value that the last fabric edge registered is
-  // checked before the pin falls rather than at the next edge.
-  task automatic rise_checked_at_fall();
-    if (armed) check_rise(in_ready, fabric_rise_ps);
-    rise_expected = RISE_NONE;
-  endtask
-
-  // The fall time is set ahead of the pin, so a check woken by the pin sees it.
-  task automatic core_reset_falls();
-    rise_checked_at_fall();
-    core_reset_fall_ps = now_ps();
-    core_rst_n = 1'b0;
-    rise_pending = 1'b0;
-    core_edges_in_reset = 0;
+  // A frame in progress is cut, and the epoch moves on, at the core's reset edge: until then its
+  // pixels keep leaving.
+  task automatic core_enters_reset();
+    core_held = 1'b1;
+    if (!core_cut_pending) return;
+    core_cut_pending = 1'b0;
     epoch++;
     if (pixel_index > 0) begin
       $display("frame %0d cut by core reset after %0d pixels", frame_index, pixel_index);
@@ -259,39 +291,61 @@ module puffin_ptr_tb;
     end
   endtask
 
-  // The rise of in_ready is timed from the later release, once both pins are high.
+  // In function mode the core is in reset from the second core edge after the close edge of
+  // core_rst_n. A core edge in the time step of the close edge may or may not count, and the
+  // later edge is taken, so the pixel port is checked from the edge after it.
+  task automatic core_reset_falls();
+    core_reset_fall_ps = now_ps();
+    core_rst_n = 1'b0;
+    core_close_ps = fabric_edge_after(core_reset_fall_ps, close_edges, 1'b0);
+    core_cut_pending = 1'b1;
+    if (test_mode) begin
+      core_enters_reset();
+    end else begin
+      core_reset_edge_ps = core_edge_after(core_close_ps, 2, 1'b0);
+    end
+  endtask
+
+  // The rise of in_ready is predicted from the take edges, once both pins are high. Where an edge
+  // of the other clock shares a time step with a take or ready edge it may or may not count, so the
+  // rise may come on any fabric edge from the earliest to the latest reading.
   task automatic start_rise_check();
+    longint floor_ps;
     if (!core_rst_n || !fabric_rst_n) return;
     release_name = core_release_ps == fabric_release_ps ? "both resets" :
                    core_release_ps > fabric_release_ps ? "core_rst_n" : "fabric_rst_n";
     release_ps = now_ps();
+    ready_early_ps = later(core_edge_after(core_take_ps, ready_after_core_take, 1'b1),
+                           core_edge_after(fabric_take_ps, ready_after_fabric_take, 1'b1));
+    ready_late_ps = later(core_edge_after(core_take_ps, ready_after_core_take, 1'b0),
+                          core_edge_after(fabric_take_ps, ready_after_fabric_take, 1'b0));
+    floor_ps = fabric_edge_after(fabric_take_ps, rise_after_fabric_take, 1'b0);
+    rise_early_ps = later(fabric_edge_after(ready_early_ps, rise_after_ready, 1'b1), floor_ps);
+    rise_late_ps = later(fabric_edge_after(ready_late_ps, rise_after_ready, 1'b0), floor_ps);
     rise_pending = 1'b1;
-    ready_ps = -1;
-    ready_tied = 1'b0;
-    fabric_edges_since_release = 0;
-    fabric_edges_since_ready = 0;
   endtask
 
+  // In function mode a release is taken on the third fabric edge after it, in test mode at once.
   task automatic core_released();
+    if (core_cut_pending) fail("core_rst_n released before the core's reset edge");
     core_rst_n = 1'b1;
     core_release_ps = now_ps();
-    core_edges_since_core_release = 0;
+    core_take_ps = test_mode ? core_release_ps : fabric_edge_after(core_release_ps, 3, 1'b0);
+    core_held = 1'b0;
     start_rise_check();
   endtask
 
   task automatic fabric_released();
     fabric_rst_n = 1'b1;
-    core_edges_since_fabric_release = 0;
-    fabric_edges_since_fabric_release = 0;
     fabric_release_ps = now_ps();
+    fabric_take_ps = test_mode ? fabric_release_ps : fabric_edge_after(fabric_release_ps, 3, 1'b0);
     start_rise_check();
   endtask
 
   task automatic fabric_reset_falls(input bit stream);
-    rise_checked_at_fall();
     fabric_reset_fall_ps = now_ps();
     fabric_rst_n = 1'b0;
-    rise_pending = 1'b0;
+    fabric_close_ps = fabric_edge_after(fabric_reset_fall_ps, close_edges, 1'b0);
     host_streams = stream;
     if (!stream) in_valid = 1'b0;
     host_abort = 1'b1;
@@ -328,27 +382,29 @@ module puffin_ptr_tb;
     join
   endtask
 
-  // A nonzero repeat gap asserts the same resets again that many ns after the later release.
+  // A nonzero repeat gap asserts the same resets again that many ns after the later release. In
+  // test mode the port closes on the first fabric edge after the fall instead of the third, so a
+  // reset that follows a word falls two fabric periods later there: at the full rate its close
+  // edge then takes the same word in both modes.
   task automatic apply_reset(input longint reference_ps, input longint delay_ps, input longint core_ps,
-                             input longint fabric_ps, input logic [3:0] lag, input logic [7:0] flags);
+                             input longint fabric_ps, input logic [3:0] lag, input logic [7:0] flags,
+                             input bit after_word);
     longint target;
-    string swept;
     int repeat_ns;
     longint core_lag_ps;
     longint fabric_lag_ps;
     core_lag_ps = lag[3] ? longint'(lag[2:0]) * 2000 : 0;
     fabric_lag_ps = lag[3] ? 0 : longint'(lag[2:0]) * 2000;
     target = reference_ps + delay_ps;
+    if (test_mode && after_word) target += 2 * FABRIC_PERIOD_PS;
     if (target > now_ps()) #((target - now_ps()) / 1000.0);
     clear_of_edges();
-    mark_complete = mark_taken;
-    swept = "";
-    if (mark_offered) swept = mark_complete ? ", swept word taken" : ", swept word not taken";
-    $display("reset at %0.3f us: core %0d ps, fabric %0d ps, %0d ps after its reference%s",
-             real'(now_ps()) / 1e6, core_ps, fabric_ps, now_ps() - reference_ps, swept);
+    mark_pending = mark_offered;
+    mark_offered = 1'b0;
+    $display("reset at %0.3f us: core %0d ps, fabric %0d ps, %0d ps after its reference",
+             real'(now_ps()) / 1e6, core_ps, fabric_ps, now_ps() - reference_ps);
     if (core_lag_ps > 0) $display("core_rst_n falls %0d ps after fabric_rst_n", core_lag_ps);
     if (fabric_lag_ps > 0) $display("fabric_rst_n falls %0d ps after core_rst_n", fabric_lag_ps);
-    mark_offered = 1'b0;
     reset_pulse(core_ps, fabric_ps, flags[RESET_STREAM], core_lag_ps, fabric_lag_ps);
     repeat_ns = flags[7:1];
     if (repeat_ns > 0) begin
@@ -367,16 +423,20 @@ module puffin_ptr_tb;
   bit in_packet = 1'b0;
   bit skipping = 1'b0;
 
+  // A host that streams through a fabric reset offers its next word at once, and gives up a packet
+  // only at a word that the port does not take before the release.
   task automatic offer(input logic [63:0] data, input logic [7:0] flags, output bit taken);
     taken = 1'b0;
-    while (!fabric_rst_n) @(posedge fabric_rst_n);
+    if (!(host_abort && host_streams)) begin
+      while (!fabric_rst_n) @(posedge fabric_rst_n);
+    end
     if (gap_percent > 0 && $urandom_range(99) < gap_percent) begin
       clear_of_edges();
       in_valid = 1'b0;
       repeat ($urandom_range(3, 1)) @(posedge fabric_clk);
       while (!fabric_rst_n) @(posedge fabric_rst_n);
     end
-    if (host_abort) return;
+    if (host_abort && !host_streams) return;
     clear_of_edges();
     if (flags[WORD_MARK]) begin
       mark_taken = 1'b0;
@@ -387,7 +447,7 @@ module puffin_ptr_tb;
     in_valid = 1'b1;
     forever begin
       @(posedge fabric_clk);
-      if (fabric_transfer) begin
+      if (host_early ? fabric_early_transfer : fabric_transfer) begin
         taken = 1'b1;
         words_taken++;
         last_accept_ps = fabric_rise_ps;
@@ -417,7 +477,7 @@ module puffin_ptr_tb;
 
   task automatic word_command(input logic [63:0] data, input logic [7:0] flags);
     bit taken;
-    if (host_abort) begin
+    if (host_abort && !host_streams) begin
       host_abort = 1'b0;
       skipping = in_packet;
       in_packet = 1'b0;
@@ -477,10 +537,12 @@ module puffin_ptr_tb;
             automatic longint fabric_ps = longint'(data[59:40]);
             automatic logic [3:0] lag = data[63:60];
             automatic logic [7:0] flags = arg;
-            apply_reset(from_ps, delay_ps, core_ps, fabric_ps, lag, flags);
+            automatic bit after_word = previous_was_word;
+            apply_reset(from_ps, delay_ps, core_ps, fabric_ps, lag, flags, after_word);
           join_none
         end
         OP_HOLD: wait (resets_active == 0);
+        OP_EARLY_HOST: host_early = arg[0];
         OP_GAPS: gap_percent = arg;
         OP_TIMEOUT: timeout_ps = longint'(data) * 1000;
         OP_RATE: begin
@@ -609,99 +671,122 @@ module puffin_ptr_tb;
   bit held_known = 1'b0;
 
   always @(posedge core_clk) begin
-    if (core_rst_n) core_edges_in_reset = 0;
-    else core_edges_in_reset++;
-    if (core_rst_n && core_edges_since_core_release < EDGE_COUNT_LIMIT) core_edges_since_core_release++;
-    if (fabric_rst_n && core_edges_since_fabric_release < EDGE_COUNT_LIMIT) core_edges_since_fabric_release++;
-    if (rise_pending && ready_ps < 0 && core_edges_since_core_release >= ready_after_core_release &&
-        core_edges_since_fabric_release >= ready_after_fabric_release) begin
-      ready_ps = core_rise_ps;
-      ready_tied = fabric_rise_ps == core_rise_ps;
-      ready_core_edges = core_edges_since_core_release < core_edges_since_fabric_release ?
-                         core_edges_since_core_release : core_edges_since_fabric_release;
-    end
     if (armed) begin
-      if (!core_rst_n && core_edges_in_reset > 0 && core_sample_valid) begin
-        fail("pix_valid high while core_rst_n is asserted");
-      end
+      if (core_held && core_sample_valid) fail("pix_valid high after the core's reset edge");
       if (core_sample_valid) begin
         check_pixel(core_sample_data);
-      end else if (held_known && core_rst_n && core_sample_data != held_data) begin
+      end else if (held_known && !core_held && core_sample_data != held_data) begin
         fail($sformatf("pix_data changed from %08h to %08h with pix_valid low", held_data, core_sample_data));
       end
       held_data = core_sample_data;
-      held_known = core_rst_n;
     end
+    if (core_rise_ps == core_reset_edge_ps) core_enters_reset();
+    if (armed) held_known = !core_held;
   end
 
   // PROTOCOL CHECKS
-  // in_ready is undefined until the first fabric edge after power-up, so the reset rule holds from the second.
+  function automatic int fabric_edge_number(input longint edge_ps, input longint event_ps);
+    return int'((edge_ps - fabric_edge_after(event_ps, 1, 1'b0)) / FABRIC_PERIOD_PS) + 1;
+  endfunction
+
+  // Each edge sees the value that the previous edge registered, so it answers that edge's
+  // expectation. Then the expectation for the value that this edge registers is set.
   always @(posedge fabric_clk) begin
-    string asserted;
-    if ((armed || fabric_cycle > 1) && fabric_sample_ready && !(fabric_sample_core_rst_n && fabric_sample_fabric_rst_n)) begin
-      asserted = "both resets";
-      if (fabric_sample_core_rst_n) asserted = "fabric_rst_n";
-      if (fabric_sample_fabric_rst_n) asserted = "core_rst_n";
-      if (fabric_transfer) fail($sformatf("word taken on fabric edge %0d with %s asserted", fabric_cycle, asserted));
-      fail($sformatf("in_ready high on fabric edge %0d with %s asserted", fabric_cycle, asserted));
+    if (fabric_early_ready != fabric_sample_ready) begin
+      fail($sformatf("in_ready was %0d %0.1f ns before fabric edge %0d and %0d at the edge", fabric_early_ready,
+                     real'(EARLY_SAMPLE_PS) / 1000.0, fabric_cycle, fabric_sample_ready));
     end
-    if (armed) check_rise(fabric_sample_ready, fabric_rise_ps - 2 * FABRIC_HALF_PS);
-    if (fabric_rst_n && fabric_edges_since_fabric_release < EDGE_COUNT_LIMIT) fabric_edges_since_fabric_release++;
-    rise_expected = RISE_NONE;
-    if (rise_pending) begin
-      fabric_edges_since_release++;
-      if (ready_ps == fabric_rise_ps) ready_tied = 1'b1;
-      else if (ready_ps >= 0) fabric_edges_since_ready++;
-      rise_expected = RISE_LOW;
-      if (ready_ps >= 0 && fabric_edges_since_fabric_release >= rise_after_fabric_release) begin
-        // A fabric edge in the time step of the ready edge may or may not see the ready flag.
-        if (fabric_edges_since_ready >= rise_after_ready) rise_expected = RISE_HIGH;
-        else if (ready_tied && fabric_edges_since_ready + 1 >= rise_after_ready) rise_expected = RISE_EITHER;
+    early_samples++;
+    check_ready();
+
+    // A swept word counts as taken if the port took it before the reset's close edge.
+    if (mark_judged) begin
+      mark_judged = 1'b0;
+      mark_complete = mark_taken;
+      if (mark_complete) $display("swept word taken");
+      else $display("swept word not taken");
+    end
+
+    if (fabric_rise_ps == core_close_ps || fabric_rise_ps == fabric_close_ps) begin
+      if (!port_closed) begin
+        closed_by = fabric_rise_ps != fabric_close_ps ? "core_rst_n" :
+                    fabric_rise_ps != core_close_ps ? "fabric_rst_n" : "both resets";
+        close_cycle = fabric_cycle;
       end
+      port_closed = 1'b1;
+      rise_pending = 1'b0;
+      mark_judged = mark_pending;
+      mark_pending = 1'b0;
+    end
+
+    ready_expected = READY_FREE;
+    if (rise_pending) begin
+      if (fabric_rise_ps < rise_early_ps) ready_expected = READY_LOW;
+      else if (fabric_rise_ps < rise_late_ps) ready_expected = READY_EITHER;
+      else ready_expected = READY_HIGH;
+    end else if (port_closed) begin
+      ready_expected = READY_LOW;
     end
   end
 
-  // The value is the one that the previous fabric edge (at edge_ps) registered, so it answers that
-  // edge's expectation.
-  task automatic check_rise(input logic ready, input longint edge_ps);
+  // From the close edge in_ready is low until the rise rule lets it rise, and it rises on the edge
+  // that the rule gives.
+  task automatic check_ready();
+    longint edge_ps;
     longint rise_ps;
     int edges;
-    if (rise_expected == RISE_NONE) return;
-    edges = fabric_edges_since_release;
-    if (!ready) begin
-      if (rise_expected == RISE_HIGH) begin
-        fail($sformatf("in_ready still low on fabric edge %0d after the release of %s, ready edge at core edge %0d",
-                       edges, release_name, ready_core_edges));
+    string place;
+    if (ready_expected == READY_FREE) return;
+    edge_ps = fabric_rise_ps - FABRIC_PERIOD_PS;
+    if (!fabric_sample_ready) begin
+      if (ready_expected == READY_HIGH) begin
+        fail($sformatf("in_ready still low on fabric edge %0d after the release of %s, the edge that the rise rule gives",
+                       fabric_edge_number(edge_ps, release_ps), release_name));
       end
       return;
     end
-    if (rise_expected == RISE_LOW) begin
-      fail($sformatf("in_ready rose on fabric edge %0d after the release of %s, %s", edges, release_name,
-                     ready_ps < 0 ? "before the ready edge" : $sformatf("%0d fabric edges after the ready edge", fabric_edges_since_ready)));
+    if (ready_expected == READY_LOW) begin
+      if (rise_pending) begin
+        fail($sformatf("in_ready rose on fabric edge %0d after the release of %s, before edge %0d that the rise rule gives",
+                       fabric_edge_number(edge_ps, release_ps), release_name,
+                       fabric_edge_number(rise_early_ps, release_ps)));
+      end
+      if (fabric_transfer) begin
+        fail($sformatf("word taken on fabric edge %0d, after the close edge of %s (edge %0d)", fabric_cycle,
+                       closed_by, close_cycle));
+      end
+      place = fabric_cycle - 1 == close_cycle ? "on" : "after";
+      fail($sformatf("in_ready registered high on fabric edge %0d, %s the close edge of %s (edge %0d)",
+                     fabric_cycle - 1, place, closed_by, close_cycle));
     end
+    edges = fabric_edge_number(edge_ps, release_ps);
     rise_ps = edge_ps - release_ps;
-    $display("in_ready rose on fabric edge %0d (%0.3f ns) after the release of %s, %0d after the ready edge at core edge %0d",
-             edges, real'(rise_ps) / 1000.0, release_name, fabric_edges_since_ready, ready_core_edges);
+    place = "";
+    if (rise_early_ps != rise_late_ps) begin
+      place = $sformatf(" (edge %0d to %0d allowed)", fabric_edge_number(rise_early_ps, release_ps),
+                        fabric_edge_number(rise_late_ps, release_ps));
+    end
+    $display("in_ready rose on fabric edge %0d (%0.3f ns) after the release of %s, %0d after the ready edge%s",
+             edges, real'(rise_ps) / 1000.0, release_name, fabric_edge_number(edge_ps, ready_late_ps), place);
     if (rises_checked == 0 || edges < rise_edges_min) rise_edges_min = edges;
     if (rises_checked == 0 || edges > rise_edges_max) rise_edges_max = edges;
     if (rises_checked == 0 || rise_ps < rise_ps_min) rise_ps_min = rise_ps;
     if (rises_checked == 0 || rise_ps > rise_ps_max) rise_ps_max = rise_ps;
     rises_checked++;
     rise_pending = 1'b0;
+    port_closed = 1'b0;
   endtask
 
-  // Away from a fabric edge in_ready may only fall, at the instant a reset pin falls.
+  // in_ready comes from a plain register, so it changes only on a rising fabric_clk edge.
   always @(in_ready) begin
-    if (armed && now_ps() != fabric_rise_ps) begin
-      if (in_ready) fail("in_ready rose away from a fabric_clk edge");
-      if (now_ps() != core_reset_fall_ps && now_ps() != fabric_reset_fall_ps) begin
-        fail("in_ready fell away from a fabric_clk edge and from the fall of a reset pin");
-      end
+    if (clocks_on && now_ps() != fabric_rise_ps) begin
+      fail($sformatf("in_ready %s away from a fabric_clk edge", in_ready ? "rose" : "fell"));
     end
   end
 
+  // Only in test mode does core_rst_n reach the pixel port between edges.
   always @(pix_valid or pix_data) begin
-    if (armed && now_ps() != core_rise_ps && now_ps() != core_reset_fall_ps) begin
+    if (armed && now_ps() != core_rise_ps && !(test_mode && now_ps() == core_reset_fall_ps)) begin
       fail($sformatf("pixel port changed (valid %0d, data %08h) away from a core_clk edge", pix_valid, pix_data));
     end
   end
@@ -731,9 +816,9 @@ module puffin_ptr_tb;
     // In test mode each reset follows its pin, so the function runs without the synchronizers.
     if ($test$plusargs("test_mode")) begin
       test_mode = 1'b1;
-      ready_after_core_release = 1;
-      ready_after_fabric_release = 1;
-      rise_after_fabric_release = 3;
+      close_edges = 1;
+      ready_after_core_take = 1;
+      ready_after_fabric_take = 1;
     end
     path = {"tests/cases/", test_name, "_commands.hex"};
     $readmemh(path, commands);
@@ -750,6 +835,10 @@ module puffin_ptr_tb;
     $display("test %s: %0d frames, core period %0d ps, fabric period %0d ps, test_mode %0d", test_name,
              frame_count, core_period_ps, 2 * FABRIC_HALF_PS, test_mode);
 
+    // The design's own assertions hold from its first reset. Before the reset reaches each domain
+    // its flops start from any value, so they are turned on at the first release.
+    $assertoff;
+
     // Both resets are asserted with the clocks stopped and held for first_reset_ps once they run.
     #0.001;
     core_reset_fall_ps = now_ps();
@@ -757,10 +846,17 @@ module puffin_ptr_tb;
     core_rst_n = 1'b0;
     fabric_rst_n = 1'b0;
     #(clock_delay_ps / 1000.0);
+    core_first_ps = now_ps() + core_period_ps - core_high_ps;
+    fabric_first_ps = now_ps() + FABRIC_PHASE_PS + FABRIC_HALF_PS;
     clocks_on = 1'b1;
+    core_close_ps = fabric_edge_after(now_ps(), close_edges, 1'b0);
+    fabric_close_ps = core_close_ps;
+    if (test_mode) core_enters_reset();
+    else core_reset_edge_ps = core_edge_after(core_close_ps, 2, 1'b0);
     #(first_reset_ps / 1000.0);
     clear_of_edges();
-    if (core_edges_in_reset < 3) fail("first reset saw fewer than three core edges");
+    if (!core_held) fail("the first reset ended before the core entered reset");
+    $asserton;
     armed = 1'b1;
     core_released();
     fabric_released();
@@ -783,6 +879,8 @@ module puffin_ptr_tb;
     end
     $display("in_ready rose after %0d releases, on fabric edges %0d to %0d (%0.3f to %0.3f ns) after the later release",
              rises_checked, rise_edges_min, rise_edges_max, real'(rise_ps_min) / 1000.0, real'(rise_ps_max) / 1000.0);
+    $display("in_ready sampled %0.1f ns before each of %0d fabric edges, equal to the value at the edge",
+             real'(EARLY_SAMPLE_PS) / 1000.0, early_samples);
     $display("FIGURE cycles %0d", core_cycle);
     $display("BENCH PASS");
     $finish;

@@ -24,8 +24,9 @@ OP_SETUP = 0x07
 OP_TIMEOUT = 0x08
 OP_STALL = 0x09
 OP_RATE = 0x0A
+OP_EARLY_HOST = 0x0B
 
-RESET_STREAM = 0x01              # the host keeps in_valid high through a fabric reset
+RESET_STREAM = 0x01              # the host streams on through a fabric reset
 
 WORD_LAST = 0x01
 WORD_MARK = 0x02                 # the last word of a swept packet
@@ -37,7 +38,8 @@ FRAME_END = 0x80
 
 CORE_PS = 8333
 FABRIC_PS = 12500
-MIN_RESET_PS = 4 * FABRIC_PS     # four periods of the slower clock
+MIN_RESET_PS = 6 * FABRIC_PS + 4 * CORE_PS
+CLOSE_WORDS = 3                  # words that the port takes after a reset pin falls, at the full rate
 UNITS_PER_POST = 32
 
 
@@ -226,14 +228,25 @@ class Case:
     def stall(self, frame, words):
         self.commands.append((OP_STALL, 0, frame | words << 32))
 
-    def reset(self, core_ps=0, fabric_ps=0, delay_ps=1000, stream=False, repeat_ns=0, later=None, lag_ns=0):
+    def early_host(self, early=True):
+        """The host counts a word as taken from in_ready sampled 5.0 ns before the edge."""
+        self.commands.append((OP_EARLY_HOST, int(early), 0))
+
+    def reset(self, core_ps=0, fabric_ps=0, delay_ps=1000, stream=False, repeat_ns=0, later=None, lag_ns=0,
+              ahead=0):
         """With repeat_ns the same resets are asserted again that many ns after the later release.
-        The pin named by 'later' falls lag_ns (even, up to 14) after the other."""
+        The pin named by 'later' falls lag_ns (even, up to 14) after the other. With 'ahead' the
+        command goes before the last words sent, and its delay counts from the first of them: with
+        ahead=CLOSE_WORDS and a delay under one fabric period, the close edge takes the last word
+        sent when the host streams at the full rate. The model is reset after the last word sent."""
         assert delay_ps < 1 << 20 and core_ps < 1 << 20 and fabric_ps < 1 << 20 and repeat_ns < 128
         assert lag_ns % 2 == 0 and lag_ns <= 14
         flags = (RESET_STREAM if stream else 0) | repeat_ns << 1
         lag = (8 if later == "core" else 0) | lag_ns // 2
-        self.commands.append((OP_RESET, flags, delay_ps | core_ps << 20 | fabric_ps << 40 | lag << 60))
+        command = (OP_RESET, flags, delay_ps | core_ps << 20 | fabric_ps << 40 | lag << 60)
+        place = len(self.commands) - ahead
+        assert not ahead or all(op == OP_WORD for op, _, _ in self.commands[place - 1:])
+        self.commands.insert(place, command)
         for _ in range(2 if repeat_ns else 1):
             self.resets += 1
             if core_ps:
@@ -243,11 +256,12 @@ class Case:
                 self.block.fabric_reset()
 
     # RESET CUTTING A PACKET
-    def cut_by_core(self, packet, after, core_ps=MIN_RESET_PS, fabric_ps=0, delay_ps=1000):
-        """A core reset after word 'after' of a packet. The host is unaware and sends the rest,
-        which the fabric side drops. With a fabric reset too, the host abandons the packet."""
+    def cut_by_core(self, packet, after, core_ps=MIN_RESET_PS, fabric_ps=0, delay_ps=1000, ahead=0):
+        """A core reset after word 'after' of a packet, or with 'ahead' one whose close edge takes
+        that word (see reset). The host is unaware and sends the rest, which the fabric side drops.
+        With a fabric reset too, the host abandons the packet."""
         self.send(packet[:after + 1])
-        self.reset(core_ps=core_ps, fabric_ps=fabric_ps, delay_ps=delay_ps)
+        self.reset(core_ps=core_ps, fabric_ps=fabric_ps, delay_ps=delay_ps, ahead=ahead)
         self.send(packet[after + 1:], feed=not fabric_ps)
         self.hold()
 
@@ -455,14 +469,14 @@ def reset_mid(scene):
 
     # Both resets inside a tile packet, fabric shorter than core
     case.wait(third, 20)
-    case.cut_by_core(model.tile_packet(*second_tile), after=300, core_ps=100_000, fabric_ps=60_000)
+    case.cut_by_core(model.tile_packet(*second_tile), after=300, core_ps=160_000, fabric_ps=110_000)
     case.groups(far, scene["sun"], scene["refl"], scene["lim"])
     case.tile(*second_tile)
     case.start()
 
     # Both resets, core shorter than fabric, between packets
     case.wait(len(case.frames) - 1)
-    case.reset(core_ps=60_000, fabric_ps=110_000)
+    case.reset(core_ps=110_000, fabric_ps=160_000)
     case.hold()
     case.groups(small, scene["sun"], scene["refl"], scene["lim"])
     notile = case.start()
@@ -492,8 +506,8 @@ def reset_mid(scene):
 
 
 def reset_min(scene):
-    # Resets start asserted with both clocks stopped, and are released four fabric periods after
-    # the clocks start.
+    # Resets start asserted with both clocks stopped, and are released the minimum length after the
+    # clocks start.
     case = Case("reset_min", clock_delay_ps=200_000, reset_ps=MIN_RESET_PS)
     small = dict(scene["cam"], width=8, height=8)
     other_tile = terrain_tile(3, 3, 0)
@@ -580,6 +594,11 @@ def trap_packet():
     return model.raw_packet(0x5A, data)
 
 
+def disguised_packet(cam):
+    """An ignored packet whose data words form a complete camera group."""
+    return model.raw_packet(0xA7, [word for word, _ in model.camera_packet(cam)])
+
+
 def sweep_core(scene):
     case = Case("sweep_core", gaps=0)
     tiny = dict(scene["cam"], width=5, height=3)
@@ -588,7 +607,43 @@ def sweep_core(scene):
     frame = case.start()
     packet = trap_packet()
 
-    # Core reset, then both, over successive core and fabric edges around the last word
+    # The host counts a word as taken from in_ready sampled 5.0 ns before the edge, and core_rst_n
+    # falls 0.5 to 4.5 ns before the edge that offers the last word of a limits packet. The port
+    # must take that word as the host saw it, so the camera group sent after the reset renders.
+    case.early_host()
+    limits = model.limits_packet(scene["lim"])
+    for lead_ps in range(500, 5000, 1000):
+        case.wait(frame)
+        case.gap(24)
+        case.send(limits)
+        case.send(limits)
+        case.reset(core_ps=MIN_RESET_PS, delay_ps=FABRIC_PS - lead_ps, ahead=1)
+        case.hold()
+        case.groups(dict(tiny, width=4, height=3))
+        frame = case.start()
+        assert len(case.frames[frame]["a"]) == 12
+
+    # The same before the edge that offers the header of an ignored packet whose data words form a
+    # camera group. The host streams on, and the fabric side must drop the rest of the packet: the
+    # frame start after it has no pixel, and the one after a camera group of 4 x 3 has twelve.
+    disguised = disguised_packet(dict(tiny, width=2, height=2))
+    for lead_ps in range(500, 5000, 1000):
+        case.wait(frame)
+        case.gap(24)
+        case.send(limits)
+        case.send(disguised[:CLOSE_WORDS])
+        case.reset(core_ps=MIN_RESET_PS, delay_ps=FABRIC_PS - lead_ps, ahead=CLOSE_WORDS)
+        case.send(disguised[CLOSE_WORDS:])
+        frame = case.start()
+        assert not case.frames[frame]["a"]
+        case.groups(dict(tiny, width=4, height=3))
+        frame = case.start()
+        assert len(case.frames[frame]["a"]) == 12
+    case.early_host(False)
+
+    # Core reset, then both, over successive core and fabric edges around the last word. The core
+    # reset alone counts from three words earlier, so that its close edge comes before, on and after
+    # the edge that takes the last word.
     for point in range(20):
         both = point >= 14
         delay = 700 + (point % 14) * 3700 if not both else 700 + (point - 14) * 8300
@@ -596,18 +651,19 @@ def sweep_core(scene):
         case.gap(24)
         fabric_ps = MIN_RESET_PS if both else 0
         case.cut_by_core(packet, after=len(packet) - 2, core_ps=MIN_RESET_PS, fabric_ps=fabric_ps,
-                         delay_ps=delay)
+                         delay_ps=delay, ahead=0 if both else CLOSE_WORDS)
         case.groups(dict(tiny, width=1 + point % 4, height=1 + point % 3))
         frame = case.start()
         assert count(case.frames[frame]["a"], "notile") == len(case.frames[frame]["a"])
 
-    # Core reset at successive words of the tail. The rest must be dropped: read as packets, it
-    # would set the trap's groups, which the frames below leave at their reset values and would show.
+    # Core reset closing the port at successive words of the tail. The rest must be dropped: read
+    # as packets, it would set the trap's groups, which the frames below leave at their reset values
+    # and would show.
     shown = set()
     for after in range(9, 23):
         case.wait(frame)
         case.gap(24)
-        case.cut_by_core(packet, after=after, delay_ps=700 + (after % 3) * 2900)
+        case.cut_by_core(packet, after=after, delay_ps=700 + (after % 3) * 2900, ahead=CLOSE_WORDS)
         after_reset = copy.deepcopy(case.block)
         if after % 2:
             groups = [model.camera_packet(dict(tiny, width=4, height=2)), model.sun_packet(scene["sun"]),
@@ -686,11 +742,14 @@ def reset_stream(scene):
     case.tile(scene["elev"], scene["albedo"])
     frame = case.start()
 
-    # Four rounds of each reset and cut, and two of each reset asserted again before in_ready rises
+    # Four rounds of each reset and cut, and two of each reset asserted again soon after the release.
+    # In test mode in_ready can rise 25 ns after a release, so a core reset alone comes back within
+    # 24 ns, before the port can take a word of the packets after it.
     kinds = ("core", "fabric", "both")
     places = ("inside", "before last", "after last")
     plan = [(kind, place, 0) for kind in kinds for place in places for _ in range(4)]
-    plan += [(kind, rng.choice(places), rng.randint(20, 49)) for kind in kinds for _ in range(2)]
+    plan += [(kind, rng.choice(places), rng.randint(20, 24 if kind == "core" else 49))
+             for kind in kinds for _ in range(2)]
     rng.shuffle(plan)
     # Two tiles cut inside, and two traps whose rest would form groups if read as packets
     inside = {kind: [i for i, (k, p, _) in enumerate(plan) if k == kind and p == "inside"] for kind in kinds}
@@ -708,35 +767,39 @@ def reset_stream(scene):
             following = [drawn("camera" if victim != "camera" else "sun", lambda words: differs(case, [words]))]
             if place != "after last" and victim not in ("trap", "tile"):
                 packet = drawn(victim, lambda words: lands(words, following))
-        after = len(packet) - 1 if place == "after last" else len(packet) - 2
+        # The close edge takes word 'close' of the packet, the last that the port takes
+        close = len(packet) - 1 if place == "after last" else len(packet) - 2
         if place == "inside":
-            after = rng.randrange(len(packet) - 2)
+            close = rng.randrange(len(packet) - 2)
             if victim == "trap":
                 # The last eleven words, read as a packet, form the trap's camera group
-                after = len(packet) - 12
+                close = len(packet) - 12
         core_ps = rng.randrange(MIN_RESET_PS, 3 * MIN_RESET_PS) if kind != "fabric" else 0
         fabric_ps = rng.randrange(MIN_RESET_PS, 3 * MIN_RESET_PS) if kind != "core" else 0
         if victim == "tile":
             assert not case.block.slots[1 - case.block.render_slot].valid
 
         # Every word before the filler was parsed when the last frame started, so a fabric reset
-        # can lose only words of the filler and the cut packet.
+        # can lose only words of the filler and the cut packet. The reset falls within the fabric
+        # period after the third word before the close edge's word, which may be in the filler.
         case.send(filler)
-        case.send(packet[:after + 1])
+        case.send(packet[:close + 1])
         # Both pins fall together, or one up to 14 ns after the other
         later = rng.choice(["core", "fabric"])
         lag_ns = 2 * rng.randint(0, 7) if kind == "both" else 0
         case.reset(core_ps=core_ps, fabric_ps=fabric_ps, delay_ps=rng.randrange(200, 12300), stream=True,
-                   repeat_ns=repeat_ns, later=later, lag_ns=lag_ns)
+                   repeat_ns=repeat_ns, later=later, lag_ns=lag_ns, ahead=CLOSE_WORDS)
         after_reset = copy.deepcopy(case.block)
         fed = []
         if kind == "core":
             # The host sends the rest of the cut packet, which the fabric side must drop
-            case.send(packet[after + 1:])
-            fed += packet[after + 1:]
+            case.send(packet[close + 1:])
+            fed += packet[close + 1:]
         else:
-            # The host abandons the packet on offer at each assertion
-            case.send(packet[after + 1:], feed=False)
+            # The host streams until the port closes and abandons the packet of the first word that
+            # is not taken. A filler takes up the words that in_ready, rising between two assertions,
+            # lets through.
+            case.send(packet[close + 1:], feed=False)
             for _ in range((place == "after last") + (repeat_ns > 0)):
                 case.send(filler, feed=False)
 
