@@ -91,17 +91,10 @@ to = ["u_reset_control.u_core_reset_sync.meta", "u_reset_control.u_fabric_clear_
 reason = "the closed flags are levels of the fabric domain that fall once in_ready has fallen; each reaches the core through a two-flop synchronizer, so the core's reset and the fabric reset's clear of the read side land on core edges"
 
 [[crossing]]
-scheme = "synchroniser"
-from = ["core_rst_n", "fabric_rst_n"]
-to = ["u_reset_control.u_core_hold_sync.meta", "u_reset_control.u_fabric_hold_sync.meta"]
-modes = ["func"]
-reason = "each reset pin crosses as a level into the fabric domain, so in_ready falls, and every clear is asserted and released, on a clock edge"
-
-[[crossing]]
 scheme = "reset"
 from = ["core_rst_n", "fabric_rst_n"]
 modes = ["func"]
-reason = "each reset pin reaches only the first stage of its fabric synchronizer; every clear comes from a register after it"
+reason = "each reset pin reaches only the first stage of its two-flop synchronizer in the fabric domain, so in_ready falls, and every clear is asserted and released, on a clock edge"
 
 [[crossing]]
 scheme = "qualified"
