@@ -92,26 +92,42 @@ foreach {net_name kinds} $nets {
   lappend touched_nets $net_name
 }
 
-# SETUP BY SIZING
-# A setup miss left after routing is repaired by sizing alone, so no cell or net is added. Each
-# resized cell is legalized and its nets are rerouted with the new buffers'.
+# SETUP BY SIZING AND PIN SWAPS
+# A setup miss left after routing is repaired by sizing and by swapping the inputs of commutative
+# gates, so no cell or net is added. IHP has a single drive of nand3, so a ripple carry of them can
+# only be sped up by its pin order (run23). Each changed cell is legalized, and every net on it,
+# before and after, is rerouted.
 set resized_cells {}
+set swapped_cells {}
+proc cell_nets {inst} {
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} { lappend nets [[$iterm getMTerm] getName] [$net getName] }
+  }
+  return $nets
+}
 if {[dict get $worst setup] < $eco_margin(setup)} {
-  foreach inst [$block getInsts] { set old_master([$inst getName]) [[$inst getMaster] getName] }
-  repair_timing -setup -setup_margin $eco_margin(setup) -skip_buffering -skip_buffer_removal -skip_gate_cloning \
-    -skip_pin_swap
+  foreach inst [$block getInsts] {
+    set old_master([$inst getName]) [[$inst getMaster] getName]
+    set old_nets([$inst getName]) [cell_nets $inst]
+  }
+  repair_timing -setup -setup_margin $eco_margin(setup) -skip_buffering -skip_buffer_removal -skip_gate_cloning
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![info exists old_master($name)] || $old_master($name) eq [[$inst getMaster] getName]} continue
-    lappend resized_cells $name
-    foreach iterm [$inst getITerms] {
-      if {[$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "SIGNAL"} {
-        lappend touched_nets [[$iterm getNet] getName]
-      }
+    if {![info exists old_master($name)]} continue
+    set nets [cell_nets $inst]
+    if {$old_master($name) ne [[$inst getMaster] getName]} {
+      lappend resized_cells $name
+    } elseif {$old_nets($name) ne $nets} {
+      lappend swapped_cells $name
+    } else {
+      continue
     }
+    foreach {pin net} [concat $old_nets($name) $nets] { lappend touched_nets $net }
   }
-  utl::report [format "eco: setup WNS at the slow corner %.3f ns before sizing, %.3f ns estimated after, %d cells resized" \
-    $setup_before [sta::worst_slack -corner slow -max] [llength $resized_cells]]
+  utl::report [format "eco: setup WNS at the slow corner %.3f ns before sizing, %.3f ns estimated after, %d cells resized, %d with swapped pins" \
+    $setup_before [sta::worst_slack -corner slow -max] [llength $resized_cells] [llength $swapped_cells]]
 }
 
 # HOLD

@@ -47,9 +47,10 @@ set cap_margin 25
 set max_wire_length 300
 set setup_margin 0.05
 # Setup repair after the tree reads placement wires with Metal4 and Metal5 RC, which the lane's long
-# nets did not get: its loop path read +0.092 ns there and -0.423 ns once routed (run17). The tree
-# stage repairs with the gap as its margin, which takes in 17 endpoints.
-set tree_setup_margin 0.6
+# nets did not get: its loop path read +0.092 ns there and -0.423 ns once routed (run17). The ray
+# setup's accumulator carry, a chain of nand3 cells that have no larger drive, read +0.594 ns after
+# the tree and -0.141 ns once routed (run23). The tree stage repairs with the larger gap as its margin.
+set tree_setup_margin 0.8
 set rebuffer_chain_limit 4
 # A hold margin of 0.03 ns is known to vanish between the flow's estimate and extracted parasitics.
 set hold_margin 0.08
