@@ -47,9 +47,10 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
      - Each reset was released only through its own domain's synchronizer, so its release reached
        the other domain's flops (``in_ready`` among them) at a random phase.
      - serious
-     - Five synchronizers, one for each reset in each domain that it clears and a second fabric
-       one that clears the FIFO's write pointer on an edge. ``in_ready`` rises only after the core
-       side's ready flag is seen in the fabric domain.
+     - Four synchronizers: each reset pin passes one in the fabric domain, and the two closed
+       flags registered from them reach the core through one each. Every clear comes from them, so
+       both its assertion and its release land on an edge of its own domain. ``in_ready`` rises
+       only after the core side's ready flag is seen in the fabric domain.
      - signoff ``crossings`` (passed in run1, ``runs/run1.rst``); bench runs
        ``test=reset_mid`` and ``test=reset_min`` with a transfer offered in the first cycle after
        each release and a check that ``in_ready`` waits for the core side's release and rises on
@@ -125,21 +126,24 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
        the host, 5 ns away, still saw it high, and the packet-open bit sampled a changing value.
        A fabric reset moved the core-side read pointer between core edges.
      - serious
-     - Either reset pin clears ``in_ready`` asynchronously, and the packet-open bit and the
-       FIFO's push read the same register that drives the pin. The interface note gives the
-       window before a ``fabric_clk`` edge within which a reset may or may not stop a transfer,
-       and how early a host asserts a reset at a packet boundary. The FIFO's write pointer and
-       drop bit clear on a fabric edge in both resets, so a push at a reset's assertion writes a
-       slot that the core side cannot read yet. Every other clear that crosses domains passes a
-       two-flop synchronizer, and the minimum reset length covers the synchronizers.
-     - bench run ``test=reset_min``: resets of exactly the minimum length, alone and together,
-       from random register values; bench runs ``test=sweep_fabric`` and ``test=sweep_core``:
-       resets asserted at successive points around a transfer; bench run ``test=reset_stream``:
-       a full-rate stream with either reset and both asserted at random phases, no transfer on
-       a fabric edge while a reset pin is low, and a frame against the model after each round
-       (also with ``+test_mode``); ``make fifo-race``, in which the push qualifiers' clear lags
-       by 0.3 ns and the words that the core side reads must be the stream in order, none
-       replaced; ``make check-ready-clear`` for the 3.3 ns fall at the pin; signoff ``crossings``
+     - Either reset first closes the port. ``in_ready``, a plain register that the packet-open
+       bit, the FIFO's push and the host all read, falls on the third fabric edge after the pin
+       falls, and the logic behind the port enters reset only after that edge, each clear on an
+       edge of its own domain. The write pointer and the drop bit clear one fabric edge after the
+       closed flag that the core side's clear is synchronized from, so the core side is held
+       clear before a cleared pointer reaches it. The minimum reset length covers the sequence.
+     - bench run ``test=sweep_core``: a host that samples ``in_ready`` 5.0 ns before its edge, with
+       ``core_rst_n`` falling 0.5 to 4.5 ns before the edge of a packet's last word and of a
+       packet's header, each followed by a frame against the model; every run: ``in_ready``
+       changes only on a fabric edge and equals its sample 5.0 ns earlier, and no word is taken
+       after the close edge; bench run ``test=reset_min``: resets of exactly the minimum length,
+       alone and together, from random register values; bench runs ``test=sweep_fabric`` and
+       ``test=sweep_core``: resets asserted at successive points around a transfer; bench run
+       ``test=reset_stream``: a full-rate stream with either reset and both asserted at random
+       phases and a frame against the model after each round (also with ``+test_mode``);
+       ``make fifo-race``: fabric, core and both resets at 16 phases, the core side must read the
+       words in order, none replaced; ``make check-reset-outputs`` for the fall of ``pix_valid``
+       after the core's reset edge; signoff ``crossings``
    * - DR-14
      - The range check covered only the next position. A primary ray starting outside the tile
        (camera beside it at x = 70.2, looking west) addressed posts on the far side, giving a false

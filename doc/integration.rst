@@ -244,22 +244,26 @@ Resets
 ------
 
 ``core_rst_n`` and ``fabric_rst_n`` are active low and may be asserted at any time, without
-regard to either clock. Each is released inside the block through synchronizers in every domain
-whose flip-flops it clears, so the chip may release them in any order and at any phase.
+regard to either clock. Each passes synchronizers inside the block, for its assertion and its
+release, so the chip may assert and release them in any order and at any phase.
 
-- Each reset must be held low for at least four ``fabric_clk`` periods and four ``core_clk``
-  periods with both clocks running, which is 50 ns in function mode and 160 ns in shift mode.
-- Either reset pin clears ``in_ready`` asynchronously, so no word is taken while a reset is
-  asserted. ``in_ready`` is low at its pin at most 3.3 ns after a reset pin falls, so a reset
-  that falls less than 8.3 ns before a ``fabric_clk`` edge may or may not stop a transfer on that
-  edge. After both releases ``in_ready`` rises more than 50.0 ns and at
-  most 79.2 ns after the later release in function mode.
+- Each reset must be held low for at least six ``fabric_clk`` periods plus four ``core_clk``
+  periods with both clocks running, which is 108.3 ns in function mode and 400 ns in shift mode.
+- In function mode a reset first closes the port: ``in_ready`` falls on the third
+  ``fabric_clk`` edge after the pin falls, and it changes only on a ``fabric_clk`` edge, so a host
+  within the 5.0 ns output budget sees every transfer that the block takes. Words offered on that
+  edge and the two before it may be taken. The logic behind the port enters reset only after it,
+  the core on the second ``core_clk`` edge after that fabric edge, and ``pix_valid`` falls then,
+  within its output budget (``make check-reset-outputs``). ``pix_data`` is cleared by the same
+  reset but may reach 0 after its budget, so the chip must ignore it while ``pix_valid`` is low.
+- After both releases ``in_ready`` rises more than 66.7 ns and at most 116.7 ns after the later
+  release in function mode.
 - A transfer may be offered in the first cycle after release, and it is taken once ``in_ready``
   rises.
-- ``pix_valid`` is low while the core is in reset.
-- With ``test_mode`` high the synchronizers are bypassed and each reset follows its pin.
+- With ``test_mode`` high the synchronizers are bypassed, each reset follows its pin, and
+  ``in_ready`` falls on the first ``fabric_clk`` edge after the pin falls.
 
-What each reset clears and the exact edge on which ``in_ready`` rises are given in the interface
+What each reset clears and the exact edges on which ``in_ready`` falls and rises are given in the interface
 specification (Puffin-PTR interface, Resets).
 
 Port budgets
@@ -298,8 +302,7 @@ sign-off every input is driven by an ``sg13g2_buf_4`` and every output drives 10
      - 40% of the period
 
 In function mode ``scan_en`` and ``test_mode`` must be held at 0. The resets are asynchronous
-and are bounded by one core period from the pin to their synchronizers and to the clear of
-``in_ready``, without a clocked budget.
+and are bounded by one core period from the pin to their synchronizers, without a clocked budget.
 Bits 15:12 of ``pix_data`` are always 0.
 
 The timing models give these boundary figures, measured from the clock pin. Setup and hold are

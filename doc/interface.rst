@@ -94,8 +94,10 @@ The clocks may run at any ratio, each at or below its function-mode frequency, a
 outside a reset.
 
 ``pix_data`` and ``pix_valid`` come straight from flip-flops. ``in_ready`` comes straight from a
-flip-flop in the fabric domain, so it changes only on a ``fabric_clk`` edge, except that either
-reset pin clears it asynchronously (see Resets). ``pix_data`` is held at its last value when
+flip-flop in the fabric domain, so it changes only on a ``fabric_clk`` edge, in every mode and at
+every reset. After a reset pin falls, ``in_ready`` falls on the third ``fabric_clk`` edge (the
+first in test mode). After a core reset ``pix_valid`` falls just after the second ``core_clk``
+edge that follows that fabric edge (see Resets). ``pix_data`` is held at its last value when
 ``pix_valid`` is low, and a core reset clears it to 0. The pixel bus has no ready signal: the
 receiver takes every word with ``pix_valid`` high.
 
@@ -479,12 +481,30 @@ formula. A pixel in shadow has intensity 0.
 Resets
 ------
 
-``core_rst_n`` and ``fabric_rst_n`` are asserted asynchronously at the pins. Each domain applies
-its own reset to its own flip-flops with asynchronous assertion and synchronized release. Where a
-reset clears flip-flops of the other domain, it passes a two-flop synchronizer first, so both its
-assertion and its release take effect on an edge of that domain's clock. The FIFO's write side is
-cleared on a ``fabric_clk`` edge by both resets, and ``in_ready`` is cleared asynchronously by
-either reset pin.
+``core_rst_n`` and ``fabric_rst_n`` may be asserted and released at any time, without regard to
+either clock, with both clocks running. In function mode each reset first closes the ingress port
+and only then resets the logic behind it, with every clear asserted and released on an edge of the
+clock of the flip-flops that it clears:
+
+1. The pin passes a two-flop synchronizer in the fabric domain. ``in_ready`` is registered low on
+   the third ``fabric_clk`` edge after the pin falls (the close edge). A word may be taken on the
+   close edge and the two before it, and none after it while the reset lasts.
+2. A fabric reset puts the fabric side (the packet-open bit and the synchronizers of the fabric
+   domain) in reset on the close edge, and clears the FIFO's write pointer and the drop bit on the
+   next ``fabric_clk`` edge. It reaches the core through a two-flop synchronizer: the FIFO's read
+   side is cleared and the packet being parsed is aborted on the third ``core_clk`` edge after the
+   close edge.
+3. A core reset clears the FIFO's write pointer on the ``fabric_clk`` edge after the close edge,
+   and on that edge sets the drop bit if a packet is open. It reaches the core through a two-flop
+   synchronizer, and the core is in reset from the second ``core_clk`` edge after the close edge:
+   ``pix_valid`` and ``pix_data`` fall just after that edge, so the last pixel can be taken on it.
+
+So the packet-open bit counts every word that the host saw taken, and no word is taken once the
+logic behind the port (the FIFO, the packet-open and drop bits, and the core that reads the FIFO)
+is in reset. Words taken before the close edge are parsed or lost as below. On silicon, an edge
+that meets the pin's fall within its setup and hold window may or may not count, so the close
+edge is the third or the fourth edge after the fall, and likewise for each synchronizer after it.
+After power-up ``in_ready`` is undefined until the first close edge of a reset.
 
 .. list-table::
    :header-rows: 1
@@ -498,67 +518,69 @@ either reset pin.
        ``fabric_clk`` edge
      - SRAM contents, the fabric-side packet-open bit
    * - ``fabric_rst_n``
-     - every fabric flip-flop (``in_ready``, packet-open bit, and the FIFO's write side on a
-       ``fabric_clk`` edge); on a ``core_clk`` edge, the FIFO's read side and the packet being
-       parsed (an unfinished tile leaves the load slot invalid)
+     - every fabric flip-flop (packet-open bit, and the FIFO's write side on a ``fabric_clk``
+       edge); on a ``core_clk`` edge, the FIFO's read side and the packet being parsed (an
+       unfinished tile leaves the load slot invalid)
      - configuration, slots, a received frame start, the frame in progress
 
-``in_ready`` is low on every ``fabric_clk`` edge at which either reset pin is asserted, so no word
-is taken while a reset is asserted. After power-up its value is undefined until a reset is
-asserted. The fall is asynchronous, and ``in_ready`` is low at its pin at most 3.3 ns after a
-reset pin falls. With the 5.0 ns output budget of ``in_ready``, a reset that falls less than
-8.3 ns before a ``fabric_clk`` edge may or may not stop a transfer on that edge, as seen by the
-host. A host that asserts a reset while it offers words at a packet boundary must assert it at
-least 8.3 ns before the edge, or hold ``in_valid`` low on it, for the packet-open bit to agree
-with it about that word.
+A fabric reset reaches the core side within three ``core_clk`` edges of its close edge. Words
+parsed before then keep their effect (a complete frame start among them stays pending), and words
+not yet parsed are lost, which are at most the last nine words accepted. No word is parsed in place
+of another. Until the core is in reset it runs on: the pixels of a frame in progress leave up to
+that edge, and what words parsed before it changed is then cleared with the rest of the core, SRAM
+contents apart. After a core reset, if a packet was open
+at the fabric side (a word without ``in_last`` had been taken and its ``in_last`` had not), the
+fabric side accepts and drops words up to and including the next ``in_last``, so the rest of a cut
+packet is never read as a header. ``pix_valid`` is low while the core is in reset.
 
-A fabric reset reaches the core side within three ``core_clk`` edges. Words parsed before then
-keep their effect (a complete frame start among them stays pending), and words not yet parsed are
-lost, which are at most the last nine words accepted. No word is parsed in place of another.
-After a core reset, if a packet was open at the fabric side (a word without ``in_last`` had been
-accepted and its ``in_last`` had not), the fabric side accepts and drops words up to and
-including the next ``in_last``, so the rest of a cut packet is never read as a header.
-``pix_valid`` is low while the core is in reset.
-
-Each reset must be held low for at least four ``fabric_clk`` periods and four ``core_clk``
-periods, with both clocks running.
+Each reset must be held low for at least six ``fabric_clk`` periods plus four ``core_clk``
+periods (108.3 ns at the function-mode frequencies). Up to four fabric periods pass before the
+close edge (one edge may miss the fall, two synchronizer stages, the close edge). Up to three core
+periods pass before the core synchronizer puts the core in reset or takes a fabric reset to it, and
+one more core edge lowers the core's ready flag. That fall must reach the input of ``in_ready``
+through a fabric synchronizer before the release can raise ``in_ready``, which takes up to three
+fabric periods less the two that the release itself needs to pass the pin's synchronizer. A
+shorter reset may leave the core out of reset, or let ``in_ready`` rise before the core is ready.
 
 Once both resets are released, ``in_ready`` rises on one fixed ``fabric_clk`` edge, counted in
-two steps from the releases with the numbers in the table below. The ready edge is the first
-rising edge of ``core_clk`` that is at least the stated number of edges after each release.
-``in_ready`` then rises on the first rising edge of ``fabric_clk`` that is at least the third
-after that ready edge and at least the stated number after the ``fabric_rst_n`` release, and it
-is low on every earlier edge. After a core reset alone, for example, ``in_ready`` rises on the
-third ``fabric_clk`` edge after the fifth ``core_clk`` edge that follows the release. The first
-transfer may be offered in the first cycle after release, and it is taken once ``in_ready``
-rises.
+three steps from the releases with the numbers in the table below. In function mode, each release
+is taken on the third ``fabric_clk`` edge after it (its take edge); in test mode the release is its
+own take edge. The ready edge is the first rising edge of ``core_clk`` that is at least the stated
+number of edges after each take edge. ``in_ready`` then rises on the first rising edge of
+``fabric_clk`` that is at least the third after that ready edge and at least the stated number
+after the take edge of ``fabric_rst_n``, and it is low on every earlier edge. After a core reset
+alone in function mode, for example, ``in_ready`` rises on the third ``fabric_clk`` edge after the
+fifth ``core_clk`` edge that follows the third ``fabric_clk`` edge after the release. The first
+transfer may be offered in the first cycle after release, and it is taken once ``in_ready`` rises.
 
 .. list-table::
    :header-rows: 1
 
    * - Mode
-     - ``core_clk`` edges after the ``core_rst_n`` release
-     - ``core_clk`` edges after the ``fabric_rst_n`` release
+     - ``core_clk`` edges after the take edge of ``core_rst_n``
+     - ``core_clk`` edges after the take edge of ``fabric_rst_n``
      - ``fabric_clk`` edges after the ready edge
-     - ``fabric_clk`` edges after the ``fabric_rst_n`` release
+     - ``fabric_clk`` edges after the take edge of ``fabric_rst_n``
    * - function
      - 5
      - 3
      - 3
-     - 5
+     - 3
    * - test (``test_mode`` = 1)
      - 1
      - 1
      - 3
      - 3
 
-An edge counts only if it comes after the release or ready edge that it is counted from. On
+An edge counts only if it comes after the release, take or ready edge that it is counted from. On
 silicon, an edge within the setup and hold window of that event may or may not count. At the
-function-mode frequencies the rise comes more than 50.0 ns and at most 79.2 ns after the later
+function-mode frequencies the rise comes more than 66.7 ns and at most 116.7 ns after the later
 release.
 
-In ``test_mode`` the reset synchronizers are bypassed: each domain's reset follows its pin. With
-``scan_en`` low the block otherwise works as in function mode.
+In ``test_mode`` the reset synchronizers are bypassed: each domain's reset follows its pin, at
+once, and ``in_ready`` is registered low on the first ``fabric_clk`` edge after a pin falls. A word
+taken on that edge is counted by the packet-open bit, but the logic behind the port may already be
+in reset, so the word is lost. With ``scan_en`` low the block otherwise works as in function mode.
 
 Where requests meet
 -------------------

@@ -63,12 +63,13 @@ The testbench inherits these, so a change to the specification must be made here
   leaves the load slot's valid bit as it was. Only the first data word clears it.
 - A pixel that reaches the limit with ``primary_limit`` = 0 reports range 16, as for a limit
   of 1.
-- No word is accepted while a reset is asserted. Words accepted at the pins before a reset and
-  lost in the FIFO to it, unparsed, are fed with ``lost=True``. They are not parsed, but they
+- A word is accepted while a reset is asserted only up to the reset's close edge, before the
+  logic behind the port enters reset. Words accepted at the pins before then and lost in the FIFO
+  to the reset, unparsed, are fed with ``lost=True``. They are not parsed, but they
   still set the packet-open bit that decides whether the fabric side drops words after a core
   reset.
-- A frame is rendered when its frame start packet is parsed. A core reset that falls inside
-  the frame cuts it in the RTL, and the testbench compares only the words that were sent.
+- A frame is rendered when its frame start packet is parsed. A core reset that reaches the core
+  inside the frame cuts it in the RTL, and the testbench compares only the words that were sent.
 - The tile's ``max_height`` is the highest of the 4,096 elevation posts of the complete
   packet, counted from zero at its first data word.
 

@@ -34,7 +34,7 @@ pins.
    * - Reset control
      - ``puffin_reset_control``
      - both
-     - five reset synchronizers, ``in_ready`` clear and release handshake
+     - four reset synchronizers, closed flags and release handshake
    * - Packet parser
      - ``puffin_packet_parser``
      - core
@@ -241,44 +241,55 @@ Clocks, resets and modes
 The two clocks are asynchronous. The only crossings are the ingress FIFO (Gray pointers through
 two-flop synchronizers, data words qualified by the synchronized write pointer) and the resets.
 
-Each reset is asserted asynchronously in its own domain and released through a two-flop
-synchronizer. Where a reset clears flip-flops of the other domain, it crosses through a two-flop
-data synchronizer, so that both its assertion and its release land on an edge of that domain's
-clock. A core reset therefore clears the FIFO's write pointer on a fabric edge, and sets the drop
-bit on that edge if a packet is open. A fabric reset clears the FIFO's read side and aborts the
-packet being parsed on a core edge. It also clears the write pointer and the drop bit on a fabric
-edge, through a fabric synchronizer of its own, while the push qualifiers (``in_ready`` and the
-fabric copy of the core ready flag) fall at once. A word pushed at a fabric reset's assertion
-therefore goes into a slot that the core side cannot read yet, and no unread word is overwritten.
+Either reset pin first closes the ingress port, and only then resets the logic behind it. Each
+pin passes a two-flop synchronizer in the fabric domain, and ``in_ready``, a plain register, falls
+on the next fabric edge, the third after the pin falls (the close edge). On the close edge two closed flags fall with it, one for
+each reset, and every clear in the block comes from them:
 
-Either reset pin clears ``in_ready`` asynchronously, so no word is taken while a reset is
-asserted. The fall must reach the pin within 3.3 ns, which is the one core period that bounds every
-path from a reset pin less the 5.0 ns output budget of ``in_ready``. The timer leaves clear-to-output
-arcs out, so sign-off does not time this path, and ``make check-ready-clear`` measures it at both
-corners. ``in_ready`` rises only on a fabric edge, after the core side's ready flag has been seen
-through a fabric synchronizer. Each release finds the input of the ``in_ready`` register low, so
-no release races the clock. The fabric side keeps a packet-open bit that only the fabric reset
-clears, so after a core reset the rest of a cut packet is dropped up to its ``in_last``. The
-packet-open bit and the FIFO's push read the same ``in_ready`` register that drives the pin.
+- a fabric reset puts the fabric flops in reset on the close edge (its closed flag is the fabric
+  domain's reset), and reaches the core through a two-flop synchronizer, which clears the FIFO's
+  read side and aborts the packet being parsed three core edges after the close edge;
+- a core reset reaches the core through a two-flop synchronizer, and the core is in reset from the
+  second core edge after the close edge, ``pix_valid`` with it;
+- either reset clears the FIFO's write pointer on the fabric edge after the close edge, and a core
+  reset sets the drop bit there if a packet is open.
+
+Every clear is therefore asserted and released on an edge of its own domain, and the words that
+the port takes up to the close edge are taken by logic that is not yet in reset. The packet-open
+bit, the FIFO's push and the host all read the same ``in_ready`` register, which changes only on a
+fabric edge, so they agree on every transfer. Each closed flag crosses to the core one fabric edge
+ahead of the write pointer's clear, so with the third stage of the pointer's synchronizer the core
+side is held clear before it can see a cleared pointer, and no word is parsed in place of another.
+``in_ready`` rises only after the core's ready flag, which either reset lowers, has come back
+through a fabric synchronizer. The fabric side keeps a packet-open bit that only the fabric reset
+clears, so after a core reset the rest of a cut packet is dropped up to its ``in_last``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Reset
-     - Minimum length
-     - Reason
-   * - ``core_rst_n``
-     - 4 ``fabric_clk`` and 4 ``core_clk`` periods (50 ns in function mode)
-     - the fabric synchronizers need three fabric edges to see the assertion, clear the write
-       pointer, set the drop bit and hold the input of ``in_ready`` low before the release
-   * - ``fabric_rst_n``
-     - 4 ``fabric_clk`` and 4 ``core_clk`` periods (50 ns in function mode)
-     - the fabric synchronizer needs three fabric edges to clear the write pointer and drop bit,
-       and the core synchronizer three core edges to clear the read side and lower the core ready
-       flag
+   * - Step of a reset
+     - ``fabric_clk`` periods, at most
+     - ``core_clk`` periods, at most
+   * - pin to the close edge (an edge that may miss the fall, two synchronizer stages, the close
+       edge)
+     - 4
+     -
+   * - close edge to the core's reset or the fabric reset's clear of the read side (an edge that
+       may miss, two stages)
+     -
+     - 3
+   * - the core's ready flag falls
+     -
+     - 1
+   * - that fall reaches the input of ``in_ready`` (an edge that may miss, two stages), less the
+       two periods that the release needs to pass the pin's synchronizer
+     - 1
+     -
 
-At any phase, four periods of a clock contain at least three of its edges that see the reset
-asserted without a race, so the lengths cover every synchronizer above.
+Each reset must be held low for at least six ``fabric_clk`` periods plus four ``core_clk``
+periods (108.3 ns in function mode), which covers the steps above with one fabric period to spare.
+A shorter reset could leave the core out of reset, or let ``in_ready`` rise on a stale ready flag.
+In test mode the synchronizers are bypassed and each domain's reset follows its pin.
 
 What each reset clears and what survives it is listed in the interface note.
 
