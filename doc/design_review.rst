@@ -51,7 +51,7 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
        flags registered from them reach the core through one each. Every clear comes from them, so
        both its assertion and its release land on an edge of its own domain. ``in_ready`` rises
        only after the core side's ready flag is seen in the fabric domain.
-     - signoff ``crossings`` (passed in run1, ``runs/run1.rst``); bench runs
+     - signoff ``crossings`` (passed in run1 and in run25, ``runs/release-1.2.2.rst``); bench runs
        ``test=reset_mid`` and ``test=reset_min`` with a transfer offered in the first cycle after
        each release and a check that ``in_ready`` waits for the core side's release and rises on
        the edge that the interface note gives (DR-18)

@@ -395,8 +395,39 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,889,213
+   * - :doc:`run23`
+     - 2026-12-27
+     - 75e8d22, development clone
+     - routed revision A; stopped in the ECO at -0.065 ns, which sizing could not close
+     - -0.141
+     - -0.196
+     - -0.015
+     - 0
+     - 0
+     -
+   * - :doc:`run24`
+     - 2026-12-27
+     - b21c3e3, development clone (run23's, from the tree)
+     - GDS, ECO and views of both revisions
+     - +0.031
+     - 0.000
+     - +0.027
+     - 0
+     - 0
+     - 1,893,150
 
+   * - :doc:`release-1.2.2`
+     - 2026-12-27
+     - f1efa89, clean clone (run25)
+     - GDS, ECO, views and sign-off of both revisions: revision A passes, revision B open on sdc
+       and failing check-revb-reset-outputs
+     - +0.031
+     - 0.000
+     - +0.027
+     - 0
+     - 0
+     - 1,893,150
 Rows from be01 on, every run row and revb are routed runs. Their WNS and TNS are setup slack
 at the slow corner and their hold is the worst hold slack of the slow and fast corners, from the
 flow's extraction after routing (run8: its final stage, ``func`` only), except for run1, run3,
-run5, run6, run7, run9, run10, run11, run12, run13, run19 to run22 and revb, whose figures are sign-off's own (the worst over both modes; run12 and later on Liberty 0.1.4, the others on 0.1.3). run14 to run19 ran in development clones at commits of the release 1.2 work, and run21 in one that held the RTL, constraints and sign-off configuration of ``d2e7f55`` with release 1.2's testbench; their commits are not on the main line, and their records give what each held. Their overflow is that of global routing, and DRC counts the detailed router's markers.
+run5, run6, run7, run9, run10, run11, run12, run13, run19 to run22, run25 and revb, whose figures are sign-off's own (the worst over both modes; run12 and later on Liberty 0.1.4, the others on 0.1.3). run14 to run19 ran in development clones at commits of the release 1.2 work, run21 in one that held the RTL, constraints and sign-off configuration of ``d2e7f55`` with release 1.2's testbench, and run23 and run24 in one that held those of ``75e8d22`` and then the flow of ``b21c3e3``. The commits of run14 to run21 are not on the main line, and every record gives what its clone held. Their overflow is that of global routing, and DRC counts the detailed router's markers.
