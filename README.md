@@ -94,7 +94,10 @@ Closed at release 1.2.2:
   that no longer exists, is replaced by `make check-reset-outputs` for the fall of `pix_valid`;
 - the SDCs' reset reasons and sign-off's crossing entries name what the pins now reach;
 - the tree stage repairs setup with a 0.8 ns margin and the ECO may swap commutative inputs
-  (`runs/run23.rst`), and both revisions were laid out again from synthesis;
+  (`runs/run23.rst`);
+- both revisions laid out again from synthesis: revision A SIGNOFF PASS from one `make signoff`
+  on a clean checkout (run25) with every project check passing, and revision B's ECO on the new
+  database with every clock wire held and every sign-off check but `sdc` passing;
 - the views of both revisions and revision B's frozen list rebuilt and committed.
 
 Closed at release 1.2.1 and kept: the FIFO's write pointer and drop bit clear on a fabric edge, so
