@@ -1,5 +1,5 @@
 run23: the sequenced ingress reset, first development layout
-===========================================================
+============================================================
 
 run23 laid out revision A from the sequenced reset's RTL, constraints and sign-off configuration
 (``75e8d22``) in a development clone at 8 threads (``make flow-gds``). Its routed database missed

@@ -1,5 +1,5 @@
 run24: the sequenced ingress reset, development layout
-=====================================================
+======================================================
 
 run24 laid out both revisions from the sequenced reset in the development clone of run23, at 8
 threads, after the two flow changes of ``b21c3e3``: the tree stage repairs setup with a 0.8 ns

@@ -427,6 +427,7 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 0
      - 1,893,150
+
 Rows from be01 on, every run row and revb are routed runs. Their WNS and TNS are setup slack
 at the slow corner and their hold is the worst hold slack of the slow and fast corners, from the
 flow's extraction after routing (run8: its final stage, ``func`` only), except for run1, run3,
