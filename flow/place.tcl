@@ -154,6 +154,57 @@ foreach wrapper [dict keys $macro_orientation] {
 }
 puts "Bank output registers fixed: $bank_registers"
 
+# CORE RESET SOURCE
+# The core reset clears pix_valid, so its fall is a clocked path from the synchronizer's last stage to
+# the pixel pins, within the pixel bus budget. Both synchronizer stages and the test-mode select that
+# drives core_reset_n are fixed side by side on one row, reset_source_fraction of the way from the
+# core_rst_n pin to the pixel port registers. The clear then starts near the port, and the pin's path
+# in test mode, through the select to the far end of the tree, stays as long as before. Left to the
+# placer, the three cells sat at the west edge beside the closed flags, 1.6 mm from the port.
+set reset_source_fraction 0.5
+set reset_select ""
+foreach iterm [[$block findNet core_reset_n] getITerms] {
+    if {[$iterm isOutputSignal]} { set reset_select [$iterm getInst] }
+}
+if {$reset_select eq ""} { error "core_reset_n has no driver" }
+set reset_stages [lsort [lmap inst [$block getInsts] {
+    if {[string match u_reset_control.u_core_reset_sync.* [$inst getName]]} { $inst getName } else continue
+}]]
+if {[llength $reset_stages] != 2} { error "expected two core reset synchronizer stages, found: $reset_stages" }
+set reset_source [concat [lmap name $reset_stages { $block findInst $name }] [list $reset_select]]
+set reset_pin [[$block findBTerm core_rst_n] getBBox]
+set port_x [expr {[tcl::mathop::+ {*}[lmap inst $port_registers { lindex [$inst getLocation] 0 }]] / [llength $port_registers]}]
+set port_y [expr {[tcl::mathop::+ {*}[lmap inst $port_registers { lindex [$inst getLocation] 1 }]] / [llength $port_registers]}]
+set source_x [expr {round([$reset_pin xMin] + $reset_source_fraction * ($port_x - [$reset_pin xMin]))}]
+set source_y [expr {round([$reset_pin yMin] + $reset_source_fraction * ($port_y - [$reset_pin yMin]))}]
+set source_width [tcl::mathop::+ {*}[lmap inst $reset_source { [$inst getMaster] getWidth }]]
+set source_row ""
+foreach row [$block getRows] {
+    set row_box [$row getBBox]
+    if {[$row_box yMin] > $source_y || [$row_box yMax] <= $source_y} continue
+    if {[$row_box xMin] > $source_x || [$row_box xMax] < $source_x + $source_width} continue
+    set source_row $row
+}
+if {$source_row eq ""} { error "no row holds the core reset source at x [microns $source_x] y [microns $source_y]" }
+set row_box [$source_row getBBox]
+set x [expr {[$row_box xMin] + ($source_x - [$row_box xMin]) / $site_width * $site_width}]
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x + $source_width > [$box xMin] - $halo && $x < [$box xMax] + $halo &&
+        [$row_box yMax] > [$box yMin] - $halo && [$row_box yMin] < [$box yMax] + $halo} {
+        error "the core reset source at x [microns $x] overlaps the halo of [$inst getName]"
+    }
+}
+foreach inst $reset_source {
+    $inst setOrient [$source_row getOrient]
+    $inst setLocation $x [$row_box yMin]
+    $inst setPlacementStatus FIRM
+    set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
+puts [format "Core reset source fixed at x %.1f y %.1f: %s" [microns $source_x] [microns [$row_box yMin]] \
+    [join [lmap inst $reset_source { $inst getName }] {, }]]
+
 # GLOBAL PLACEMENT
 # The placer's own buffering stops on the reset and scan enable nets (RSZ-2008, wire step options empty), so
 # nets with more loads than the limit are kept out of it and left to repair_design.
@@ -173,11 +224,18 @@ write_db $out/global_place.odb
 # recovery path from core_rst_n used 8.3 of its 8.333 ns (run11). The loads are split in halves along
 # the longer side until a group holds at most eight, each group gets a buffer at its centre, and the
 # buffers are grouped the same way, level by level, up to one root buffer beside the mux.
+# The pixel port registers have a branch of their own, so that the clear that lowers pix_valid takes no
+# detour through the shared levels: leaves within their box, fed by a straight chain of buffers from
+# beside the mux, at most reset_branch_spacing apart so that no repair buffer joins it. The mux drives
+# the chain's first buffer and the root; from the root alone, the chain met the root net's own repair
+# buffers (two more stages).
 set reset_net_name core_reset_n
 set reset_fanout 8
 set reset_leaf_buffer sg13g2_buf_4
 set reset_trunk_buffer sg13g2_buf_8
 set reset_root_buffer sg13g2_buf_16
+set reset_branch_buffer sg13g2_buf_8
+set reset_branch_spacing 280.0
 
 proc split_group {items size} {
     set count [expr {int(ceil([llength $items] / double($size)))}]
@@ -205,12 +263,51 @@ set reset_net [$block findNet $reset_net_name]
 if {$reset_net eq "NULL"} { error "no net $reset_net_name" }
 set reset_driver ""
 set items {}
+set pixel_items {}
 foreach iterm [$reset_net getITerms] {
     lassign [$iterm getAvgXY] found x y
     if {[$iterm isOutputSignal]} { set reset_driver [list $x $y]; continue }
-    lappend items [list $x $y $iterm]
+    if {[string match u_pixel_port.* [[$iterm getInst] getName]]} {
+        lappend pixel_items [list $x $y $iterm]
+    } else {
+        lappend items [list $x $y $iterm]
+    }
 }
 if {$reset_driver eq ""} { error "$reset_net_name has no driver" }
+if {![llength $pixel_items]} { error "no pixel port register on $reset_net_name" }
+
+# Pixel port branch, from the leaves back to the root
+set pixel_leaves {}
+set index 0
+foreach group [split_group $pixel_items $reset_fanout] {
+    set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 0 }]] / double([llength $group]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+    set buffer [reset_buffer $reset_leaf_buffer reset_pixel_leaf_[incr index] $x $y]
+    foreach item $group {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect [[$buffer findITerm X] getNet]
+    }
+    lappend pixel_leaves [list $x $y [$buffer findITerm A]]
+}
+if {[llength $pixel_leaves] > $reset_fanout} { error "[llength $pixel_leaves] pixel port leaves for one branch buffer" }
+set end_x [expr {round([tcl::mathop::+ {*}[lmap item $pixel_leaves { lindex $item 0 }]] / double([llength $pixel_leaves]))}]
+set end_y [expr {round([tcl::mathop::+ {*}[lmap item $pixel_leaves { lindex $item 1 }]] / double([llength $pixel_leaves]))}]
+lassign $reset_driver start_x start_y
+set branch_length [expr {abs($end_x - $start_x) + abs($end_y - $start_y)}]
+set branch_count [expr {max(1, int(ceil($branch_length / ($reset_branch_spacing * $dbu))))}]
+set loads $pixel_leaves
+for {set step $branch_count} {$step >= 0} {incr step -1} {
+    set x [expr {round($start_x + ($end_x - $start_x) * double($step) / $branch_count)}]
+    set y [expr {round($start_y + ($end_y - $start_y) * double($step) / $branch_count)}]
+    set buffer [reset_buffer $reset_branch_buffer reset_pixel_branch_$step $x $y]
+    foreach item $loads { [lindex $item 2] connect [[$buffer findITerm X] getNet] }
+    set loads [list [list $x $y [$buffer findITerm A]]]
+}
+set pixel_branch [lindex $loads 0]
+puts [format "Pixel port reset branch: %d buffers over %.1f um, %d leaves for %d registers" [expr {$branch_count + 1}] \
+    [microns $branch_length] [llength $pixel_leaves] [llength $pixel_items]]
+
+# Shared tree
 set level 0
 set level_counts {}
 while {[llength $items] > $reset_fanout} {
@@ -235,6 +332,7 @@ while {[llength $items] > $reset_fanout} {
 }
 set root [reset_buffer $reset_root_buffer reset_tree_root {*}$reset_driver]
 [$root findITerm A] connect $reset_net
+[lindex $pixel_branch 2] connect $reset_net
 foreach item $items {
     set iterm [lindex $item 2]
     $iterm disconnect
