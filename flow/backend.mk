@@ -33,7 +33,7 @@ flow-groute: flow-cts
 
 flow-route: flow-groute
 	@$(STAGE) route $(FLOW_OUT)/route.odb \
-	    flow/route.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/groute.stamp \
+	    flow/route.tcl flow/antenna.tcl $(BACKEND_COMMON) $(FLOW_SDC) $(FLOW_OUT)/groute.stamp \
 	    -- $(OPENROAD) flow/route.tcl
 
 # The ECO is judged on extracted parasitics before and after each edit. Extraction drops the router's
@@ -46,19 +46,19 @@ flow-eco: flow-route
 	    flow/eco_check.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/route.stamp \
 	    -- env ECO_INPUT=route $(OPENROAD) flow/eco_check.tcl
 	@$(STAGE) eco_edit $(FLOW_OUT)/eco_edit.odb \
-	    flow/eco.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_before.stamp \
+	    flow/eco.tcl flow/antenna.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_before.stamp \
 	    -- env ECO_FROM=route ECO_TO=eco_edit $(OPENROAD) flow/eco.tcl
 	@$(STAGE) eco_between $(FLOW_OUT)/eco_eco_edit.tcl \
 	    flow/eco_check.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_edit.stamp \
 	    -- env ECO_INPUT=eco_edit ECO_NEXT=1 $(OPENROAD) flow/eco_check.tcl
 	@$(STAGE) eco_edit2 $(FLOW_OUT)/eco_edit2.odb \
-	    flow/eco.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_between.stamp \
+	    flow/eco.tcl flow/antenna.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_between.stamp \
 	    -- env ECO_FROM=eco_edit ECO_TO=eco_edit2 $(OPENROAD) flow/eco.tcl
 	@$(STAGE) eco_between2 $(FLOW_OUT)/eco_eco_edit2.tcl \
 	    flow/eco_check.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_edit2.stamp \
 	    -- env ECO_INPUT=eco_edit2 ECO_NEXT=1 $(OPENROAD) flow/eco_check.tcl
 	@$(STAGE) eco_edit3 $(FLOW_OUT)/eco_edit3.odb \
-	    flow/eco.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_between2.stamp \
+	    flow/eco.tcl flow/antenna.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_between2.stamp \
 	    -- env ECO_FROM=eco_edit2 ECO_TO=eco_edit3 $(OPENROAD) flow/eco.tcl
 	@$(STAGE) eco $(FLOW_OUT)/eco.odb \
 	    flow/eco_check.tcl $(BACKEND_COMMON) $(ECO_SETTINGS) $(FLOW_SHIFT_SDC) $(FLOW_SDC) $(FLOW_OUT)/eco_edit3.stamp \

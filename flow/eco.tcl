@@ -1,6 +1,7 @@
 source flow/settings.tcl
 source flow/settings_backend.tcl
 source flow/settings_eco.tcl
+source flow/antenna.tcl
 set out $::env(FLOW_OUT)
 set from $::env(ECO_FROM)
 set to $::env(ECO_TO)
@@ -186,6 +187,10 @@ for {set round 0} {$violations > 0 && $round < $antenna_routed_rounds} {incr rou
   repair_antennas $antenna_diode -iterations 1 -ratio_margin $antenna_ratio_margin
   filler_placement $filler_cells
   detailed_route -output_drc $out/eco_drc.rpt -droute_end_iter $detail_route_iterations -verbose 1
+  set violations [check_antennas -report_file $out/eco_antenna.rpt]
+}
+if {$violations > 0} {
+  repair_antennas_by_buffers $out/eco_antenna.rpt $antenna_buffer ${to}_antenna_buffer $out/eco_drc.rpt
   set violations [check_antennas -report_file $out/eco_antenna.rpt]
 }
 if {$violations > 0} { utl::error FLW 402 "$violations antenna violations remain after the ECO." }

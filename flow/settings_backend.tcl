@@ -65,6 +65,8 @@ set antenna_diode sg13g2_antennanp
 set antenna_iterations 2
 set antenna_ratio_margin 20
 set antenna_routed_rounds 3
+# Where the diode rounds leave a gate over the limit, a buffer beside it takes the long wire (flow/antenna.tcl).
+set antenna_buffer sg13g2_buf_8
 # A diode beside an SRAM input must join its net ahead of the long run from the pin (global_route.tcl).
 set sram_diode_distance 40.0
 set detail_route_iterations 64
