@@ -170,7 +170,9 @@ if {[llength $chains]} {
   remove_buffers {*}$chains
   repair_timing -setup -setup_margin $tree_setup_margin -repair_tns 100 -skip_buffering -skip_buffer_removal
 }
-repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin
+# Hold repair keeps the same setup margin, since with 0.05 ns it took the ray setup's carry from
+# +0.79 to +0.685 ns here, which routing then lost (run26).
+repair_timing -hold -hold_margin $hold_margin -setup_margin $tree_setup_margin
 
 # The functional SDC holds scan_en low, which hides the chains, and test_mode low, which hides the
 # reset paths from the pins (recovery missed by 0.13 ns in shift mode). Both are repaired with the

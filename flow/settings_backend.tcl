@@ -49,8 +49,10 @@ set setup_margin 0.05
 # Setup repair after the tree reads placement wires with Metal4 and Metal5 RC, which the lane's long
 # nets did not get: its loop path read +0.092 ns there and -0.423 ns once routed (run17). The ray
 # setup's accumulator carry, a chain of nand3 cells that have no larger drive, read +0.594 ns after
-# the tree and -0.141 ns once routed (run23). The tree stage repairs with the larger gap as its margin.
-set tree_setup_margin 0.8
+# the tree and -0.141 ns once routed (run23), and +0.685 ns and -0.222 ns (run26), where extraction
+# gave its nets up to twice the estimated load. The tree stage repairs with the largest gap, 0.907 ns,
+# rounded up, as its margin.
+set tree_setup_margin 1.0
 set rebuffer_chain_limit 4
 # A hold margin of 0.03 ns is known to vanish between the flow's estimate and extracted parasitics.
 set hold_margin 0.08
