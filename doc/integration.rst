@@ -254,11 +254,11 @@ release, so the chip may assert and release them in any order and at any phase.
   within the 5.0 ns output budget sees every transfer that the block takes. Words offered on that
   edge and the two before it may be taken. The logic behind the port enters reset only after it,
   the core on the second ``core_clk`` edge after that fabric edge, and ``pix_valid`` falls then.
-  In revision A the fall meets the 3.3 ns output budget (``make check-reset-outputs``). In
-  revision B it reaches the pin up to 0.634 ns after the 4.1 ns budget at the slow corner, so a
-  chip flop may take ``pix_valid`` high on the next ``core_clk`` edge after the core's reset edge
-  (open). ``pix_data`` is cleared by the same reset but may reach 0 after its budget, so the chip
-  must ignore it while ``pix_valid`` is low.
+  The fall meets each revision's pixel bus output budget at both corners, 3.3 ns in revision A
+  and 4.1 ns in revision B (``make check-reset-outputs``, ``make check-revb-reset-outputs``), so
+  the chip's flop sees ``pix_valid`` low on the next ``core_clk`` edge. ``pix_data`` is cleared by
+  the same reset, but its fall is not bounded, so the chip must ignore it while ``pix_valid`` is
+  low.
 - After both releases ``in_ready`` rises more than 66.7 ns and at most 116.7 ns after the later
   release in function mode.
 - A transfer may be offered in the first cycle after release, and it is taken once ``in_ready``

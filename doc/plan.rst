@@ -303,9 +303,23 @@ Clock gates (``sg13g2_slgcp_1`` in ``puffin_clock_gate``) sit one in each lane, 
 the reorder buffer and in the tile writer.
 
 The core reset reaches its 2,100 loads through a planned buffer tree, built after global
-placement like a clock tree but without balancing. The loads are split in halves along the longer
-side until each group holds at most eight, a buffer sits at the centre of each group, and the
-buffers are grouped the same way up to one ``sg13g2_buf_16`` beside the test-mode bypass mux:
+placement like a clock tree but without balancing. Its source, the two stages of the core reset
+synchronizer and the test-mode bypass mux that drives ``core_reset_n``, is fixed before global
+placement on one row halfway from the ``core_rst_n`` pin to the pixel port registers, at
+(1,370.5, 374.2) um. The core reset's clear lowers ``pix_valid``, a clocked path from the
+synchronizer's last stage to the pixel pins that must meet each revision's pixel bus output
+budget, so the source sits towards the port. The pin's own path in test mode runs through the mux
+to the far end of the tree and is bounded by one core period. Left to the placer, the source sat
+at the west edge beside the closed flags, 1.6 mm from the port, and revision B's fall of
+``pix_valid`` missed its 4.1 ns budget by 0.634 ns (run25).
+
+The 29 pixel port registers have a branch of their own, so that the clear takes no detour through
+the shared levels: four ``sg13g2_buf_4`` leaves of at most eight registers within the registers'
+box, fed by a straight chain of four ``sg13g2_buf_8`` over 839 um from beside the mux, at most
+280 um apart, so that no repair buffer joins it. The mux drives the chain's first buffer and the
+root of the shared tree. The other loads are split in halves along the longer side until each
+group holds at most eight, a buffer sits at the centre of each group, and the buffers are grouped
+the same way up to one ``sg13g2_buf_16`` beside the mux:
 
 .. list-table::
    :header-rows: 1
@@ -323,14 +337,19 @@ buffers are grouped the same way up to one ``sg13g2_buf_16`` beside the test-mod
      - 33
      - ``sg13g2_buf_8``
    * - 1, at most eight loads each
-     - 263
+     - 259
+     - ``sg13g2_buf_4``
+   * - pixel port branch, beside the mux to the port
+     - 4
+     - ``sg13g2_buf_8``
+   * - pixel port leaves
+     - 4
      - ``sg13g2_buf_4``
 
-The resizer then adds repeaters where a tree wire runs over 300 um, so the deepest load sits
-behind ten buffers. Left to the resizer alone, the net became chains of up to twelve
-``sg13g2_buf_1`` and ``sg13g2_buf_2``, and its shift-mode recovery path from ``core_rst_n``
-used all but 0.035 ns of the 8.333 ns bound (run11). The fabric reset has 21 loads and keeps the
-resizer's buffers.
+The resizer then adds repeaters where a shared tree wire runs over 300 um. Left to the resizer
+alone, the net became chains of up to twelve ``sg13g2_buf_1`` and ``sg13g2_buf_2``, and its
+shift-mode recovery path from ``core_rst_n`` used all but 0.035 ns of the 8.333 ns bound (run11).
+The fabric reset has 21 loads and keeps the resizer's buffers.
 
 Clock plan
 ----------
