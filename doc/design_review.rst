@@ -142,8 +142,9 @@ covers it. Bench runs are named by their plusargs (``tb/puffin_ptr_tb.sv``).
        ``test=reset_stream``: a full-rate stream with either reset and both asserted at random
        phases and a frame against the model after each round (also with ``+test_mode``);
        ``make fifo-race``: fabric, core and both resets at 16 phases, the core side must read the
-       words in order, none replaced; ``make check-reset-outputs`` for the fall of ``pix_valid``
-       after the core's reset edge; signoff ``crossings``
+       words in order, none replaced; ``make check-reset-outputs`` and ``make check-revb-reset-outputs``
+       for the fall of ``pix_valid`` after the core's reset edge in each revision; signoff
+       ``crossings``
    * - DR-14
      - The range check covered only the next position. A primary ray starting outside the tile
        (camera beside it at x = 70.2, looking west) addressed posts on the far side, giving a false

@@ -10,8 +10,8 @@ TopMetal1, and TopMetal2 is left to the chip. We deliver two revisions of the sa
 - revision B, the floorplan change order, with the pixel bus on the south half of the east edge
   and the change order's port budgets.
 
-Revision A's figures come from run25, the release 1.2.2 run, and revision B's from its ECO in the
-same run, made by one ``make signoff`` on a clean checkout. Pin positions are read from the LEF by
+Revision A's figures come from run28, the release 1.2.3 run, and revision B's from its ECO in the
+same run, made by ``make flow-gds`` and one ``make signoff`` on a clean checkout. Pin positions are read from the LEF by
 ``scripts/check_lef.tcl``; the LEF of each revision is the same as in run6, run9 and the ECO run
 on run6's database (revb).
 
@@ -23,7 +23,7 @@ corner. Revision B keeps the outline. Every signal pin is one rectangle 0.2 um w
 deep at the die edge, on Metal2 along the south edge and on Metal3 along the west and east edges.
 Positions are pin centres, measured along the edge from the die's south-west corner.
 
-.. list-table:: Pins (run25; the same in run6, run9, run11, run13, run20, run22 and revb)
+.. list-table:: Pins (run28; the same in run6, run9, run11, run13, run20, run22, run25 and revb)
    :header-rows: 1
 
    * - Port
@@ -172,13 +172,13 @@ points are in ``signoff/puffin_ptr_power.toml``, written from the power grid by
 analysed again. Where a chip strap is wider than 5 um, its TopMetal2 neighbours must keep the
 kit's 5 um spacing (TM2.bR) along runs over 50 um.
 
-The block takes 65.40 mW on the workload's second frame at the typical corner (run25's sign-off,
-release 1.1: 92.29 mW): 24.95 mW in the clock tree, 22.37 mW in the flops, 5.16 mW in logic and
+The block takes 65.37 mW on the workload's second frame at the typical corner (run28's sign-off,
+release 1.1: 92.29 mW): 24.79 mW in the clock tree, 22.36 mW in the flops, 5.29 mW in logic and
 12.93 mW in the SRAMs. The frame brings no packet, so the configuration and ingress registers stay
 gated throughout, and a frame with configuration traffic costs more.
 
-The specification allows 3% static drop per rail. The block measured 0.118% (1.412 mV) in
-run25. Revision B keeps every supply shape, and its own figure is in its run record. The chip's
+The specification allows 3% static drop per rail. The block measured 0.113% (1.353 mV) in
+run28. Revision B keeps every supply shape, and its own figure is in its run record. The chip's
 own drop up to the crossings adds to the block's, so the two levels share the 3%.
 
 Clocks
@@ -208,7 +208,7 @@ function-mode frequency, and either may stop outside a reset. Every crossing is 
 (the ingress FIFO and the reset synchronizers), so the chip needs no timing relation between them.
 Each clock has its own tree, entered at its pin on the south edge. The timing models give the
 insertion delay of the rising edge from the pin to the block's clock sinks, early and late, with the
-5% derates (models written from run25's databases; release 1.2's clock gates add about 0.5 ns at the
+5% derates (models written from run28's databases; release 1.2's clock gates add about 0.5 ns at the
 slow corner):
 
 .. list-table:: Clock insertion delay, rising edge (ns)
@@ -220,24 +220,24 @@ slow corner):
      - Revision B, slow
      - Revision B, fast
    * - ``core_clk``
-     - 2.068 to 3.004
-     - 0.926 to 1.355
-     - 2.070 to 3.004
-     - 0.927 to 1.355
+     - 2.096 to 3.040
+     - 0.939 to 1.382
+     - 2.096 to 3.040
+     - 0.939 to 1.382
    * - ``fabric_clk``
-     - 0.877 to 1.158
-     - 0.409 to 0.542
-     - 0.877 to 1.158
-     - 0.409 to 0.542
+     - 0.875 to 1.180
+     - 0.415 to 0.552
+     - 0.875 to 1.180
+     - 0.415 to 0.552
 
 Clock gates sit inside the block on both clocks. Besides the four unit gates of the RTL (lane,
 shader, reorder buffer, tile writer), release 1.2 has 106 register bank gates that synthesis
 makes from the RTL's load enables, 98 on ``core_clk`` and 8 on ``fabric_clk``, all
 ``sg13g2_slgcp_1`` with ``SCE`` on ``scan_en``. They add a gate and its subtree to most clock
-paths, so the registers' insertion delay on the final extraction is 2.799 to 3.219 ns at the
-slow corner and 1.281 to 1.461 ns at the fast corner for ``core_clk`` (release 1.1: 2.542 to
-2.807 ns at the slow corner), and 1.280 to 1.425 ns at the slow corner for ``fabric_clk``
-(run25, ``make check-clocks``). The chip sees the gates only through the models' insertion and
+paths, so the registers' insertion delay on the final extraction is 2.873 to 3.272 ns at the
+slow corner and 1.294 to 1.497 ns at the fast corner for ``core_clk`` (release 1.1: 2.542 to
+2.807 ns at the slow corner), and 1.286 to 1.452 ns at the slow corner for ``fabric_clk``
+(run28, ``make check-clocks``). The chip sees the gates only through the models' insertion and
 port arcs. In shift mode ``scan_en`` opens every gate.
 
 Resets
@@ -310,7 +310,7 @@ Bits 15:12 of ``pix_data`` are always 0.
 
 The timing models give these boundary figures, measured from the clock pin. Setup and hold are
 the ranges over the interface's inputs and over rising and falling data, and clock-to-output
-delays are at a load of 10 fF, over both output edges. The models are those written from run25's
+delays are at a load of 10 fF, over both output edges. The models are those written from run28's
 databases with the 5% derates. The slow model's clock-to-output delays are the late ones, for setup, and the fast
 model's are the early ones, for hold.
 
@@ -323,25 +323,25 @@ model's are the early ones, for hold.
      - Revision B, slow
      - Revision B, fast
    * - Setup, ``in_valid``, ``in_data``, ``in_last``
-     - 0.347 to 2.794
-     - 0.087 to 0.975
-     - 0.347 to 2.794
-     - 0.087 to 0.975
+     - 0.498 to 3.033
+     - 0.135 to 1.042
+     - 0.498 to 3.033
+     - 0.135 to 1.042
    * - Hold, ``in_valid``, ``in_data``, ``in_last``
-     - -0.172 to 0.137
-     - 0.021 to 0.134
-     - -0.172 to 0.137
-     - 0.021 to 0.134
+     - -0.767 to 0.153
+     - -0.211 to 0.149
+     - -0.767 to 0.153
+     - -0.211 to 0.149
    * - Clock to ``in_ready``
-     - 2.043 to 2.100
-     - 0.759 to 0.775
-     - 2.043 to 2.100
-     - 0.759 to 0.775
+     - 2.665 to 2.696
+     - 1.011 to 1.022
+     - 2.665 to 2.696
+     - 1.011 to 1.022
    * - Clock to ``pix_valid``, ``pix_data``
-     - 4.250 to 4.851
-     - 1.595 to 1.767
-     - 4.346 to 4.753
-     - 1.622 to 1.739
+     - 4.189 to 4.881
+     - 1.583 to 1.782
+     - 4.341 to 4.949
+     - 1.626 to 1.795
 
 The ingress inputs now also reach the enables of the FIFO's eight storage gates, whose check
 comes earlier than a flop's by the gate's subtree.
@@ -351,10 +351,10 @@ time as the clock pin's edge plus the period less the setup, and an output's arr
 pin's edge plus the clock-to-output delay. The budgets above count from the mean clock arrival at
 the port registers, which the models do not give. ``make views-boundary`` compares one revision's
 models with its sign-off at both corners, with each budget placed where sign-off places it, and
-lists the model's slack beside sign-off's for every port group and check. For run25's models
-against run25's sign-off, the model's slack is within -0.018 to +0.070 ns of sign-off's in every
+lists the model's slack beside sign-off's for every port group and check. For run28's models
+against run28's sign-off, the model's slack is within -0.041 to +0.119 ns of sign-off's in every
 setup check with the slow model, in every hold check with the fast model, and at the inputs at
-both corners (``runs/release-1.2.2.rst``). What remains comes from the SDC's driving cell at the ports,
+both corners (``runs/release-1.2.3.rst``). What remains comes from the SDC's driving cell at the ports,
 which the models replace with an ideal edge (see Limits of the views). Release 1.0's models,
 which had no on-chip variation, were optimistic by 0.08 to 0.24 ns at the slow corner
 (``runs/views_boundary_release-1.0.rst``).
@@ -454,11 +454,12 @@ Limits of the views
 - Each output has one clock-to-output table, which a chip's timer takes for both setup and hold.
   The slow model's tables carry the late arrival and the fast model's the early one, so the slow
   model is for setup only and the fast model for hold only. Output hold taken with the slow model
-  is larger than in the block's sign-off by 0.163 ns on ``in_ready`` and 0.427 to 0.436 ns on the
-  pixel bus, and output setup taken with the fast model by 0.077 to 0.249 ns (run25's models). Output hold at the slow corner is to be taken from the block's sign-off.
+  is larger than in the block's sign-off by 0.175 ns on ``in_ready`` and 0.415 to 0.429 ns on the
+  pixel bus, and output setup taken with the fast model by 0.098 to 0.218 ns (run28's models). Output hold at the slow corner is to be taken from the block's sign-off.
 - Every arc is taken at an ideal edge at the port. Sign-off drives each input with an
   ``sg13g2_buf_4``, whose slow edge at the clock pins delays the first clock buffers. At the slow
-  corner the port registers' clock arrives 0.037 to 0.045 ns later in sign-off than in the models,
+  corner the port registers' clock arrived 0.037 to 0.045 ns later in sign-off than in the models
+  (release 1.2.2's models; not measured again for this release),
   beyond the driving cell's own delay. A chip clock with a slow edge at the block's pins has the
   same effect, which the models cannot show.
 - The LEF has no antenna figures, so a chip net across the block's edge can break the antenna
@@ -474,18 +475,16 @@ Sign-off, the netlist with its SPEF and the timing models share one standard-cel
 kit's ``sg13g2_stdcell`` Liberty, revision 0.1.4, at the slow, typical and fast corners, with
 the kit's SRAM views. A chip team that times the block flat with that Liberty, the hand-off
 netlist and SPEF sees what the block's sign-off saw. Release 1.0 was signed off on the flow
-platform's copy of the Liberty, revision 0.1.3. Release 1.2.2 replaces release 1.2.1, whose
-asynchronous ``in_ready`` fall at a reset let a host within the output budget and the block
-disagree about a transfer.
+platform's copy of the Liberty, revision 0.1.3. Release 1.2.3 replaces release 1.2.2, whose
+``pix_valid`` fall after the core's reset edge reached revision B's pins after the 4.1 ns budget.
 
-Revision A is signed off; revision B is not. One ``make signoff`` on a clean checkout (run25, at
-commit ``f1efa89``) gave SIGNOFF PASS for revision A (29 checks) and SIGNOFF OPEN (29 checks
-passed, ``sdc`` open) for revision B. Every project check passed on revision A, and on revision B
-every one but ``make check-revb-reset-outputs`` (see Resets). Revision A has setup +0.031 ns in
-function mode and +0.797 ns in shift mode, hold +0.027 ns, static IR drop 0.118%, DRC and LVS
-clean. Revision B has the same setup in function mode and +0.815 ns in shift mode, the same hold,
-and +2.077 ns on the pixel bus at its 4.1 ns budget and +1.921 ns at the ingress at its 6.25 ns
-budget in the flow's timing (+1.951 ns at the ingress in sign-off's). Revision B's ``sdc`` item is
+Revision A is signed off; revision B is not. One ``make signoff`` on a clean checkout (run28, at
+commit ``1709b7d``) gave SIGNOFF PASS for revision A (29 checks) and SIGNOFF OPEN (29 checks
+passed, ``sdc`` open) for revision B. Every project check passed on both revisions. Revision A has
+setup +0.068 ns in function mode and +0.953 ns in shift mode, hold +0.025 ns, static IR drop
+0.113%, DRC and LVS clean. Revision B has the same setup in function mode and +0.958 ns in shift
+mode, the same hold, and +1.935 ns on the pixel bus at its 4.1 ns budget and +1.721 ns at the
+ingress at its 6.25 ns budget in the flow's timing (+1.913 ns on the pixel bus in sign-off's). Revision B's ``sdc`` item is
 sign-off's, not the design's: the tool cannot take its port budgets (below). The release run is in
 the release record.
 
@@ -493,14 +492,13 @@ The following are not part of sign-off:
 
 - The kit's extra DRC rules (``sg13g2_maximal.drc``). ``make drc-extra`` and
   ``make drc-extra-revb`` run sign-off's drc check with them, outside ``make signoff``. On GDS
-  files byte for byte run25's they ran 862 rules and found no marker on either revision (run on run24's files).
+  files byte for byte run28's they ran 862 rules and found no marker on either revision (run on run27's files).
 - Antennas at SRAM inputs. OpenROAD's antenna check and sign-off leave out the SRAM pins' partial
   metal area, so the flow puts an ``sg13g2_antennanp`` beside each of the 480 SRAM inputs that
   logic drives. The strict form of the kit's antenna deck (``make antenna-strict``,
   ``make antenna-strict-revb``), which counts a diode only at the layers that already reach it,
-  marks 2 gate polygons of one repeater input (``wire15309``, Metal2, at 2223.2, 1025.1 um) at a
-  cumulative ratio of 200.3 against 200 on run25's GDS of either revision (run on run24's files,
-  byte for byte the same). Sign-off's check and the router's pass that net, and it is open.
+  marks no gate on run28's GDS of either revision (run on run27's files, byte for byte the
+  same).
 - Revision B's tighter port budgets. The locked limits' own ``in_*`` and ``pix_*`` entries bind
   those ports before any later entry, so sign-off 1.6d refuses the 4.1 ns and 6.25 ns entries,
   its ``sdc`` check stands open for revision B and revision B's verdict is SIGNOFF OPEN, not
@@ -509,4 +507,4 @@ The following are not part of sign-off:
   SDCs to revision A's except for the two budgets (revision B's run record).
 - Revision B's clock wiring. The change order freezes the clock buffers and their connections,
   and ``make check-revb-clock-wires`` holds every clock net's wiring in revision B's DEF to
-  revision A's. In run25 all 2,535 clock nets are unchanged.
+  revision A's. In run28 all 2,543 clock nets are unchanged.

@@ -643,6 +643,14 @@ own, tighter Liberty limit (0.595 ns at the slow corner). Placement and tree rep
 below the limit for the growth from estimated to routed wires, and long nets are estimated with
 the RC of Metal4 and Metal5, on which two thirds of their length was routed (run3).
 
+Antennas are repaired with ``sg13g2_antennanp`` diodes, in global routing and in up to three
+rounds on the routed wires. A diode protects a gate only where the router joins it to the gate's
+own piece of metal below the layer that reaches a driver, so a gate that the rounds leave over the
+limit gets an ``sg13g2_buf_8`` beside it instead, whose input (0.73 um2 of gate against 0.18 um2
+for the smallest inputs) takes the long wire, and the net is routed again. The route stage and
+every ECO round do this (``flow/antenna.tcl``); in run27 it took one buffer, on a bank output
+register's net whose Metal2 ratio at an ``sg13g2_nand2b_1`` input stayed at 310 against 200.
+
 Cell libraries
 --------------
 
@@ -759,8 +767,11 @@ the start, so its own figures already carry this.
 Timing margins
 --------------
 
-Placement, the clock tree stage and global routing repair on estimated wires, with 0.05 ns of
-setup and 0.08 ns of hold margin. The ECO stage and the final report time the routed database
+Placement and global routing repair on estimated wires, with 0.05 ns of setup and 0.08 ns of hold
+margin. The clock tree stage repairs setup with a margin of 1.0 ns and keeps it through its own
+hold repair: the estimate reads Metal4 and Metal5 RC on every wire, and on the ray setup's
+accumulator carry, a chain of ``sg13g2_nand3`` that the kit has in one drive only, extraction
+found up to twice the estimated load and routed slack 0.907 ns below the tree stage's (run26). The ECO stage and the final report time the routed database
 on extracted parasitics as sign-off does: the kit's nominal rules, with each corner's
 capacitance scaled by 1.12 (slow) or 0.88 (fast), both modes, both corners. On run11's database
 the flow's slack on that extraction equalled sign-off's on every worst endpoint but the shift-mode

@@ -1,5 +1,5 @@
 run26: the core reset source beside the pixel path, development layout
-=====================================================================
+======================================================================
 
 run26 laid out revision A from placement in a development clone, at 8 threads, with the core reset
 source fixed between the ``core_rst_n`` pin and the pixel port registers and the pixel port's own

@@ -428,7 +428,38 @@ the final overflow of global placement. Area is the placed design area, cells an
      - 0
      - 1,893,150
 
+   * - :doc:`run26`
+     - 2026-12-27
+     - 00bfdc6, then 31261d1 from the route, development clone (run25's placement inputs)
+     - ECO of revision A, stopped on setup
+     - -0.137
+     - -0.229
+     - +0.025
+     - 0
+     - 0
+     -
+   * - :doc:`run27`
+     - 2026-12-27
+     - ddf46da, development clone (run26's, from scan)
+     - GDS, ECO and views of both revisions
+     - +0.068
+     - 0.000
+     - +0.025
+     - 0
+     - 0
+     - 1,894,542
+   * - :doc:`release-1.2.3`
+     - 2026-12-27
+     - ddf46da to GDS, then 1709b7d, clean clone (run28)
+     - GDS, ECO, views and sign-off of both revisions: revision A passes, revision B open on sdc
+     - +0.068
+     - 0.000
+     - +0.025
+     - 0
+     - 0
+     - 1,894,542
+
 Rows from be01 on, every run row and revb are routed runs. Their WNS and TNS are setup slack
 at the slow corner and their hold is the worst hold slack of the slow and fast corners, from the
 flow's extraction after routing (run8: its final stage, ``func`` only), except for run1, run3,
-run5, run6, run7, run9, run10, run11, run12, run13, run19 to run22, run25 and revb, whose figures are sign-off's own (the worst over both modes; run12 and later on Liberty 0.1.4, the others on 0.1.3). run14 to run19 ran in development clones at commits of the release 1.2 work, run21 in one that held the RTL, constraints and sign-off configuration of ``d2e7f55`` with release 1.2's testbench, and run23 and run24 in one that held those of ``75e8d22`` and then the flow of ``b21c3e3``. The commits of run14 to run21 are not on the main line, and every record gives what its clone held. Their overflow is that of global routing, and DRC counts the detailed router's markers.
+run5, run6, run7, run9, run10, run11, run12, run13, run19 to run22, run25, run28 and revb, whose figures are sign-off's own (the worst over both modes; run12 and later on Liberty 0.1.4, the others on 0.1.3). run14 to run19 ran in development clones at commits of the release 1.2 work, run21 in one that held the RTL, constraints and sign-off configuration of ``d2e7f55`` with release 1.2's testbench, and run23 and run24 in one that held those of ``75e8d22`` and then the flow of ``b21c3e3``; run26 and run27 ran in clones of the main line's commits shown. The commits of run14 to run21 are not on the main line, and every record gives what its clone held. Their overflow is that of global routing, and DRC counts the detailed router's markers.

@@ -11,94 +11,107 @@ SRAM macros, and is built by the project's own Yosys and OpenROAD Tcl flow. It s
 revisions: revision A, and revision B, the chip floorplan change order, made as an ECO script on
 revision A's routed database.
 
-![Revision A, run25](runs/run25.png)
+![Revision A, run28](runs/run28.png)
 
-Revision A's GDS from run25 (`make layout-image`), with the 110 clock gates marked: elevation banks
+Revision A's GDS from run28 (`make layout-image`), with the 110 clock gates marked: elevation banks
 in a north and a south row, albedo banks in the east column, ingress pins west, pixel pins east at
 the north channel, clocks and scan through the south gap. Revision B moves the pixel pins to the
 south channel.
 
 ## Targets and results
 
-Every figure below comes from run25, the release 1.2.2 run (`runs/release-1.2.2.rst`):
-`make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10` on a clean clone of commit `f1efa89`, from an
-empty `build/`, with nothing resumed. It built revision A, its views, sign-off and the project's
-checks, then revision B's ECO, its views, sign-off and checks. Later commits change documents,
-reports and the list of open items (`signoff/pending`) only. Sign-off times both revisions on the kit's standard-cell Liberty, revision 0.1.4, at
-every corner. The figures are recorded in `runs/signoff.csv`.
+Every figure below comes from run28, the release 1.2.3 run (`runs/release-1.2.3.rst`), in a clean
+clone with an empty `build/`: `make flow-gds` at commit `ddf46da`, then, with the clone moved to
+commit `1709b7d` (views, revision B's frozen list, open items and documents only, so every flow
+stage was found up to date by its hash), `make signoff SIGNOFF_FLAGS=--record SIGNOFF_JOBS=10`. It
+built revision A, its views, sign-off and the project's checks, then revision B's ECO, its views,
+sign-off and checks. Later commits change documents and reports only. Sign-off times both
+revisions on the kit's standard-cell Liberty, revision 0.1.4, at every corner. The figures are
+recorded in `runs/signoff.csv`.
 
-Release 1.2.2 sequences the ingress reset: either reset pin first closes the port, as `in_ready`
-falls on the third `fabric_clk` edge after the pin, and only then do the fabric side, the FIFO and
-the core enter reset, so a host within `in_ready`'s 5.0 ns output budget and the block agree on
-every transfer (`doc/interface.rst`, Resets; `runs/run23.rst`, `runs/run24.rst`). Both revisions
-were laid out again from synthesis. Release 1.2.1 (commit `383ca22`) cleared `in_ready`
+Release 1.2.3 makes `pix_valid`'s fall after the core's reset edge meet revision B's 4.1 ns pixel
+budget. That fall is a clocked path from the core reset synchronizer's last stage through the
+reset's clear to the pin, which sign-off does not time. In release 1.2.2 the synchronizer sat at
+the west edge and the clear reached the pixel port through the shared reset tree, 0.634 ns after
+revision B's budget. The synchronizer and the test-mode mux that drives the core reset are now
+fixed halfway from the `core_rst_n` pin to the pixel port registers, and the port registers have a
+reset branch of their own (`doc/plan.rst`, Clocks, resets and modes; `runs/run26.rst`,
+`runs/run27.rst`). The RTL, synthesis, the floorplan and the power grid are unchanged, and both
+revisions were laid out again from placement. Release 1.2.2 (commit `b019f69`) sequenced the
+ingress reset, so that a host within `in_ready`'s 5.0 ns output budget and the block agree on every
+transfer (`doc/interface.rst`, Resets). Release 1.2.1 (commit `383ca22`) cleared `in_ready`
 asynchronously and made the FIFO's write pointer clear on a fabric edge. Release 1.2 gates the
 register banks that hold their value in most cycles, with 106 clock gates that synthesis makes from
 the RTL's load enables, and shares the tie cells on the flops' clear pins (`doc/plan.rst`, Power).
 
-Release 1.2.1 is commit `383ca22`, release 1.2 is commit `e79581b`, release 1.1 is commit `0e76e4d`
-and release 1.0 is commit `1bbfeb8`. `git checkout 383ca22` (or `e79581b`, `0e76e4d`, `1bbfeb8`) and
-`make signoff` rebuild any of them; their figures stay in `runs/release-1.2.1.rst`, `runs/release-1.2.rst`, `runs/release-1.1.rst`, `runs/run13.rst`,
-`runs/release-1.0.rst` and `runs/run11.rst`. Release 1.0 was signed off on the flow platform's copy
-of the Liberty, revision 0.1.3. Every ECO script (`eco/`, `flow/eco.tcl`) runs on the new layout
-inside `make signoff`, so none stands outside the build.
+Release 1.2.2 is commit `b019f69`, release 1.2.1 is commit `383ca22`, release 1.2 is commit
+`e79581b`, release 1.1 is commit `0e76e4d` and release 1.0 is commit `1bbfeb8`. `git checkout
+b019f69` (or `383ca22`, `e79581b`, `0e76e4d`, `1bbfeb8`) and `make signoff` rebuild any of them;
+their figures stay in `runs/release-1.2.2.rst`, `runs/release-1.2.1.rst`, `runs/release-1.2.rst`,
+`runs/release-1.1.rst`, `runs/run13.rst`, `runs/release-1.0.rst` and `runs/run11.rst`. Release 1.0
+was signed off on the flow platform's copy of the Liberty, revision 0.1.3. Every ECO script
+(`eco/`, `flow/eco.tcl`) runs on the new layout inside `make signoff`, so none stands outside the
+build.
 
 | Target | Specification | Revision A | Revision B |
 |---|---|---|---|
-| No transfer in a reset | no port takes a transfer while the logic behind it is in reset; the host within `in_ready`'s 5.0 ns budget and the block agree on every transfer; no word parsed in place of another | bench 12 of 12, with a host sampling `in_ready` 5.0 ns before its edge as `core_rst_n` falls 0.5 to 4.5 ns before a packet's last word and header (`test=sweep_core`), and `test=reset_stream` in both modes; `make fifo-race` passes (10,368 cases); `pix_valid` falls +0.110 ns inside its budget after the core's reset edge (`make check-reset-outputs`) | the same RTL; `pix_valid` falls 0.634 ns after its 4.1 ns budget at the slow corner, open (`make check-revb-reset-outputs`) |
-| Power on the workload | at most 73.8 mW (release 1.2) | 65.40 mW: clock tree 24.95, flops 22.37, logic 5.16, SRAMs 12.93 mW (release 1.2.1: 64.92 mW; release 1.1: 92.29 mW) | 65.41 mW |
-| Cell area | at most 1,009,000 um2 (release 1.2) | 973,861 um2 (release 1.2.1: 969,924) | 973,856 um2 |
-| Tie cells | at most one per six clear pins (release 1.2) | 868 for 5,783 clear pins, one per 6.66 | the same |
-| Core clock, setup | 8.333 ns (120 MHz) at the slow corner with 5% OCV | +0.031 ns in `func`, +0.797 ns in `shift` (release 1.2.1: +0.061 and +0.451 ns) | +0.031 ns in `func`, +0.815 ns in `shift` |
+| No transfer in a reset | no port takes a transfer while the logic behind it is in reset; the host within `in_ready`'s 5.0 ns budget and the block agree on every transfer; no word parsed in place of another; `pix_valid` low at the receiver on the edge after the core's reset edge | bench 12 of 12, with a host sampling `in_ready` 5.0 ns before its edge as `core_rst_n` falls 0.5 to 4.5 ns before a packet's last word and header (`test=sweep_core`), and `test=reset_stream` in both modes; `make fifo-race` passes (10,368 cases); `pix_valid` falls with +1.553 ns in its 3.3 ns budget after the core's reset edge, slow corner (`make check-reset-outputs`; release 1.2.2: +0.110 ns) | the same RTL; `pix_valid` falls with +0.693 ns in its 4.1 ns budget, slow corner (`make check-revb-reset-outputs`; release 1.2.2: -0.634 ns) |
+| Power on the workload | at most 73.8 mW (release 1.2) | 65.37 mW: clock tree 24.79, flops 22.36, logic 5.29, SRAMs 12.93 mW (release 1.2.2: 65.40 mW; release 1.1: 92.29 mW) | 65.37 mW |
+| Cell area | at most 1,009,000 um2 (release 1.2) | 975,253 um2 (release 1.2.2: 973,861) | 975,236 um2 |
+| Tie cells | at most one per six clear pins (release 1.2) | 875 for 5,783 clear pins, one per 6.61 | the same |
+| Core clock, setup | 8.333 ns (120 MHz) at the slow corner with 5% OCV | +0.068 ns in `func`, +0.953 ns in `shift` (release 1.2.2: +0.031 and +0.797 ns) | +0.068 ns in `func`, +0.958 ns in `shift` |
 | Fabric clock, setup | 12.5 ns (80 MHz) | met (inside the figures above) | met |
-| Hold | slow and fast corners | +0.027 ns (fast corner; release 1.2.1: +0.025 ns) | +0.027 ns (fast corner) |
-| Flow's own final timing | no negative setup, hold, recovery or clock gating slack | setup +0.031, hold +0.027 ns, clock gating +0.739 and +0.253 ns, none negative in either mode at either corner (`make check-flow-timing`) | setup +0.031, hold +0.027 ns, clock gating +0.739 and +0.253 ns, none negative (`make check-revb-flow-timing`) |
-| Ingress input delay | 5.0 ns (A), 6.25 ns (B) | met (sign-off `sdc`, `slack`) | +1.951 ns in sign-off's timing, +1.921 ns in the flow's, at 6.25 ns, slow corner (`eco/revb_timing.tcl`; sign-off cannot take the budget) |
-| Pixel bus output delay | 3.3 ns (A), 4.1 ns (B) | met (sign-off `sdc`, `slack`) | +2.077 ns in the flow's timing at 4.1 ns, slow corner (`eco/revb_timing.tcl`; sign-off cannot take the budget) |
+| Hold | slow and fast corners | +0.025 ns (fast corner; release 1.2.2: +0.027 ns) | +0.025 ns (fast corner) |
+| Flow's own final timing | no negative setup, hold, recovery or clock gating slack | setup +0.068, hold +0.025 ns, clock gating +0.404 and +0.319 ns, none negative in either mode at either corner (`make check-flow-timing`) | setup +0.068, hold +0.025 ns, clock gating +0.404 and +0.319 ns, none negative (`make check-revb-flow-timing`) |
+| Ingress input delay | 5.0 ns (A), 6.25 ns (B) | met (sign-off `sdc`, `slack`) | +1.721 ns in the flow's timing at 6.25 ns, slow corner (`eco/revb_timing.tcl`; sign-off cannot take the budget) |
+| Pixel bus output delay | 3.3 ns (A), 4.1 ns (B) | met (sign-off `sdc`, `slack`) | +1.935 ns in the flow's timing at 4.1 ns, slow corner (`eco/revb_timing.tcl`), +1.913 ns in sign-off's `slack` on revision B's SDC; sign-off cannot take the budget |
 | Pixel pins | north half of the east edge (A), south half (B) | north, at channel chN | south, at channel chS |
-| Changed instances | at most 5% added or moved | | 121 of 49,825 moved and 1 antenna diode removed (0.24%), none added or resized |
-| Clock wires | frozen by the change order | | every one of 2,535 clock nets wired as in revision A; 152 nets routed, 2 of them signal nets released beside the change (`make check-revb-clock-wires`) |
+| Changed instances | at most 5% added or moved | | 121 of 49,905 moved and 3 antenna diodes removed (0.25%), none added or resized |
+| Clock wires | frozen by the change order | | every one of 2,543 clock nets wired as in revision A; 152 nets routed, 2 of them signal nets released beside the change (`make check-revb-clock-wires`) |
 | Equivalence | revision B to revision A and to the RTL | sign-off `equiv` and `rtl` prove every clock gate as the enable that it replaces | sign-off `equiv` and `rtl` pass |
 | Throughput | `cycles per pixel x MARCH_LANES` at most 96 (one pixel per 96 cycles with one lane) | 39.8 cycles per pixel (one lane) | the same RTL |
-| Size | about 31,000 cells | 36,890 logic cells, 39,436 after synthesis, 49,825 placed | 49,824 placed |
+| Size | about 31,000 cells | 36,890 logic cells, 39,436 after synthesis, 49,905 placed | 49,902 placed |
 | Utilization | 53% at the start (RTL freeze) | 50.8% at the floorplan in the outline fixed at 53%, 57.5% final | the same |
 | Outline | rectangle, 1.6:1, fixed at RTL freeze | die 2,358.72 x 1,474.20 um (1.600:1), core 2,293.44 x 1,436.40 um | the same |
-| Static IR drop | 3% per rail | 0.118% (1.412 mV) fed at the chip's strap crossings | 0.118% (1.411 mV) |
+| Static IR drop | 3% per rail | 0.113% (1.353 mV) fed at the chip's strap crossings | 0.113% (1.353 mV) |
 | Latency, lane loop | 8 cycles | 8 (RTL assertion, netlist register depth) | 8 |
 | Latency, reorder buffer to pins | 3 cycles | 3 | 3 |
 | Layers | signals Metal1 to Metal5, grid to TopMetal1, nothing on TopMetal2 | met | met |
-| Clock skew | (review finding DR-17) | 0.387 ns (release 1.2.1: 0.551 ns); port registers 0.083 ns | 0.387 ns; port registers 0.083 ns |
-| Antennas | kit's rules | sign-off `antenna` passes; the kit's deck in its strict form marks 2 gate polygons of one repeater input at a cumulative ratio of 200.3 against 200 (`make antenna-strict`, on run24's GDS, byte for byte run25's), open | sign-off `antenna` passes; the same 2 gate polygons (`make antenna-strict-revb`), open |
+| Clock skew | (review finding DR-17) | 0.375 ns (release 1.2.2: 0.387 ns); port registers 0.216 ns (0.083 ns) | 0.378 ns; port registers 0.211 ns |
+| Antennas | kit's rules | sign-off `antenna` passes; the kit's deck in its strict form marks no gate (`make antenna-strict`, on run27's GDS, byte for byte run28's) | sign-off `antenna` passes; the strict deck marks no gate (`make antenna-strict-revb`) |
 | DRC, LVS | no marker | 0 markers, LVS passes | 0 markers, LVS passes |
-| Kit's extra DRC rules | run once on the final GDS | 862 rules, 0 markers (`make drc-extra`, on run24's GDS, byte for byte run25's) | 862 rules, 0 markers (`make drc-extra-revb`) |
+| Kit's extra DRC rules | run once on the final GDS | 862 rules, 0 markers (`make drc-extra`, on run27's GDS, byte for byte run28's) | 862 rules, 0 markers (`make drc-extra-revb`) |
 | Bench | every run passes | 12 of 12, also on both netlists | the same RTL |
 | Coverage | 90% lines and branches | 99.4% lines, 98.1% branches | the same RTL |
 | Mutants | 85% in all, 70% in control | 30 of 30, 19 of 20 in control | the same RTL |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS 30 with `record` 22 of 22 | SIGNOFF OPEN, 29 checks pass with `frozen`, `sdc` open (tool); `--release` fails on `sdc` alone, 30 pass with `record` 22 of 22; `make check-revb-reset-outputs` fails, open |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 checks; `--release` PASS 30 with `record` 22 of 22 | SIGNOFF OPEN, 29 checks pass with `frozen`, `sdc` open (tool); `--release` fails on `sdc` alone, 30 pass with `record` 22 of 22 |
 
 ## Status
 
-Closed at release 1.2.2:
-- either reset pin first closes the ingress port: `in_ready`, a plain register that the host, the
-  packet-open bit and the FIFO's push all read, falls on the third `fabric_clk` edge after the pin,
-  and only then do the fabric side, the FIFO and the core enter reset, each clear on an edge of its
-  own domain, so a host within the 5.0 ns output budget and the block agree on every transfer, and
-  no word is taken once the logic behind the port is in reset;
-- the interface note's host rule for resets at a packet boundary is gone; the close edge, the edges
-  from which each domain is in reset, the rise of `in_ready` counted from the releases' take edges
-  and the minimum reset length of six fabric plus four core periods are stated with their reasons;
-- the bench has a host that samples `in_ready` 5.0 ns before its edge, with `core_rst_n` falling
-  0.5 to 4.5 ns before the edge of a packet's last word and of a packet's header
-  (`test=sweep_core`); all 12 runs fail on release 1.2.1's RTL and pass on this one;
-- `make fifo-race` runs fabric, core and both resets; `make check-ready-clear`, which timed a path
-  that no longer exists, is replaced by `make check-reset-outputs` for the fall of `pix_valid`;
-- the SDCs' reset reasons and sign-off's crossing entries name what the pins now reach;
-- the tree stage repairs setup with a 0.8 ns margin and the ECO may swap commutative inputs
-  (`runs/run23.rst`);
-- both revisions laid out again from synthesis: revision A SIGNOFF PASS from one `make signoff`
-  on a clean checkout (run25) with every project check passing, and revision B's ECO on the new
-  database with every clock wire held and every sign-off check but `sdc` passing;
+Closed at release 1.2.3:
+- `pix_valid`'s fall after the core's reset edge meets revision B's 4.1 ns budget, +0.693 ns at
+  the slow corner, as well as revision A's 3.3 ns, +1.553 ns (`make check-reset-outputs`,
+  `make check-revb-reset-outputs`, both in `make signoff`); the check's row left
+  `signoff/pending`. Both synchronizer stages of the core reset and its test-mode mux are fixed
+  halfway from the `core_rst_n` pin to the pixel port registers, and the port registers have a
+  reset branch of their own, a chain of four buffers from beside the mux;
+- the route and every ECO round put a buffer before each gate that the diode rounds leave over the
+  antenna limit (`flow/antenna.tcl`);
+- the tree stage repairs setup with a 1.0 ns margin and keeps it through its hold repair;
+- both revisions laid out again from placement, with the RTL, synthesis, floorplan and power grid
+  of release 1.2.2: revision A SIGNOFF PASS from one `make signoff` on a clean checkout (run28)
+  with every project check passing, and revision B's ECO on the new database with every clock
+  wire held and every sign-off check but `sdc` passing;
+- `make antenna-strict` and `make antenna-strict-revb` pass: the strict form of the kit's antenna
+  deck marks no gate in either revision;
 - the views of both revisions and revision B's frozen list rebuilt and committed.
+
+Closed at release 1.2.2 and kept: either reset pin first closes the ingress port, `in_ready` is a
+plain register that falls on the third `fabric_clk` edge after the pin, and only then do the
+fabric side, the FIFO and the core enter reset, each clear on an edge of its own domain; the
+interface note's reset rules with their reasons; the bench's host that samples `in_ready` 5.0 ns
+before its edge (`test=sweep_core`); `make fifo-race` over fabric, core and both resets; the SDCs'
+reset reasons and sign-off's crossing entries.
 
 Closed at release 1.2.1 and kept: the FIFO's write pointer and drop bit clear on a fabric edge, so
 no word is parsed in place of another; the six clarifications of the documents.
@@ -120,24 +133,12 @@ Open (`signoff/pending`):
   change order gives them, and the locked limits' own `in_*` and `pix_*` entries bind those ports
   before any later entry: sign-off 1.6d refuses both entries as never reached, even from a file
   included ahead of the locked one, and its `sdc` check fails its 9 port items. Tried again in
-  run25 with the same sign-off 1.6d, with the same result. Two project checks stand in:
+  run28 with the same sign-off 1.6d, with the same result. Two project checks stand in:
   `eco/revb_timing.tcl` fails on a budget other than 4.1 and 6.25 ns or on negative slack at
   either corner, and `make check-revb-sdc` fails unless revision B's SDCs equal revision A's,
   which sign-off judges in full, but for the two budgets.
-- revision B's `make check-revb-reset-outputs`, which fails: after a core reset, `pix_valid`
-  reaches its pin 0.634 ns after revision B's 4.1 ns budget at the slow corner, through the core
-  reset tree and the flop's clear-to-output arc, so a chip flop may take it high on the edge after
-  the core's reset edge. Revision A meets its 3.3 ns budget with 0.110 ns. Sign-off does not time
-  clear-to-output arcs. Mending it needs a shorter branch of the reset tree to the pixel port,
-  which revision B's frozen netlist and placement do not allow, so it waits for a layout of
-  revision A. The check is new in this release.
 
-Open outside sign-off:
-- `make antenna-strict` and `make antenna-strict-revb` fail. The kit's antenna deck in its strict
-  form marks 2 gate polygons on Metal2 at (2223.2, 1025.1) um, the input of the repeater
-  `wire15309`, at a cumulative ratio of 200.3 against 200, in both revisions. Sign-off's
-  `antenna` check and the router's own check pass that net. The check runs outside
-  `make signoff`, so no verdict above rests on it; the net is not yet repaired.
+Open outside sign-off: none.
 
 Known weaknesses:
 - The bench asserts and releases reset pins at least 1 ps from every clock edge, so the
@@ -147,8 +148,9 @@ Known weaknesses:
 - In test mode the resets follow their pins at once, so a word taken on the first fabric edge
   after a pin falls may already meet the logic behind the port in reset and is lost; the
   interface note says so.
-- `pix_data` is cleared by the core reset up to 0.123 ns after its output budget at the slow
-  corner; the receiver ignores it while `pix_valid` is low, which falls within its budget.
+- `pix_data`'s clear after the core's reset edge is timed but not bounded: in run28 it reaches 0
+  with +1.305 ns in revision A's budget and +0.443 ns in revision B's, and the interface note still
+  tells the receiver to ignore it while `pix_valid` is low.
 - The rise rule's last term (three fabric edges after the take edge of `fabric_rst_n`) never
   decides at any clock ratio, and removing the fabric reset of the core ready flag's synchronizer
   changes nothing that a port shows; the bench checks that no pixel leaves after the core's reset
@@ -158,14 +160,22 @@ Known weaknesses:
   passes it too, because the cleared pointer still reaches the core no earlier than its clear.
 - The bench's generator avoids tracking lost words after a fabric reset, so the "at most nine
   words" bound is stated but not measured.
-- Functional setup is +0.031 ns, on the shader's first multiplier after the ECO. Routed slack
-  still falls by up to 0.74 ns below the tree stage's estimate (run23), against its 0.8 ns margin,
-  and the ray setup's accumulator carry is a chain of `sg13g2_nand3`, which the kit has in one
-  drive only; the ECO's sizing and pin swaps close what is left, but the margin is thin.
+- Functional setup is +0.068 ns. The placement estimate gives the ray setup's accumulator carry,
+  a chain of `sg13g2_nand3` that the kit has in one drive only, up to half the load that
+  extraction finds, and routed slack falls by up to 0.907 ns below the tree stage's estimate
+  (run26), against its 1.0 ns margin; the margin is thin.
 - The ECO's pin swaps are judged on the extraction from before the swap, which no longer fits
-  the rerouted wires: in run23 a second round of swaps took the slack from -0.002 to -0.037 ns.
-- Hold is +0.027 ns, held by the ECO's 0.025 ns margin.
-- Clock skew at the registers is 0.387 ns: the tree builder balances the 110 gated branches
+  the rerouted wires: in run26 three rounds of swaps were estimated at +0.025 to +0.035 ns and
+  gave -0.162 to -0.137 ns once routed, and in run23 a second round took the slack from -0.002 to
+  -0.037 ns. Buffering in the ECO found no move on that path either (a trial on run26's routed
+  database).
+- Hold is +0.025 ns, held by the ECO's 0.025 ns margin.
+- Hold repair put a delay cell (`sg13g2_dlygate4sd3_1`, 0.670 ns at the slow corner) between the
+  `in_ready` register and its output buffer, so `in_ready`'s clock-to-output in the slow model
+  rose from 2.100 to 2.696 ns; sign-off's slack at its 5.0 ns budget is +5.506 ns.
+- `flow/antenna.tcl` repeats the ECO's legalize, fill and reroute sequence (12 lines) rather than
+  sharing it with `flow/eco.tcl`.
+- Clock skew at the registers is 0.375 ns: the tree builder balances the 110 gated branches
   against the free ones coarsely, with chains of delay buffers. Sign-off times every path with it.
 - The ray setup's step registers (368 flops) stay ungated because their 7.6 ns adder path missed
   setup behind two gates; gated, they would save about 3 mW by the estimate.
@@ -176,12 +186,12 @@ Known weaknesses:
   and the early one in the fast model, so the slow model is for setup only and the fast model for
   hold only (`doc/integration.rst`).
 - The reroute of revision B releases a held signal net only where the router marks it.
-- The repeaters that the resizer adds on the reset tree's trunk wires are not planned, so the
-  tree's depth can change with placement.
+- The repeaters that the resizer adds on the shared reset tree's trunk wires are not planned, so
+  the shared tree's depth can change with placement; the pixel port's branch is planned whole.
 - The control mutant that survives takes a hit verdict's range as well as a miss's; the entry
   then receives the same value twice, which no port can show (`tb/README.rst`).
 - The repeatable build rests on Yosys's `splitnets` seeing its design in the order that it was
-  read from a file (`flow/synth.tcl`); run24 against run25 shows it again.
+  read from a file (`flow/synth.tcl`); run27 against run28 shows it again.
 
 The block is flat, so there is no separate flat-timing script: sign-off's timing is the flat
 timing.
