@@ -309,9 +309,8 @@ placement on one row halfway from the ``core_rst_n`` pin to the pixel port regis
 (1,370.5, 374.2) um. The core reset's clear lowers ``pix_valid``, a clocked path from the
 synchronizer's last stage to the pixel pins that must meet each revision's pixel bus output
 budget, so the source sits towards the port. The pin's own path in test mode runs through the mux
-to the far end of the tree and is bounded by one core period. Left to the placer, the source sat
-at the west edge beside the closed flags, 1.6 mm from the port, and revision B's fall of
-``pix_valid`` missed its 4.1 ns budget by 0.634 ns (run25).
+to the far end of the tree and is bounded by one core period. Left to the placer, the source
+sits at the west edge beside the closed flags, 1.6 mm from the port (run25).
 
 The 29 pixel port registers have a branch of their own, so that the clear takes no detour through
 the shared levels: four ``sg13g2_buf_4`` leaves of at most eight registers within the registers'

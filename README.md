@@ -30,14 +30,13 @@ revisions on the kit's standard-cell Liberty, revision 0.1.4, at every corner. T
 recorded in `runs/signoff.csv`.
 
 Release 1.2.3 makes `pix_valid`'s fall after the core's reset edge meet revision B's 4.1 ns pixel
-budget. That fall is a clocked path from the core reset synchronizer's last stage through the
-reset's clear to the pin, which sign-off does not time. In release 1.2.2 the synchronizer sat at
-the west edge and the clear reached the pixel port through the shared reset tree, 0.634 ns after
-revision B's budget. The synchronizer and the test-mode mux that drives the core reset are now
-fixed halfway from the `core_rst_n` pin to the pixel port registers, and the port registers have a
-reset branch of their own (`doc/plan.rst`, Clocks, resets and modes; `runs/run26.rst`,
-`runs/run27.rst`). The RTL, synthesis, the floorplan and the power grid are unchanged, and both
-revisions were laid out again from placement. Release 1.2.2 (commit `b019f69`) sequenced the
+budget, which release 1.2.2 missed (`runs/release-1.2.3.rst`). That fall is a clocked path from
+the core reset synchronizer's last stage through the reset's clear to the pin, which sign-off does
+not time. The synchronizer and the test-mode mux that drives the core reset are fixed halfway
+from the `core_rst_n` pin to the pixel port registers, and the port registers have a reset branch
+of their own (`doc/plan.rst`, Clocks, resets and modes; `runs/run26.rst`, `runs/run27.rst`). The
+RTL, synthesis, the floorplan and the power grid are unchanged, and both revisions were laid out
+again from placement. Release 1.2.2 (commit `b019f69`) sequenced the
 ingress reset, so that a host within `in_ready`'s 5.0 ns output budget and the block agree on every
 transfer (`doc/interface.rst`, Resets). Release 1.2.1 (commit `383ca22`) cleared `in_ready`
 asynchronously and made the FIFO's write pointer clear on a fabric edge. Release 1.2 gates the
